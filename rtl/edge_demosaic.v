@@ -1,0 +1,419 @@
+// ----------------------------------------------------------------------------
+// edge_demosaic.v
+// Edge-directed demosaic with colour-difference red and blue
+// ----------------------------------------------------------------------------
+
+module edge_demosaic (
+    input  wire             clock,
+    input  wire             reset,
+
+    input  wire             window_valid,
+    input  wire             window_first,
+    input  wire             window_last,
+    input  wire             window_odd,
+    input  wire             window_row_odd,
+    input  wire             window_row_first,
+    input  wire             window_row_last,
+    input  wire [25*12-1:0] window_data,
+
+    output wire             pixel_valid,
+    output wire             pixel_sof,
+    output wire             pixel_eol,
+    output wire             pixel_eof,
+    output reg  [35:0]      pixel_data
+);
+
+    // Cycles from the neighbourhood on the input to the pixel on the output
+    localparam LD = 7;
+
+    // ------------------------------------------------------------------------
+    // Helpers
+    // ------------------------------------------------------------------------
+
+    function integer at;
+        input integer dx;
+        input integer dy;
+        begin
+            at = (dy + 2) * 5 + dx + 2;
+        end
+    endfunction
+
+    function [11:0] distance;
+        input [11:0] a;
+        input [11:0] b;
+        begin
+            distance = (a > b) ? a - b : b - a;
+        end
+    endfunction
+
+    // 4 near + 2 centre - far_a - far_b
+    function signed [15:0] estimate;
+        input [11:0] near;
+        input [11:0] centre;
+        input [11:0] far_a;
+        input [11:0] far_b;
+        begin
+            estimate = $signed({2'b00, near, 2'b00}) + $signed({3'b000, centre, 1'b0})
+                     - $signed({4'b0000, far_a}) - $signed({4'b0000, far_b});
+        end
+    endfunction
+
+    // Z(d) - Gh(d), with the rounding of Gh folded into one shift
+    function signed [12:0] excess;
+        input [11:0] value;
+        input [11:0] west;
+        input [11:0] east;
+        input [11:0] north;
+        input [11:0] south;
+        reg   [15:0] total;
+        begin
+            total  = {value, 2'b00} - west - east - north - south + 16'd1;
+            excess = total[14:2];
+        end
+    endfunction
+
+    // min(D >> 4, 63)
+    function [5:0] level;
+        input [11:0] a;
+        input [11:0] b;
+        reg   [12:0] total;
+        begin
+            total = a + b;
+            level = (total[12:10] != 3'd0) ? 6'd63 : total[9:4];
+        end
+    endfunction
+
+    function [11:0] clamp;
+        input signed [15:0] value;
+        begin
+            if (value < 0)
+                clamp = 12'd0;
+            else if (value > 4095)
+                clamp = 12'd4095;
+            else
+                clamp = value[11:0];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tables
+    // ------------------------------------------------------------------------
+
+    wire [10:0] weight_table [0:63];
+    wire [16:0] reciprocal_table [0:127];
+
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 64; entry = entry + 1) begin : g_weight
+            assign weight_table[entry] = 1024 / (entry + 1);
+        end
+
+        for (entry = 0; entry < 128; entry = entry + 1) begin : g_reciprocal
+            assign reciprocal_table[entry] = ((1 << 24) / (128 + entry) + 1) >> 1;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Neighbourhood
+    // ------------------------------------------------------------------------
+
+    wire [11:0] z [0:24];
+
+    generate
+        for (entry = 0; entry < 25; entry = entry + 1) begin : g_z
+            assign z[entry] = window_data[entry*12 +: 12];
+        end
+    endgenerate
+
+    wire [11:0] centre    = z[at(0, 0)];
+    wire [11:0] north     = z[at(0, -1)];
+    wire [11:0] south     = z[at(0, 1)];
+    wire [11:0] west      = z[at(-1, 0)];
+    wire [11:0] east      = z[at(1, 0)];
+    wire [11:0] far_north = z[at(0, -2)];
+    wire [11:0] far_south = z[at(0, 2)];
+    wire [11:0] far_west  = z[at(-2, 0)];
+    wire [11:0] far_east  = z[at(2, 0)];
+
+    // ------------------------------------------------------------------------
+    // Stage 1: gradients, estimates and colour differences
+    // ------------------------------------------------------------------------
+
+    reg [11:0]        vertical_gradient;
+    reg [11:0]        horizontal_gradient;
+    reg [11:0]        north_gradient;
+    reg [11:0]        south_gradient;
+    reg [11:0]        west_gradient;
+    reg [11:0]        east_gradient;
+    reg signed [15:0] north_estimate;
+    reg signed [15:0] south_estimate;
+    reg signed [15:0] west_estimate;
+    reg signed [15:0] east_estimate;
+    reg signed [12:0] northwest_excess;
+    reg signed [12:0] northeast_excess;
+    reg signed [12:0] southwest_excess;
+    reg signed [12:0] southeast_excess;
+    reg signed [12:0] west_excess;
+    reg signed [12:0] east_excess;
+    reg signed [12:0] north_excess;
+    reg signed [12:0] south_excess;
+    reg [11:0]        centre_1;
+    reg [1:0]         plane_1;
+
+    always @(posedge clock) begin
+        vertical_gradient   <= distance(north, south);
+        horizontal_gradient <= distance(west, east);
+        north_gradient      <= distance(centre, far_north);
+        south_gradient      <= distance(centre, far_south);
+        west_gradient       <= distance(centre, far_west);
+        east_gradient       <= distance(centre, far_east);
+
+        north_estimate      <= estimate(north, centre, far_north, far_south);
+        south_estimate      <= estimate(south, centre, far_north, far_south);
+        west_estimate       <= estimate(west, centre, far_west, far_east);
+        east_estimate       <= estimate(east, centre, far_west, far_east);
+
+        northwest_excess    <= excess(z[at(-1, -1)], z[at(-2, -1)], z[at(0, -1)], z[at(-1, -2)], z[at(-1, 0)]);
+        northeast_excess    <= excess(z[at(1, -1)], z[at(0, -1)], z[at(2, -1)], z[at(1, -2)], z[at(1, 0)]);
+        southwest_excess    <= excess(z[at(-1, 1)], z[at(-2, 1)], z[at(0, 1)], z[at(-1, 0)], z[at(-1, 2)]);
+        southeast_excess    <= excess(z[at(1, 1)], z[at(0, 1)], z[at(2, 1)], z[at(1, 0)], z[at(1, 2)]);
+        west_excess         <= excess(west, far_west, centre, z[at(-1, -1)], z[at(-1, 1)]);
+        east_excess         <= excess(east, centre, far_east, z[at(1, -1)], z[at(1, 1)]);
+        north_excess        <= excess(north, z[at(-1, -1)], z[at(1, -1)], far_north, centre);
+        south_excess        <= excess(south, z[at(-1, 1)], z[at(1, 1)], centre, far_south);
+
+        centre_1            <= centre;
+        plane_1             <= {window_row_odd, window_odd};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: weights, deviations and red and blue terms
+    // ------------------------------------------------------------------------
+
+    wire               green_site_1 = plane_1[1] ^ plane_1[0];
+
+    wire signed [17:0] estimate_sum = north_estimate + south_estimate + west_estimate + east_estimate;
+
+    wire signed [14:0] diagonal_sum = northwest_excess + northeast_excess + southwest_excess + southeast_excess + 15'sd2;
+    wire signed [15:0] row_pair     = $signed({3'b000, centre_1, 1'b0}) + west_excess + east_excess + 16'sd1;
+    wire signed [15:0] column_pair  = $signed({3'b000, centre_1, 1'b0}) + north_excess + south_excess + 16'sd1;
+    wire [11:0]        row_value    = clamp(row_pair >>> 1);
+    wire [11:0]        column_value = clamp(column_pair >>> 1);
+
+    reg [10:0]        north_weight;
+    reg [10:0]        south_weight;
+    reg [10:0]        west_weight;
+    reg [10:0]        east_weight;
+    reg signed [17:0] north_deviation;
+    reg signed [17:0] south_deviation;
+    reg signed [17:0] west_deviation;
+    reg signed [17:0] east_deviation;
+    reg signed [17:0] estimate_total;
+
+    // Red and blue carry three words to the end: the centre, then either the
+    // diagonal term (red or blue centre) or the row value (green centre), then
+    // the column value, which only a green centre uses.
+    reg [11:0]        centre_2;
+    reg signed [12:0] other_2;
+    reg [11:0]        column_2;
+    reg [1:0]         plane_2;
+
+    always @(posedge clock) begin
+        north_weight    <= weight_table[level(vertical_gradient, north_gradient)];
+        south_weight    <= weight_table[level(vertical_gradient, south_gradient)];
+        west_weight     <= weight_table[level(horizontal_gradient, west_gradient)];
+        east_weight     <= weight_table[level(horizontal_gradient, east_gradient)];
+
+        north_deviation <= (north_estimate <<< 1) + north_estimate - south_estimate - west_estimate - east_estimate;
+        south_deviation <= (south_estimate <<< 1) + south_estimate - north_estimate - west_estimate - east_estimate;
+        west_deviation  <= (west_estimate <<< 1) + west_estimate - north_estimate - south_estimate - east_estimate;
+        east_deviation  <= (east_estimate <<< 1) + east_estimate - north_estimate - south_estimate - west_estimate;
+        estimate_total  <= estimate_sum;
+
+        centre_2        <= centre_1;
+        other_2         <= green_site_1 ? $signed({1'b0, row_value}) : diagonal_sum[14:2];
+        column_2        <= column_value;
+        plane_2         <= plane_1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: weighted products and denominator
+    // ------------------------------------------------------------------------
+
+    // Weights are split at bit 6 so each product is a short signed-by-small
+    // multiply. The high part is at most 16.
+    reg signed [23:0] north_low;
+    reg signed [23:0] south_low;
+    reg signed [23:0] west_low;
+    reg signed [23:0] east_low;
+    reg signed [22:0] north_high;
+    reg signed [22:0] south_high;
+    reg signed [22:0] west_high;
+    reg signed [22:0] east_high;
+    reg [12:0]        denominator;
+    reg signed [17:0] estimate_3;
+    reg [11:0]        centre_3;
+    reg signed [12:0] other_3;
+    reg [11:0]        column_3;
+    reg [1:0]         plane_3;
+
+    always @(posedge clock) begin
+        north_low   <= north_deviation * $signed({1'b0, north_weight[5:0]});
+        south_low   <= south_deviation * $signed({1'b0, south_weight[5:0]});
+        west_low    <= west_deviation * $signed({1'b0, west_weight[5:0]});
+        east_low    <= east_deviation * $signed({1'b0, east_weight[5:0]});
+        north_high  <= north_deviation * $signed({1'b0, north_weight[10:6]});
+        south_high  <= south_deviation * $signed({1'b0, south_weight[10:6]});
+        west_high   <= west_deviation * $signed({1'b0, west_weight[10:6]});
+        east_high   <= east_deviation * $signed({1'b0, east_weight[10:6]});
+        denominator <= north_weight + south_weight + west_weight + east_weight;
+
+        estimate_3  <= estimate_total;
+        centre_3    <= centre_2;
+        other_3     <= other_2;
+        column_3    <= column_2;
+        plane_3     <= plane_2;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: numerator and reciprocal
+    // ------------------------------------------------------------------------
+
+    wire signed [29:0] numerator_sum = north_low + south_low + west_low + east_low
+                                     + ((north_high + south_high + west_high + east_high) <<< 6);
+
+    // Leading one of the denominator (64..4096) and the seven bits below it
+    reg [2:0] shift_next;
+    reg [6:0] index_next;
+
+    always @(*) begin
+        casez (denominator[12:6])
+            7'b1??????: begin shift_next = 3'd6; index_next = denominator[11:5]; end
+            7'b01?????: begin shift_next = 3'd5; index_next = denominator[10:4]; end
+            7'b001????: begin shift_next = 3'd4; index_next = denominator[9:3]; end
+            7'b0001???: begin shift_next = 3'd3; index_next = denominator[8:2]; end
+            7'b00001??: begin shift_next = 3'd2; index_next = denominator[7:1]; end
+            7'b000001?: begin shift_next = 3'd1; index_next = denominator[6:0]; end
+            default:    begin shift_next = 3'd0; index_next = {denominator[5:0], 1'b0}; end
+        endcase
+    end
+
+    reg signed [29:0] numerator;
+    reg [2:0]         exponent;
+    reg [16:0]        reciprocal;
+    reg signed [17:0] estimate_4;
+    reg [11:0]        centre_4;
+    reg signed [12:0] other_4;
+    reg [11:0]        column_4;
+    reg [1:0]         plane_4;
+
+    always @(posedge clock) begin
+        numerator  <= numerator_sum;
+        exponent   <= shift_next;
+        reciprocal <= reciprocal_table[index_next];
+
+        estimate_4 <= estimate_3;
+        centre_4   <= centre_3;
+        other_4    <= other_3;
+        column_4   <= column_3;
+        plane_4    <= plane_3;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: normalised numerator times reciprocal
+    // ------------------------------------------------------------------------
+
+    // exponent holds e - 6. The shifted numerator stays within 19 bits,
+    // because it is at most twice the largest deviation.
+    wire signed [23:0] numerator_coarse = numerator[29:6];
+    wire signed [23:0] numerator_scaled = numerator_coarse >>> exponent;
+    wire signed [18:0] quotient         = numerator_scaled[18:0];
+
+    reg signed [27:0] correction_low;
+    reg signed [26:0] correction_high;
+    reg signed [17:0] estimate_5;
+    reg [11:0]        centre_5;
+    reg signed [12:0] other_5;
+    reg [11:0]        column_5;
+    reg [1:0]         plane_5;
+
+    always @(posedge clock) begin
+        correction_low  <= quotient * $signed({1'b0, reciprocal[8:0]});
+        correction_high <= quotient * $signed({1'b0, reciprocal[16:9]});
+
+        estimate_5      <= estimate_4;
+        centre_5        <= centre_4;
+        other_5         <= other_4;
+        column_5        <= column_4;
+        plane_5         <= plane_4;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: green
+    // ------------------------------------------------------------------------
+
+    // Both roundings fold into one sum, shifted by 16 + 4
+    wire signed [35:0] green_sum = correction_low + (correction_high <<< 9) + 36'sd32768
+                                 + ((estimate_5 + 36'sd8) <<< 16);
+    wire signed [15:0] green_raw = green_sum[35:20];
+
+    reg [11:0]        green_6;
+    reg [11:0]        centre_6;
+    reg signed [12:0] other_6;
+    reg [11:0]        column_6;
+    reg [1:0]         plane_6;
+
+    always @(posedge clock) begin
+        green_6  <= clamp(green_raw);
+
+        centre_6 <= centre_5;
+        other_6  <= other_5;
+        column_6 <= column_5;
+        plane_6  <= plane_5;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 7: red and blue
+    // ------------------------------------------------------------------------
+
+    wire [11:0] diagonal_value = clamp($signed({4'b0000, green_6}) + other_6);
+
+    always @(posedge clock) begin
+        case (plane_6)
+            2'd0:    pixel_data <= {centre_6, green_6, diagonal_value};
+            2'd1:    pixel_data <= {other_6[11:0], centre_6, column_6};
+            2'd2:    pixel_data <= {column_6, centre_6, other_6[11:0]};
+            default: pixel_data <= {diagonal_value, green_6, centre_6};
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Stream control
+    // ------------------------------------------------------------------------
+
+    reg [LD-1:0] valid_line;
+    reg [LD-1:0] sof_line;
+    reg [LD-1:0] eol_line;
+    reg [LD-1:0] eof_line;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            valid_line <= {LD{1'b0}};
+            sof_line   <= {LD{1'b0}};
+            eol_line   <= {LD{1'b0}};
+            eof_line   <= {LD{1'b0}};
+        end else begin
+            valid_line <= {valid_line[LD-2:0], window_valid};
+            sof_line   <= {sof_line[LD-2:0], window_valid & window_first & window_row_first};
+            eol_line   <= {eol_line[LD-2:0], window_valid & window_last};
+            eof_line   <= {eof_line[LD-2:0], window_valid & window_last & window_row_last};
+        end
+    end
+
+    assign pixel_valid = valid_line[LD-1];
+    assign pixel_sof   = sof_line[LD-1];
+    assign pixel_eol   = eol_line[LD-1];
+    assign pixel_eof   = eof_line[LD-1];
+
+endmodule
