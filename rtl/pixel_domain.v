@@ -201,7 +201,9 @@ module pixel_domain #(
     wire [59:0] sample_data;
     wire [59:0] sample_gradient;
 
-    vertical_resampler u_vertical (
+    vertical_resampler #(
+        .TAPS (TAPS)
+    ) u_vertical (
         .clock            (vertical_clock),
         .reset            (unit_reset),
         .vertical_kernels (vertical_kernels),
@@ -239,7 +241,9 @@ module pixel_domain #(
     wire         window_row_last;
     wire [299:0] window_data;
 
-    horizontal_resampler u_horizontal (
+    horizontal_resampler #(
+        .TAPS (TAPS)
+    ) u_horizontal (
         .clock              (horizontal_clock),
         .reset              (unit_reset),
         .horizontal_kernels (horizontal_kernels),
