@@ -1,0 +1,932 @@
+=============================
+Binned demosaic specification
+=============================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+``binned_demosaic`` converts the half-resolution Bayer stream of a Quad-Bayer
+sensor in 2x2 binned mode into RGB. In binned mode each colour plane sits off
+the ideal Bayer grid by a sub-pixel offset of its own. The block resamples every
+plane back onto the grid with steered polyphase filters on same-colour samples,
+then demosaics the result with gradient-weighted green and colour-difference red
+and blue. It takes one 12-bit pixel and returns one 36-bit RGB pixel in every
+cycle of a 1.125 GHz clock, with no backpressure. The ISP holds one block in
+each of its two camera pipes.
+
+The block is one flat level in ASAP7. The pixel datapath and its line buffer are
+on the switched supply VDD_PIX. The register bank, the output stage, the
+isolation clamps and the reset logic are on the always-on supply VDD, so the
+configuration survives a power-down and the pipe restarts without a software
+reload. The ports, registers and stream rules are specified in the *Binned
+demosaic interface*.
+
+1.2 Units
+---------
+
+The block contains the units below. Instance names are fixed, because the power
+intent, the floorplan scripts and the scan scripts find cells by them.
+
+=====================================  ==========================  =======  =======  ==========================================
+Instance                               Module                      Domain   Clock    Function
+=====================================  ==========================  =======  =======  ==========================================
+``u_pixel``                            ``pixel_domain``            VDD_PIX  clk      Wrapper of every switched unit
+``u_pixel.u_line_buffer``              ``line_buffer_controller``  VDD_PIX  clk      Input, line memories, column stream
+``u_pixel.u_line_buffer.u_memory[i]``  ``line_memory``             VDD_PIX  clk      Wrapper of one ``fakeram7_2048x39``
+``u_pixel.u_vertical``                 ``vertical_resampler``      VDD_PIX  clk      Five resampled rows for every column
+``u_pixel.u_horizontal``               ``horizontal_resampler``    VDD_PIX  clk      Horizontal pass and 5x5 neighbourhood
+``u_pixel.u_demosaic``                 ``edge_demosaic``           VDD_PIX  clk      Green, then red and blue
+``u_pixel.u_shadow``                   ``configuration_shadow``    VDD_PIX  clk      Frame-start copy of the configuration
+``u_pixel.u_gate_*``                   ``clock_gate``              VDD_PIX  clk      One clock gate for each pixel unit
+``u_registers``                        ``register_bank``           VDD      axi_clk  AXI4-Lite slave, registers, committed set
+``u_output``                           ``output_stage``            VDD      clk      Clamps, output registers, isolation logic
+``u_reset_core``, ``u_reset_axi``      ``reset_synchronizer``      VDD      both     Reset entry for clk and axi_clk
+=====================================  ==========================  =======  =======  ==========================================
+
+Each line memory wraps its macro as instance ``u_macro``, and each clock gate
+wraps ``ICGx1_ASAP7_75t_L`` as instance ``u_cell``. The gates are
+``u_gate_line_buffer``, ``u_gate_vertical``, ``u_gate_horizontal``,
+``u_gate_demosaic`` and ``u_gate_shadow``. Every unit has the ports ``clock``
+and ``reset`` (active high, synchronous, from the reset tree).
+
+1.3 Sizing parameter
+--------------------
+
+``TAPS`` is the number of resampler taps in each direction. The specification
+accepts 3 to 5, and the block is built with TAPS = 4. The table below shows what
+follows from each value. Throughput does not depend on it.
+
+=====  ===================  ==============================  ==========  ======
+TAPS   Vertical window      Vertical support (m)            Vertical    Macros
+                                                            kernels a
+                                                            plane
+=====  ===================  ==============================  ==========  ======
+3      9 rows, r-4..r+4     -1..1, centred                  1           8
+4      11 rows, r-5..r+5    -1..2 (down) or -2..1 (up)      2           10
+5      13 rows, r-6..r+6    -2..2, centred                  1           12
+=====  ===================  ==============================  ==========  ======
+
+The window holds 2*TAPS+3 rows, which are the live row and the 2*TAPS+2 stored
+rows. At TAPS = 4 only rows r-4..r+4 are used. The rest of this document
+describes the built size.
+
+2 Algorithm
+===========
+
+The algorithm below is the bit-exact definition that the RTL and the reference
+model both follow. Every intermediate value is an exact integer, and the
+datapath is sized so that none overflows.
+
+2.1 Notation
+------------
+
+The operators and functions below are used throughout.
+
+================  ==============================================================
+Symbol            Meaning
+================  ==============================================================
+``clamp(v)``      ``min(max(v, 0), 4095)``
+``clamp16(v)``    ``min(max(v, 0), 16)``
+``a >>> n``       Arithmetic shift of a signed value, which rounds toward minus
+                  infinity
+``a >> n``        Shift of a value that is never negative
+``abs(v)``        Absolute value
+``v[0]``          Bit 0 of the two's complement value, also for negative ``v``
+================  ==============================================================
+
+Pixels are 12-bit unsigned. The frame has width W (even, 16 to 4096) and
+height H (11 to 4096), both taken from the committed configuration. The raw
+binned frame is P(x, y) with column x = 0..W-1 and row y = 0..H-1.
+
+2.2 Extended frame and colour planes
+------------------------------------
+
+Positions outside the frame are mirrored about the first and last row or
+column, without repeating the edge sample::
+
+    mu_N(i) = -i            if i < 0
+            = 2(N-1) - i    if i > N-1
+            = i             otherwise
+
+    PE(x, y) = P(mu_W(x), mu_H(y))
+
+Mirroring keeps the parity of a position, so a mirrored sample has the colour
+of the site it stands in for. The plane of a position (x, y), extended
+positions included, is::
+
+    xo = x[0] ^ CFA_X
+    yo = y[0] ^ CFA_Y
+    p  = 2*yo + xo
+
+The planes are p = 0 for R, 1 for Gr (green on red rows), 2 for Gb (green on
+blue rows) and 3 for B.
+
+2.3 Vertical resampler
+----------------------
+
+For output row r, column x and neighbourhood row k = -2..2 the vertical
+resampler works on the same-colour samples of column x around row t = r + k::
+
+    t    = r + k
+    p    = plane(x, t)
+    S(m) = PE(x, t + 2m)
+
+The support of the programmed kernel is TAPS consecutive same-colour samples
+starting at ``m_lo``. At odd TAPS the support is centred on the target
+(``m_lo = -(TAPS-1)/2``) and each plane has one kernel. At even TAPS no centred
+support exists. A support that leaned outward at k = -2 or k = 2 would need a
+row beyond the window, and so another line memory, which the latency does not
+allow. Each support therefore leans toward row r:
+
+- k < 0 takes the down support, ``m_lo = -1`` (m = -1..2), kernel s = 1.
+- k > 0 takes the up support, ``m_lo = -2`` (m = -2..1), kernel s = 0.
+- k = 0 takes the down support when ``FV[p] >= 0`` and the up support otherwise.
+
+Each plane thus has two vertical kernels ``KV[p][s][i]`` (s = 0 up, s = 1
+down, i = 0..TAPS-1), each coefficient signed 10-bit. The offset ``FV[p]`` is
+signed 8-bit, in units of 1/256 of the same-colour pitch. The vertical output
+blends the programmed kernel with a linear step at the same phase::
+
+    prog    = (sum_i KV[p][s][i] * S(m_lo + i) + 128) >>> 8
+    f       = FV[p]
+    a       = abs(f)                               (0..128)
+    n       = +1 if f >= 0, else -1
+    lin     = S(0) + ((a * (S(n) - S(0)) + 128) >>> 8)
+    galong  = abs(PE(x, t+2) - PE(x, t-2))
+    gacross = abs(PE(x+2, t) - PE(x-2, t))
+    w       = clamp16(8 + ((gacross - galong) >>> SV))
+    V(x, r, k) = clamp(lin + ((w * (prog - lin) + 8) >>> 4))
+
+SV is STEER.V_SHIFT (0..15). The weight moves toward the linear step where the
+gradient along the filter axis is the larger one, so that an edge crossing the
+axis is interpolated linearly and does not ring. The along-axis gradient
+``GV(x, t) = galong`` (12-bit unsigned) is passed on to the horizontal
+resampler. Output row r uses raw rows r-4..r+4.
+
+2.4 Horizontal resampler
+------------------------
+
+The horizontal resampler filters the vertical results along the row. V is
+computed at every extended column from PE, so the column stream of section 3
+simply carries mirrored columns and no further edge rule is needed::
+
+    p    = plane(x, r + k)
+    T(m) = V(x + 2m, r, k)
+    m_lo = -1 (m = -1..2) if FH[p] >= 0, else -2 (m = -2..1)
+
+    prog    = (sum_i KH[p][i] * T(m_lo + i) + 128) >>> 8
+    f       = FH[p]
+    a       = abs(f)
+    n       = +1 if f >= 0, else -1
+    lin     = T(0) + ((a * (T(n) - T(0)) + 128) >>> 8)
+    galong  = abs(V(x+2, r, k) - V(x-2, r, k))
+    gacross = GV(x, r + k)
+    w       = clamp16(8 + ((gacross - galong) >>> SH))
+    H(x, r, k) = clamp(lin + ((w * (prog - lin) + 8) >>> 4))
+
+SH is STEER.H_SHIFT. Each plane has one horizontal kernel ``KH[p][i]``, which
+is applied to whichever support the sign of ``FH[p]`` selects. Note that the
+reset kernel (256 at i = 1) is the identity only for ``FH[p] >= 0``.
+
+With all offsets 0 and the reset kernels, V and H equal PE and the block
+performs the demosaic alone.
+
+2.5 Neighbourhood
+-----------------
+
+The demosaic of output pixel (c, r) works on the resampled 5x5 neighbourhood::
+
+    Z(dx, dy)  = H(c + dx, r, dy)          dx, dy = -2..2
+    C          = Z(0, 0)
+    p          = plane(c, r)
+    Gh(dx, dy) = (Z(dx-1, dy) + Z(dx+1, dy) + Z(dx, dy-1) + Z(dx, dy+1) + 2) >> 2
+
+``Gh`` is the green estimate at a non-green neighbour site.
+
+2.6 Green at red and blue sites
+-------------------------------
+
+At p = 0 or p = 3 green is the weighted mean of four directional estimates,
+each corrected by the second difference of the centre colour::
+
+    dv = 2C - Z(0,-2) - Z(0,2)
+    dh = 2C - Z(-2,0) - Z(2,0)
+    EN = 4 Z(0,-1) + dv        ES = 4 Z(0,1) + dv
+    EW = 4 Z(-1,0) + dh        EE = 4 Z(1,0) + dh
+
+    DN = abs(Z(0,-1) - Z(0,1)) + abs(C - Z(0,-2))
+    DS = abs(Z(0,-1) - Z(0,1)) + abs(C - Z(0,2))
+    DW = abs(Z(-1,0) - Z(1,0)) + abs(C - Z(-2,0))
+    DE = abs(Z(-1,0) - Z(1,0)) + abs(C - Z(2,0))
+
+    q_d   = min(D_d >> 4, 63)
+    w_d   = RW[q_d]
+    Es    = EN + ES + EW + EE
+    del_d = 4 E_d - Es
+    num   = sum_d w_d * del_d
+    den   = sum_d w_d                          (64..4096)
+
+The weighted sum is normalised by one reciprocal from a 128-entry table, in a
+correction form that keeps flat areas exact (all ``del_d = 0`` gives
+``G = (Es + 8) >> 4``)::
+
+    e    = floor(log2(den))                    (6..12)
+    idx  = ((den << (12 - e)) >> 5) & 127
+    corr = ((num >>> e) * RN[idx] + 32768) >>> 16
+    G    = clamp((Es + corr + 8) >>> 4)
+
+The two tables are constants of the RTL::
+
+    RW[q] = floor(1024 / (q + 1))                      q = 0..63
+    RN[i] = (floor(2^24 / (128 + i)) + 1) >> 1         i = 0..127, RN[0] = 65536
+
+2.7 Red and blue
+----------------
+
+Red and blue follow by colour difference against green::
+
+    p = 0 (R):   R = C
+                 B = clamp(G + ((sum_d (Z(d) - Gh(d)) + 2) >>> 2))
+    p = 3 (B):   B = C
+                 R = clamp(G + ((sum_d (Z(d) - Gh(d)) + 2) >>> 2))
+                 d = (-1,-1), (1,-1), (-1,1), (1,1)
+
+    p = 1 (Gr):  G = C
+                 R = clamp(C + ((Z(-1,0) - Gh(-1,0) + Z(1,0) - Gh(1,0) + 1) >>> 1))
+                 B = clamp(C + ((Z(0,-1) - Gh(0,-1) + Z(0,1) - Gh(0,1) + 1) >>> 1))
+    p = 2 (Gb):  G = C
+                 R = clamp(C + ((Z(0,-1) - Gh(0,-1) + Z(0,1) - Gh(0,1) + 1) >>> 1))
+                 B = clamp(C + ((Z(-1,0) - Gh(-1,0) + Z(1,0) - Gh(1,0) + 1) >>> 1))
+
+The output word is ``{R, G, B}``, with R in bits 35:24, G in 23:12 and B in
+11:0.
+
+3 Pipeline
+==========
+
+3.1 Column stream
+-----------------
+
+Data flows through the units as a column stream. For output row r the line
+buffer controller emits the extended columns x = -8..W+7, one a cycle and
+without gaps, W+16 columns in all. Each column carries 2*TAPS+3 = 11 raw rows,
+slot n holding PE(x, r-5+n). Row mirroring is done by the choice of macro, and
+column mirroring by the order of reads (extended column x reads raw column
+mu_W(x)). At TAPS = 4 slots 0 and 10 are not used and may be driven 0.
+
+Let t_in(c, y) be the cycle in which input pixel (c, y) is on the port. Rows
+y > H-1 are flush lines at the virtual times t_in(0, H-1) + (y-H+1)L + c.
+Extended column x of output row r is emitted at::
+
+    t_in(0, r+5) + x + 8 + S
+
+where S is the controller's constant START_OFFSET. S may be negative, because
+at TAPS = 4 every row that output row r uses is already stored when row r+5
+starts, and the controller predicts that start from the measured line period L.
+Flush lines use the same timer.
+
+Every stage carries its data with the sideband ``*_valid``, ``*_first`` and
+``*_last`` (first and last column of the stage's range), ``*_column_odd``
+(x[0] ^ CFA_X), ``row_odd`` (r[0] ^ CFA_Y), ``row_first`` (r = 0) and
+``row_last`` (r = H-1). Datapath flops have no reset, while valid and control
+flops are reset.
+
+3.2 Stage contracts
+-------------------
+
+Each stage consumes a column range and emits a smaller one, as the table below
+shows. Its latency is a localparam of its file.
+
+==========================  =============  ================  =======  =================================
+Stage                       Output         Columns emitted   Latency  Counted from
+==========================  =============  ================  =======  =================================
+``line_buffer_controller``  ``column_*``   x = -8..W+7       S        Formula of section 3.1
+``vertical_resampler``      ``sample_*``   x = -6..W+5       LV       Raw column x+2 entering
+``horizontal_resampler``    ``window_*``   c = 0..W-1        LH       V column c+6 entering
+``edge_demosaic``           ``pixel_*``    c = 0..W-1        LD       Its neighbourhood entering
+``output_stage``            ``pix_out_*``  c = 0..W-1        LO       The demosaic output
+==========================  =============  ================  =======  =================================
+
+The vertical resampler needs raw columns x-2..x+2 for V(x), because of its
+across-axis gradient. The horizontal resampler computes H for x = -2..W+1 from
+V at x-4..x+4 and keeps a 5-column window, from which it emits the 5x5
+neighbourhood of every output column. ``sample_data`` slot n holds V at
+k = n-2, ``sample_gradient`` slot n holds GV(x, r+n-2), and ``window_data``
+index (dy+2)*5 + (dx+2) holds Z(dx, dy). Each stage flags ``*_first`` and
+``*_last`` on the ends of its range. The demosaic flags ``pixel_sof`` at
+(0, 0), ``pixel_eol`` at c = W-1 and ``pixel_eof`` at (W-1, H-1).
+
+3.3 Latency
+-----------
+
+Output pixel (c, r) leaves at t_in(c, r+TAPS+1) + D, which is TAPS+1 line
+periods plus a constant D after input pixel (c, r) arrived. The exact
+rule at the ports is given in the *Binned demosaic interface*, section 2.4. From
+the column stream and the stage contracts::
+
+    D = 16 + S + LV + LH + LD + LO
+
+D must be the same for every pixel of every frame and at most 36 cycles (the
+specification's limit). The testbench measures it and reports it as
+``FIGURE latency_extra_cycles``. The other documents refer to the value given
+here.
+
+The latency constant is **D = 33 cycles**.
+
+It rests on the stage budgets below, which give S = -3 with LV = 5, LH = 5,
+LD = 8 and LO = 2.
+
+==========================================================================  ======
+Stage                                                                       Cycles
+==========================================================================  ======
+Input register and pair packing                                             1
+Read issue, macro read, capture at the channel, transport to the window     4
+Horizontal reach (two neighbourhood columns, two same-colour taps, the      8
+steering gradient column)
+Vertical resampler                                                          5
+Horizontal resampler                                                        5
+Demosaic                                                                    8
+Seam crossing, clamp and output register                                    2
+Total                                                                       33
+==========================================================================  ======
+
+The total leaves 3 cycles below the limit.
+
+3.4 Line buffer
+---------------
+
+The line buffer has 2*TAPS+2 = 10 macros ``fakeram7_2048x39``, one binned row
+each. Word j holds pixels 2j (bits 11:0) and 2j+1 (bits 23:12), and bits 38:24
+are written 0 and never read, so a macro holds a row of up to 4096 pixels. The
+macro registers its read data, which is valid after the edge that sampled
+``ce_in = 1`` with ``we_in = 0``.
+
+Row y of a frame is kept in macro y mod 10, so the map from rows to macros
+rotates by one at every line. The macros share one address. Read slots and
+write slots alternate relative to the start of each line. In a read slot every
+macro is read at word j, and in the next slot the incoming pair for word j is
+written into macro (row mod 10), which holds the oldest row. The read-data
+registers at the macro outputs load only in read slots, because the kit model
+drives unknown data in a cycle with ``ce_in`` low.
+
+After the last input row the controller runs TAPS+1 = 5 flush lines at the
+measured line period, reading the macros without writing, so the last rows
+leave with the same latency as the others.
+
+The kit's simulation model of the macro ORs a write into the old word. The
+project's simulations therefore use a write-replacing model with the same
+module name, ports and timing.
+
+3.5 Frame control
+-----------------
+
+The controller accepts a ``pix_in_sof`` when ENABLE is 1 and the committed
+geometry is legal at that clk edge. ENABLE is sampled directly at every
+``pix_in_sof``, without a commit, so a reset of the register bank alone stops
+the pipe after the current frame. A frame start while ENABLE is 0 is ignored,
+and the frame in progress, flush included, still completes.
+
+An accepted frame start raises ``frame_start`` for one cycle, which loads the
+shadow and sets busy. ``frame_active`` stays high until the last column of the
+last flush line is emitted, or until the frame is dropped. Busy is cleared when
+``pixel_eof`` leaves the demosaic, or 64 cycles after ``frame_active`` falls
+without an eof, which is longer than any pixel stays in the pipe.
+
+The controller expects the first pixel of each line exactly L cycles after the
+previous line start, with L measured between rows 0 and 1. A line that has not
+started by then, or a row 1 that has not started within 65535 cycles of row 0,
+is overdue. The frame then ends with LINE_PERIOD, no further output of it is
+started, and busy falls after the drain. A sensor that stops in mid-frame
+therefore releases ``pwr_pix_busy`` within one line period and the drain. The
+other stream errors and their handling are given in the *Binned demosaic
+interface*, section 2.2.
+
+Each error and the frame start leave ``u_pixel`` as a pulse two clk cycles
+long, so exactly one axi_clk edge samples it.
+
+3.6 Configuration
+-----------------
+
+Software writes the configuration registers and then writes COMMIT, which
+copies them into the committed set. The committed set is a group of always-on
+axi_clk flops in ``u_registers``, reset by ``axi_rst_n`` to the register
+defaults. The shadow ``u_shadow`` copies the committed set at every accepted
+frame start and is the only source of configuration for the datapath. It needs
+no reset. Because the shadow loads from the committed set alone, a frame after
+a pixel reset or a power-up runs with the last committed configuration and
+never with registers that were written but not committed. Frame acceptance
+uses the committed geometry in the cycle of ``pix_in_sof``, and the shadow's
+outputs are valid from the cycle after ``frame_start``.
+
+The committed set and the shadow share the layout of the bus
+``configuration[579:0]`` (CONFIG_BITS = 100 + 120*TAPS) given below.
+
+==================  ===================  ==========================================
+Bits                Field                Packing
+==================  ===================  ==========================================
+12:0                WIDTH
+25:13               HEIGHT
+26                  CFA_X
+27                  CFA_Y
+31:28               V_SHIFT
+35:32               H_SHIFT
+67:36               Vertical offsets     FV[p] at p*8 +: 8
+99:68               Horizontal offsets   FH[p] at p*8 +: 8
+100 +: 80*TAPS      Vertical kernels     KV[p][s][i] at ((p*2+s)*TAPS+i)*10 +: 10
+420 +: 40*TAPS      Horizontal kernels   KH[p][i] at (p*TAPS+i)*10 +: 10
+==================  ===================  ==========================================
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+The block has the two clocks below. Both are created on their ports and timed
+together, because the chip's clock controller divides ``axi_clk`` from ``clk``
+and keeps the two in phase. Every axi_clk edge is therefore also a clk edge.
+
+=========  ======================  ==================================  ==========
+Clock      Functional period       Logic                               Scan shift
+=========  ======================  ==================================  ==========
+clk        889 ps (1.125 GHz)      Pixel pipe, output stage,           10 ns
+                                   isolation, core resets
+axi_clk    1778 ps (562.5 MHz)     Register bank and committed set     10 ns
+=========  ======================  ==================================  ==========
+
+The clock uncertainty is 27 ps for setup and 8 ps for hold. Setup is met at the
+slow corner (SS, 0.63 V, 100 C) with on-chip variation, and hold at the slow
+and fast corners.
+
+4.2 Port budgets
+----------------
+
+Each port is constrained against the clock that launches or captures it, as
+listed below. The AXI4-Lite ports are timed against ``axi_clk``.
+
+==============================  ========  ============  =============
+Ports                           Clock     Input delay   Output delay
+==============================  ========  ============  =============
+``pix_in_*``                    clk       355 ps
+``pix_out_*``                   clk                     400 ps
+``axi_*``                       axi_clk   980 ps        980 ps
+``pwr_iso_en``                  clk       445 ps
+``pwr_pix_rst_n``               clk       445 ps
+``pwr_pix_busy``                clk                     400 ps
+``rst_n``, ``axi_rst_n``        none      asynchronous
+``scan_*`` in shift             both      50%           50%
+==============================  ========  ============  =============
+
+4.3 Modes
+---------
+
+Three modes are signed off, with the case analysis below.
+
+=======  ============================================  =============================
+Mode     Case analysis                                 Meaning
+=======  ============================================  =============================
+func     ``scan_en = 0``, ``pwr_iso_en`` free with     Pixel domain on
+         its 445 ps input delay
+iso      ``scan_en = 0``, ``pwr_iso_en = 1``           Pixel domain off and isolated
+shift    ``scan_en = 1``, ``pwr_iso_en = 0``,          Scan shift
+         both clocks at 10 ns
+=======  ============================================  =============================
+
+``pwr_iso_en`` is left free in func so that its path to the clamps,
+``iso_hold`` and the output registers is timed.
+
+4.4 Crossings
+-------------
+
+Paths between clk and axi_clk are timed as synchronous paths. The committed
+set reaches the shadow in one clk period. The pixel-domain events to the
+register bank are two clk cycles long, and ``pwr_pix_busy`` and the clamp state
+are read by the bank as levels. ``rst_n`` and ``axi_rst_n`` are asynchronous
+and enter only through the reset synchronizers. ``pwr_iso_en`` and
+``pwr_pix_rst_n`` are synchronous to clk.
+
+5 Resets
+========
+
+5.1 Structure
+-------------
+
+Each asynchronous reset enters a ``reset_synchronizer``. It contains two
+synchronizing flops, asserted asynchronously and released by the clock,
+followed by two plain flops on the same clock. Every synchronous reset of the
+domain is driven from the second plain flop. The plain flops make the assertion
+synchronous as well as the release, so every flop of the domain takes the
+reset at the same edge. An asynchronously asserted reset that drove
+synchronous-reset flops directly could be taken by some flops and not by
+others in its first cycle (a commit flop missing the edge while the kernel
+flops clear).
+
+``u_reset_core`` serves clk and drives the always-on clk logic and the pixel
+reset root. ``u_reset_axi`` serves axi_clk and drives the register bank and the
+committed set. ``pwr_pix_rst_n`` is synchronous and is registered on entry by
+an always-on flop.
+
+The pixel reset root is an always-on clk flop, asserted by the core reset, by
+``pwr_pix_rst_n`` low or by the isolation sequencer (section 6.3). It drives one
+register stage inside ``u_pixel`` on the ungated clock, which drives the units,
+so the pixel reset tree is two flops deep. Every pixel flop resets
+synchronously, so the pixel clock gates are enabled while the pixel reset is
+asserted and for the depth of the tree after it.
+
+5.2 Minimum lengths
+-------------------
+
+Each reset must be held low for at least the length below.
+
+=================  ========  ==================  ==============================================
+Reset              Clock     Minimum             Clears
+=================  ========  ==================  ==============================================
+``rst_n``          clk       8 clk cycles        Always-on clk logic, and the pixel domain
+                                                 through the root
+``axi_rst_n``      axi_clk   4 axi_clk cycles    Register bank, committed set, AXI handshake
+``pwr_pix_rst_n``  clk       4 clk cycles        Pixel domain
+=================  ========  ==================  ==============================================
+
+A synchronous flop needs one edge with its reset asserted. The synchronizing
+flops assert at once and release two edges late, and every later flop delays
+both edges alike, so a reset is stretched on its way in and never shortened.
+Held for 8 cycles, ``rst_n`` keeps the always-on clk logic in reset for at
+least 10 edges, starting at the third edge after the assertion, and the pixel
+units for as many, starting at the fifth. The pixel clock gates open on the
+root, one edge before the units' reset arrives, so every pixel flop sees
+gated edges during its reset. ``axi_rst_n`` holds the register bank, the
+committed set and the AXI handshake flops for at least 6 axi_clk edges, more
+than the one cycle that any of them needs. ``pwr_pix_rst_n`` passes its entry
+flop, the root and the tree stage with its length unchanged.
+
+5.3 Reset of one domain alone
+-----------------------------
+
+A reset of one domain leaves the others running, with the outcome below.
+
+===================  ===========================================  ==========================================
+Reset alone          Effect                                       After the release
+===================  ===========================================  ==========================================
+``rst_n``            Output stage, ``iso_hold`` (set to 1) and    The sequencer resets the pixel domain
+                     the pixel domain are reset, and the pixel    again and opens the clamps (section 6.3).
+                     outputs are clamped. The register bank,      The next accepted frame start loads the
+                     ENABLE, the committed set and STATUS keep    shadow from the committed set.
+                     their contents.
+``axi_rst_n``        The register bank and the committed set      ENABLE reads 0, so the next frame start
+                     return to their defaults, and STATUS and     is ignored. The pipe finishes the frame in
+                     PENDING clear. No AXI transfer is accepted,  flight, flush included, with its shadow.
+                     and events in this time are lost.
+``pwr_pix_rst_n``    The pixel domain is reset. A frame in        The next accepted frame start loads the
+                     flight stops, the output falls to zero       shadow from the committed set. The rest of
+                     without an eol and busy falls. The           the interrupted frame arrives as stray
+                     register bank and ``iso_hold`` keep their    pixels.
+                     state.
+===================  ===========================================  ==========================================
+
+6 Power and isolation
+=====================
+
+6.1 Domains
+-----------
+
+The power intent places ``u_pixel`` in domain PD_PIX on VDD_PIX, which is
+switched off-die, and everything else in the always-on domain on VDD, with a
+common VSS. The pixel domain is a region with its own grid. The always-on
+domain is a full-height strip at the east edge with its own grid.
+
+6.2 Clamps
+----------
+
+Every signal from ``u_pixel`` into always-on logic passes a clamp in
+``u_output``. That covers the pixel outputs, the six event pulses, busy and the
+16 pixel scan chain outputs. A clamp is a plain AND gate with the inverse of
+the clamp enable::
+
+    clamp_enable = pwr_iso_en | (iso_hold & ~scan_en)
+
+The clamps hold every pixel-domain output at zero, valid included, while the
+enable is high. The ``scan_en`` term keeps ``iso_hold`` from closing the clamps
+on the pixel scan outputs while they shift. Configuration, ENABLE, the pixel
+reset and the scan inputs flow into ``u_pixel`` without clamps. STATUS.ISOLATED
+reads the clamp enable.
+
+6.3 Isolation hold and sequencer
+--------------------------------
+
+``iso_hold`` is an always-on clk flop whose reset value is 1. It is set in
+every cycle in which ``pwr_iso_en`` is 1. When ``pwr_iso_en`` is 0 and
+``iso_hold`` is 1, the sequencer asserts the pixel reset itself for 8 cycles.
+It clears ``iso_hold`` once every pixel reset source (core reset,
+``pwr_pix_rst_n`` and the sequencer) has been released for the tree depth plus
+two, 4 cycles. If ``pwr_iso_en`` rises again first, the sequence starts anew at
+the next release.
+
+The clamps therefore open only after the whole domain has been reset with
+isolation low, whatever the order of isolation release and external reset,
+including a reset held across the release and no external reset at all. The
+same sequence runs after ``rst_n``, because ``iso_hold`` resets to 1.
+
+6.4 Busy
+--------
+
+``pwr_pix_busy`` is high from an accepted ``pix_in_sof`` until the last pixel
+of that frame has left ``u_output``, or until a dropped frame has drained. The
+power controller raises ``pwr_iso_en`` only while it is low, so an idle camera
+never cuts off the last TAPS+1 rows of a frame. It is a pixel-domain signal
+behind a clamp and reads 0 while the domain is isolated. Its port timing is
+given in the *Binned demosaic interface*, section 4.
+
+6.5 Power-down and power-up
+---------------------------
+
+To power the pixel domain down, the power controller waits until
+``pwr_pix_busy`` is low and no frame start is due (camera idle or ENABLE 0),
+raises ``pwr_iso_en`` and then drops VDD_PIX. The clamps close in the cycle in
+which ``pwr_iso_en`` rises, and ``iso_hold`` is set.
+
+To power up, it restores VDD_PIX, waits for the rail, and lowers
+``pwr_iso_en``. The sequencer resets the domain and opens the clamps as in
+section 6.3. The next accepted frame start loads the shadow from the committed
+set, so no software reload is needed. ``pwr_pix_rst_n`` is not required, and
+every use of it is covered by the orders below.
+
+=====================================================  ===============================================
+Order                                                  Outcome
+=====================================================  ===============================================
+No external reset                                      The sequencer resets the domain, and the clamps
+                                                       open about 8 + 4 cycles after ``pwr_iso_en``
+                                                       falls.
+``pwr_pix_rst_n`` pulsed during isolation              The domain is reset if powered. The sequencer
+                                                       resets it again after the release.
+``pwr_pix_rst_n`` held across the release              The clamps open 4 cycles after the later of the
+                                                       sequencer pulse and ``pwr_pix_rst_n``.
+``pwr_pix_rst_n`` pulsed before the clamps open        The opening waits until 4 cycles after its
+                                                       release.
+``pwr_pix_rst_n`` pulsed after the clamps open         A pixel reset alone (section 5.3). The clamps
+                                                       stay open.
+``rst_n`` during isolation or the sequence             ``iso_hold`` is 1, and the sequence runs after
+                                                       the core reset is released.
+``pwr_iso_en`` raised again during the sequence        The clamps stay closed, and the sequence runs
+                                                       again at the next release.
+``pwr_iso_en`` raised while a frame is in flight       Not allowed. The output is cut to zero at once,
+                                                       and the pipe is reset at the release.
+=====================================================  ===============================================
+
+Status events and the frame-start event raised while the clamps are closed do
+not reach the register bank.
+
+6.6 Clock gates
+---------------
+
+Each pixel unit has its own clock gate (``clock_gate`` around
+``ICGx1_ASAP7_75t_L``, test enable from ``scan_en``), so an idle pipe stops its
+clock. A gate is enabled while a frame, its flush or its drain runs, while the
+pixel reset is asserted and for the tree depth after it. The reset tree, the
+input register and the frame detector run on the ungated clock. The line buffer
+controller's data-only registers use the gated clock.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The die is a 3:2 rectangle with its long side east-west, sized for 54%
+starting utilization (section 9.1). The pixel datapath flows from west to east.
+Signal routing uses M1 to M7, and M8 and M9 carry power only.
+
+7.2 Macro row
+-------------
+
+The ten macros stand upright in one row along the north edge of the core,
+flush with it, in five facing pairs. The west macro of each pair is mirrored
+(MY), so the pin edges of a pair face a shared 12 um channel, and pairs stand
+back to back. The row spans about 271 um from the west end of the core. The
+read pins (``rd_out[23:0]``) lie in the lowest 41 um of each pin edge, next to
+the logic band. The channels carry the read, write and address buses and take
+only buffers (soft blockage). Each read bus is registered at its channel's
+mouth.
+
+7.3 Logic band
+--------------
+
+A logic band about 54 um high runs the full width of the pixel region below the
+macros. The input register and the write packer sit at its west end. The
+window and the vertical resampler sit in the middle of the band, under the
+third pair, so that the ten read buses converge from both sides. The
+horizontal resampler and the demosaic follow to the east, and the pixel region
+ends at the seam. The read buses converge on the window where the coefficient
+multiplexers of the multipliers also sit, which is the first place to expect
+congestion.
+
+7.4 Always-on strip
+-------------------
+
+The always-on domain is the east 30 um of the die, full height. The clamps are
+placed along its west side and the output registers near the east pins, with
+the register bank, the committed set, the reset synchronizers and the
+isolation logic in the rest of the strip. Every output path crosses the seam
+into the strip through the clamps, while about 600 configuration bits cross it
+westward.
+
+7.5 Pins
+--------
+
+The ports are placed by interface on the edges below.
+
+===================  ===================================================  =============================
+Interface            Ports                                                Edge
+===================  ===================================================  =============================
+Pixel input          ``pix_in_*``                                         West, level with the band
+Pixel output         ``pix_out_*``                                        East, level with the band
+AXI4-Lite            ``axi_*``                                            South, inside the strip
+Power control        ``pwr_iso_en``, ``pwr_pix_rst_n``, ``pwr_pix_busy``  South, inside the strip
+Clocks and resets    ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``       South, inside the strip
+Scan                 ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``   North, inside the strip
+===================  ===================================================  =============================
+
+7.6 Power grid and bumps
+------------------------
+
+The package places a bump array at 50 um pitch over the block. One bump column
+is centred on the always-on strip and carries VDD only. The other columns
+follow westward every 50 um, in rows centred on the die, and alternate VDD_PIX
+and VSS as a checkerboard. Each rail is fed only from its own bumps.
+
+Each domain has its own grid. Rails are on M1 and M2, straps on M5 and M6 and
+the top mesh on M8 and M9. The macros' M4 supply pins join M5 straps over them
+and connect to VDD_PIX. VSS straps on M8 cross the seam, so that the ground is
+one net in metal, while the VDD_PIX and VDD straps stop at the seam. The
+checkerboard gives each rail of the pixel region half the bump density, so the
+grid is checked by static analysis with the bump sources from the first placed
+run onwards.
+
+7.7 Clock tree
+--------------
+
+Both clock pins are in the south of the always-on strip. The tree must respect
+the points below.
+
+- Clock and repair buffers inserted in the pixel region join PD_PIX and
+  VDD_PIX. Always-on buffers must not be placed inside the region.
+- The pixel clock gates are placed inside the pixel region.
+- The macro clock pins sit at the top of each pin edge, about 160 um above the
+  band, while the macros' address and data pins need 50 ps of hold. The macro
+  clocks must be balanced against the band's launching flops, or the hold
+  fixed on the channel buses.
+- The registers on port paths must be clocked within 30 ps of the mean, though
+  the input pins are at the west edge, the output pins at the east edge and the
+  clock pins in the south of the strip.
+- The clk and axi_clk trees are balanced against each other, because the
+  committed set, the events and the busy level cross between them as
+  synchronous paths.
+- ``scan_en`` drives the test enable of the clock gates and gets a buffer tree
+  of its own.
+
+8 Scan
+======
+
+Scan flops replace plain ones after the floorplan and are stitched by location
+after the first global placement. Chains stay within one domain and one clock,
+and no chain holds more than 500 flops. The chains are allotted as below.
+
+===========  ========  ===========  ==================================================
+Chains       Domain    Clock        Logic
+===========  ========  ===========  ==================================================
+0..15        VDD_PIX   clk (gated)  Pixel domain
+16..18       VDD       axi_clk      Register bank and committed set
+19           VDD       clk          Output stage, isolation logic, pixel reset root
+===========  ========  ===========  ==================================================
+
+In the RTL each ``scan_in[i]`` is wired straight to ``scan_out[i]``, and the
+pixel chains pass through ``u_pixel`` and their clamps. The layout stitches the
+chains in between. The ASAP7 scan flop has only an inverted output and no
+asynchronous reset, so the logic uses synchronous resets and only the reset
+synchronizers' flops stay off the chains. The scan ports stand in the RTL so
+that the RTL, the netlist and the abstract agree.
+
+9 Sizes and margins
+===================
+
+9.1 Area and outline
+--------------------
+
+The ten macros cover 10 x 20.33 um x 166.6 um = 33,870 um2. The logic is
+estimated at 6,500 um2 for about 54,000 cells (section 9.5), about 0.12 um2 a
+cell. At 54% utilization the core takes (33,870 + 6,500) / 0.54 = 74,760 um2,
+which at 3:2 is about 335 by 223 um. With the core margin the die is about 340
+by 227 um. The outline is recomputed from the first synthesized area by the
+same rule.
+
+The macro row spans ten macro widths (203 um), five 12 um channels (60 um) and
+the joints between pairs, about 271 um in all. The logic band takes the core
+height less the macro height and its keep-out, about 54 um. The always-on
+strip of 30 um by 227 um (6,810 um2) holds the register bank and the output
+stage, about 4,100 cells and under 1,000 um2 even at flop-heavy cell sizes, so
+the strip width is set by its pins and the seam crossing rather than by its
+area.
+
+The south edge carries 113 ports inside the 30 um strip (106 AXI4-Lite, 3 power
+control, 4 clock and reset), a pitch of about 0.27 um, which is more than five
+tracks of the vertical pin layer (48 nm pitch). The north edge carries the 41
+scan ports in the same width.
+
+9.2 Bumps
+---------
+
+The bump grid follows from the die. The always-on column is centred 15 um from
+the east edge. Six more columns fit westward at 50 um, and four rows fit in the
+227 um height, centred on the die. That gives 4 VDD bumps over the strip and 24
+bumps over the pixel region, 12 VDD_PIX and 12 VSS. The counts are recomputed
+with the die.
+
+9.3 Timing budgets
+------------------
+
+The clock period of 889 ps less 27 ps of uncertainty leaves 862 ps for a clk
+path. Cells and wires are derated by 5%, and the macro by 10%, because its
+model is typical only. The budgets below follow.
+
+=======================================================  ====================================================
+Path                                                     Budget
+=======================================================  ====================================================
+Macro clock to read data to the channel register         240 ps in the macro (218 ps typical plus 10%,
+                                                         estimate), the rest of 862 ps for about 80 um of
+                                                         wire and the register setup
+Multiplier                                               Two pipeline stages, coefficient selected a cycle
+                                                         ahead
+Committed set to the shadow                              One clk period across about 300 um
+``pwr_iso_en`` to the clamps, ``iso_hold`` and the       862 - 445 = 417 ps
+output registers
+``pwr_pix_rst_n`` to its entry flop                      862 - 445 = 417 ps
+``pix_in_*`` to the input register                       862 - 355 = 507 ps
+Output register to ``pix_out_*``                         862 - 400 = 462 ps
+AXI inputs to the first register, and the last           1778 - 27 - 980 = 771 ps
+register to the AXI outputs
+=======================================================  ====================================================
+
+9.4 Power and IR drop
+---------------------
+
+Peak power is a 4K120 stream of noise-like texture that toggles every tap. The
+macros have no power model, so each is counted at 1.5 mW at full rate, 15 mW
+for the ten (estimate, resting on the typical-only macro model). The kit's
+Liberty view of the macro carries a placeholder clock energy of 1.345 pJ an
+edge, about 3 mW at 1.125 GHz, and sign-off adds ``macro_mw`` to whatever the
+view gives. The build therefore makes a run-time copy of the view with its
+power groups removed and its timing unchanged, which the flow and sign-off
+read, and the 1.5 mW is counted through ``macro_mw`` alone.
+
+The static IR drop may reach 3% at 1.25 times peak power. The drop is linear in
+current, so the limit at the measured peak workload is 3% / 1.25 = 2.4%, and
+the grid aims at 1.8%. The drop figures of the macro row rest on the 1.5 mW
+estimate.
+
+9.5 Cells
+---------
+
+The cell count at TAPS = 4 is estimated at 54,000, split as below.
+
+=======================  ======
+Unit                     Cells
+=======================  ======
+Vertical resampler       19,000
+Horizontal resampler     17,000
+Demosaic                 9,000
+Line buffer controller   3,000
+Shadow and control       2,000
+Register bank            3,500
+Output stage             600
+=======================  ======
+
+Each resampled sample takes TAPS kernel products, one for the linear step and
+one for the blend, and each column needs five vertical and five horizontal
+samples, 60 multipliers at TAPS = 4. The demosaic adds five, for the four
+weights and the reciprocal. The planned size in the limits file is 100,000
+cells, twice the estimate, because synthesis settings alone move the count by
+half, and sign-off accepts up to 1.5 times that in the synthesized netlist.
+TAPS is held against the first synthesized count. SLVT cells are kept to at
+most 28% of the total, with LVT as the main flavour.
+
+The register bank holds the 580 configuration bits twice (registers and
+committed set) besides its interface, about 1,200 flops, and therefore takes
+three scan chains of at most 500 flops.
+
+9.6 Stream rate
+---------------
+
+The column stream of a row is W+16 columns long, one a cycle, so the line
+period must be at least W+16 cycles. A frame takes (H-1)L for its rows and at
+least 7L from the first pixel of the last row to the next frame start, so the
+frame period is at least (H+6)L. For 3840 x 2160 at 120 frames/s the clock
+gives 1.125e9 / 120 = 9,375,000 cycles a frame, which allows L up to
+9,375,000 / 2166 = 4,328 cycles against a minimum of 3,856. The latency is then
+5 x 4,328 + D cycles, about 19.3 us.
+
+The testbench reports the throughput as ``FIGURE pixels_per_cycle``, the
+smallest over the workload's output lines of a line's pixels divided by the
+cycles from its first to its last pixel, both counted
+(``t_last - t_first + 1``). It must be 1.
