@@ -1,0 +1,336 @@
+=========================
+Binned demosaic interface
+=========================
+
+1 Ports
+=======
+
+The block takes a binned Bayer stream of one 12-bit pixel a cycle on ``clk``,
+returns one 36-bit RGB pixel a cycle, and is configured over AXI4-Lite on
+``axi_clk``. All ports are listed below.
+
+===================  ===  =====  ========  ===============================  ===============================================
+Name                 Dir  Width  Clock     Reset value or behaviour         Description
+===================  ===  =====  ========  ===============================  ===============================================
+``clk``              in   1                                                 Core clock, 889 ps
+``axi_clk``          in   1                                                 Register clock, ``clk`` divided by 2, in phase
+``rst_n``            in   1      async     Active low                       Core reset (always-on clk logic and pixel
+                                                                            domain)
+``axi_rst_n``        in   1      async     Active low                       Register bank and committed set reset
+``pix_in_valid``     in   1      clk       Ignored in pixel reset           Pixel on ``pix_in_data``
+``pix_in_sof``       in   1      clk       Ignored in pixel reset           First pixel of a frame
+``pix_in_eol``       in   1      clk       Ignored in pixel reset           Last pixel of a line
+``pix_in_data``      in   12     clk                                        Binned pixel, unsigned
+``pix_out_valid``    out  1      clk       0 in reset and isolation         RGB pixel on ``pix_out_data``
+``pix_out_sof``      out  1      clk       0 in reset and isolation         Output pixel (0, 0)
+``pix_out_eol``      out  1      clk       0 in reset and isolation         Last pixel of an output line
+``pix_out_data``     out  36     clk       0 whenever ``pix_out_valid``     R in 35:24, G in 23:12, B in 11:0
+                                           is 0
+``axi_awvalid``      in   1      axi_clk                                    Write address valid
+``axi_awready``      out  1      axi_clk   0 in bank reset                  Write address ready
+``axi_awaddr``       in   12     axi_clk                                    Write byte address
+``axi_wvalid``       in   1      axi_clk                                    Write data valid
+``axi_wready``       out  1      axi_clk   0 in bank reset                  Write data ready
+``axi_wdata``        in   32     axi_clk                                    Write data
+``axi_wstrb``        in   4      axi_clk                                    Byte strobes
+``axi_bvalid``       out  1      axi_clk   0 in bank reset                  Write response valid
+``axi_bready``       in   1      axi_clk                                    Write response ready
+``axi_bresp``        out  2      axi_clk   Always 00                        OKAY
+``axi_arvalid``      in   1      axi_clk                                    Read address valid
+``axi_arready``      out  1      axi_clk   0 in bank reset                  Read address ready
+``axi_araddr``       in   12     axi_clk                                    Read byte address
+``axi_rvalid``       out  1      axi_clk   0 in bank reset                  Read data valid
+``axi_rready``       in   1      axi_clk                                    Read data ready
+``axi_rdata``        out  32     axi_clk   Defined only with RVALID         Read data
+``axi_rresp``        out  2      axi_clk   Always 00                        OKAY
+``pwr_iso_en``       in   1      clk                                        Isolation enable, closes the clamps at once
+``pwr_pix_rst_n``    in   1      clk       Active low, synchronous          Pixel domain reset
+``pwr_pix_busy``     out  1      clk       0 in core reset, pixel reset     A frame is in the pipe
+                                           and isolation
+``scan_en``          in   1      shift                                      Scan shift enable, clock gate test enable
+``scan_in``          in   20     shift                                      Chains 0..15 pixel, 16..18 register bank,
+                                                                            19 always-on clk logic
+``scan_out``         out  20     shift     Chains 0..15 read 0 while the    Chain outputs
+                                           clamps are closed
+===================  ===  =====  ========  ===============================  ===============================================
+
+The minimum length of each reset and the effect of a reset of one domain alone
+are given in the *Binned demosaic specification*, sections 5.2 and 5.3. No
+port accepts a transfer while the logic behind it is in reset.
+
+2 Pixel stream
+==============
+
+2.1 Input
+---------
+
+A pixel is taken in every cycle in which ``pix_in_valid`` is high.
+``pix_in_sof`` and ``pix_in_eol`` are sampled only with ``pix_in_valid``. A
+legal stream follows the rules below, where W and H are the committed
+GEOMETRY.WIDTH and GEOMETRY.HEIGHT.
+
+=======================  ==========================================================
+Item                     Rule
+=======================  ==========================================================
+Width W                  Even, 16 to 4096
+Height H                 11 to 4096
+Line                     ``pix_in_valid`` high for exactly W consecutive cycles,
+                         ``pix_in_eol`` on the last pixel
+Frame start              ``pix_in_sof`` on the first pixel of row 0 only
+Line period L            First pixel to the next first pixel, constant within a
+                         frame, W+16 <= L <= 65535
+Vertical blanking        Next ``pix_in_sof`` at least 7L after the first pixel
+                         of row H-1 (six blank line periods)
+=======================  ==========================================================
+
+A frame start is accepted when ENABLE is 1 and the committed geometry is legal.
+A ``pix_in_sof`` while ENABLE is 0 is ignored without an error, and a frame in
+progress, flush included, still completes.
+
+2.2 Stream errors
+-----------------
+
+A stream that breaks a rule sets a sticky bit in STATUS, as listed below. One
+frame can set several bits.
+
+===  ===============  ======================================================  ==============================================
+Bit  Name             Condition                                               Action
+===  ===============  ======================================================  ==============================================
+0    ``SOF_EARLY``    ``pix_in_sof`` with ENABLE 1 while a frame is open      The open frame is dropped at once. The new
+                      (rows still due) or in its flush                        frame is accepted if its geometry is legal.
+1    ``LINE_LENGTH``  ``pix_in_valid`` falls before ``pix_in_eol``,           The frame is dropped, and the block waits for
+                      ``pix_in_eol`` at a count other than W, or more than    the next ``pix_in_sof``.
+                      W pixels
+2    ``LINE_PERIOD``  A line starts at a time other than L after the          The frame is dropped. An overdue line is found
+                      previous line start, L < W+16, no row 1 within 65535    L cycles after the previous line start at the
+                      cycles of row 0, or a line is overdue (no first pixel   latest, so a sensor that stops ends the frame
+                      exactly L cycles after the previous line start)         then.
+3    ``STRAY``        ``pix_in_valid`` without ``pix_in_sof`` while no        The pixel is ignored.
+                      frame is open for input
+4    ``CONFIG``       ``pix_in_sof`` with ENABLE 1 while the committed        The frame is not accepted.
+                      geometry is illegal (W odd, W < 16, W > 4096,
+                      H < 11 or H > 4096)
+===  ===============  ======================================================  ==============================================
+
+L is measured between the first pixels of rows 0 and 1. No frame is open for
+input while the block is idle, after row H-1, after a frame has been dropped
+and after a frame start that was ignored or not accepted. Note that a sensor
+that keeps streaming while ENABLE is 0 therefore sets STRAY, and so does the
+rest of a dropped frame. A frame start during an open frame with illegal
+committed geometry sets SOF_EARLY and CONFIG, and drops the open frame without
+accepting the new one.
+
+2.3 Dropped frames
+------------------
+
+No further output pixels of a dropped frame are started. Pixels already in the
+pipe may still appear, each correct for its position and at its time, so the
+last output line of a dropped frame can end without ``pix_out_eol``.
+``pwr_pix_busy`` falls 64 cycles after the frame stops, plus the output
+register, unless a new frame was accepted. The next accepted frame starts
+afresh.
+
+2.4 Output timing
+-----------------
+
+Let t_in(c, y) be the cycle in which input pixel (c, y) is on the port. Rows
+y > H-1 are virtual flush lines at t_in(0, H-1) + (y-H+1)L + c. Output pixel
+(c, r) of a frame that is not dropped is on ``pix_out`` exactly at::
+
+    t_out(c, r) = t_in(c, r + 5) + D
+
+where D is the latency constant of the *Binned demosaic specification*,
+section 3.3. Each frame has H output rows of W consecutive pixels, L cycles
+apart. ``pix_out_sof`` is high with pixel (0, 0) and ``pix_out_eol`` with
+pixel (W-1, r) of every row. There is no end-of-frame flag. ``pix_out_valid``
+is low in every other cycle, and ``pix_out_data`` is 0 whenever
+``pix_out_valid`` is 0. The pixel values follow the *Binned demosaic
+specification*, section 2, with the configuration that the frame took at its
+start.
+
+3 Register bank
+===============
+
+3.1 Transfers
+-------------
+
+The bank is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and
+32-bit data, without PROT. It follows the rules below.
+
+- AWREADY and WREADY are registered and are raised together for one cycle,
+  after AWVALID and WVALID have both been seen high while no write response is
+  outstanding. The write takes effect at the handshake edge. BVALID rises in
+  the cycle after the handshake and is held until BREADY.
+- ARREADY is registered and is raised for one cycle after ARVALID has been
+  seen high while no read data is outstanding. RVALID rises in the cycle after
+  the handshake and is held until RREADY. RDATA is the register value at the
+  handshake edge, before any write at that edge.
+- BRESP and RRESP are always OKAY.
+- Address bits 1:0 are ignored.
+- WSTRB is honoured per byte. A byte whose strobe is low keeps its value.
+- Unmapped addresses read 0, and writes to them are ignored. Reserved bits
+  read 0. Read-only fields ignore writes.
+- During a bank reset every READY and VALID output is low.
+
+3.2 Register map
+----------------
+
+The registers are listed below. The configuration registers are those at
+0x00C to 0x2FF. INFO is read-only and is not part of the configuration.
+
+==============================  =================  ======  ===========  ==========================================
+Address                         Name               Access  Reset        Description
+==============================  =================  ======  ===========  ==========================================
+0x000                           CONTROL            RW      0x00000000   Pipe enable
+0x004                           COMMIT             W, R    0x00000000   Commit the configuration, PENDING
+0x008                           STATUS             W1C, R  0x00000000   Stream errors, busy, isolation
+0x00C                           GEOMETRY           RW      0x08700F00   Frame width and height
+0x010                           CFA                RW      0x00000000   Bayer phase
+0x014                           STEER              RW      0x00000404   Steering shifts
+0x018                           INFO               R       0x00010A04   Build parameters
+0x020 + 4p                      OFFSET_p           RW      0x00000000   Plane offsets, p = 0 R, 1 Gr, 2 Gb, 3 B
+0x100 + 0x20*(2p+s) + 4i        VKERNEL_p_s_i      RW      See 3.3      Vertical coefficient, s = 0 up, 1 down,
+                                                                        i = 0..TAPS-1
+0x200 + 0x20*p + 4i             HKERNEL_p_i        RW      See 3.3      Horizontal coefficient, i = 0..TAPS-1
+==============================  =================  ======  ===========  ==========================================
+
+At TAPS = 4 the vertical coefficients occupy 0x100 to 0x1EC and the horizontal
+coefficients 0x200 to 0x26C, each block of 0x20 holding four words followed by
+four unmapped ones.
+
+3.3 Fields
+----------
+
+The fields of each register are given below. Bits not listed are reserved.
+
+==========  =======  =============  ======  =======  =================================================
+Register    Bits     Field          Access  Reset    Meaning
+==========  =======  =============  ======  =======  =================================================
+CONTROL     0        ENABLE         RW      0        Pipe enable, sampled at every ``pix_in_sof``
+                                                     without commit
+COMMIT      0        COMMIT         W       0        Writing 1 copies every configuration register
+                                                     into the committed set and sets PENDING
+COMMIT      0        PENDING        R       0        The committed set has not yet been taken by an
+                                                     accepted frame start
+STATUS      0        SOF_EARLY      W1C     0        Sticky, section 2.2
+STATUS      1        LINE_LENGTH    W1C     0        Sticky, section 2.2
+STATUS      2        LINE_PERIOD    W1C     0        Sticky, section 2.2
+STATUS      3        STRAY          W1C     0        Sticky, section 2.2
+STATUS      4        CONFIG         W1C     0        Sticky, section 2.2
+STATUS      8        BUSY           R       0        ``pwr_pix_busy``
+STATUS      9        ISOLATED       R       1        The clamps are closed, one clk cycle late
+GEOMETRY    12:0     WIDTH          RW      3840     Frame width W
+GEOMETRY    28:16    HEIGHT         RW      2160     Frame height H
+CFA         0        CFA_X          RW      0        Column phase of the colour filter array
+CFA         1        CFA_Y          RW      0        Row phase of the colour filter array
+STEER       3:0      V_SHIFT        RW      4        Steering shift SV of the vertical resampler
+STEER       11:8     H_SHIFT        RW      4        Steering shift SH of the horizontal resampler
+INFO        3:0      TAPS           R       4        Resampler taps in each direction
+INFO        11:8     LINE_MEMORIES  R       10       Line buffer macros
+INFO        31:16    VERSION        R       0x0001   Design version
+OFFSET_p    7:0      VERTICAL       RW      0        FV[p], signed, 1/256 of the same-colour pitch
+OFFSET_p    15:8     HORIZONTAL     RW      0        FH[p], signed, 1/256 of the same-colour pitch
+VKERNEL     9:0      COEFFICIENT    RW      256, 0   KV[p][s][i], signed, read back without sign
+                                                     extension
+HKERNEL     9:0      COEFFICIENT    RW      256, 0   KH[p][i], signed, read back without sign
+                                                     extension
+==========  =======  =============  ======  =======  =================================================
+
+The kernel coefficients reset to 256 (0x100) at VKERNEL_p_0_2, VKERNEL_p_1_1
+and HKERNEL_p_1, and to 0 elsewhere, which makes every kernel the identity.
+BUSY and ISOLATED follow the pixel side and are not reset by ``axi_rst_n``.
+ISOLATED reads 1 from ``rst_n`` until the isolation sequence has ended.
+
+3.4 Configuration and commit
+----------------------------
+
+A write to a configuration register has no effect on the pipe until COMMIT is
+written and a frame start is then accepted. A COMMIT write with WDATA[0] = 1
+and WSTRB[0] = 1 copies all configuration registers into the committed set and
+sets PENDING. The next accepted frame start loads the committed set into the
+pipe and clears PENDING, so software polls PENDING to learn that a frame has
+taken its configuration. A COMMIT while PENDING is set replaces the committed
+set, and the next accepted frame takes the latest one. The committed set keeps
+its contents through ``rst_n`` and a power-down, and is reset to the register
+defaults by ``axi_rst_n``.
+
+4 Power control
+===============
+
+The power controller drives ``pwr_iso_en`` and ``pwr_pix_rst_n`` and watches
+``pwr_pix_busy``. The rules at these ports are given below.
+
+- ``pwr_pix_busy`` rises within 3 cycles of an accepted ``pix_in_sof``, is high
+  in every cycle in which a pixel of the frame is on ``pix_out``, and falls
+  within 3 cycles after the frame's last pixel was on ``pix_out``. It reads 0
+  while the clamps are closed.
+- ``pwr_iso_en`` may rise only while ``pwr_pix_busy`` is low and no frame start
+  is due. It closes the clamps in the same cycle, so ``pix_out_*`` and
+  ``pwr_pix_busy`` are 0 from the next edge.
+- When ``pwr_iso_en`` falls, the block resets the pixel domain itself and opens
+  the clamps about 12 cycles later, or about 5 cycles after ``pwr_pix_rst_n``
+  rises if that is later. ISOLATED reads 0 one cycle after they open. No
+  ``pwr_pix_rst_n`` pulse is needed.
+- ``pwr_pix_rst_n`` may be asserted at any time, in any order with
+  ``pwr_iso_en``.
+- Status events and frame-start events that occur while the clamps are closed
+  are lost. A frame should start only after ISOLATED reads 0.
+
+The sequences and the outcome of every order of isolation and reset are given
+in the *Binned demosaic specification*, section 6.5.
+
+5 Requests that meet
+====================
+
+Where two requests meet on one address or resource, the outcome is as listed
+below. E denotes the clk edge that samples an accepted ``pix_in_sof``.
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+AXI write and read to one address handshaking at    The read returns the old value. A write and a read that reach
+the same edge                                       an idle bank in the same cycle handshake at the same edge.
+AXI write and read to different addresses at the    Both take effect independently.
+same edge
+COMMIT handshake before E                           The frame takes the new committed set, for its geometry check
+                                                    as well as its processing.
+COMMIT handshake at E or later                      The set applies to the next accepted frame start.
+Frame-start clear of PENDING and a COMMIT           The frame start clears PENDING at the axi_clk edge F, the first
+                                                    axi_clk edge at least two clk cycles after E. If a COMMIT
+                                                    handshake falls at F or at the axi_clk edge before F, the clear
+                                                    is ignored and PENDING stays set until the next accepted frame
+                                                    start. These are exactly the commits at or after E that meet
+                                                    the clear, so PENDING reads 0 after F only when the frame took
+                                                    the latest commit.
+Configuration write during a frame                  No effect on the frame, and none on later frames until COMMIT
+                                                    and the next accepted frame start.
+ENABLE written during a frame                       The frame and its flush complete. The new value decides the
+                                                    next ``pix_in_sof``. A write at E or later applies to the next
+                                                    frame start.
+COMMIT while PENDING is set                         The committed set is replaced and PENDING stays set.
+Partial write (WSTRB)                               Only the strobed bytes change. COMMIT, the STATUS clears and
+                                                    ENABLE need WSTRB[0].
+STATUS write-1-to-clear and a new event at the      The new event wins and the bit stays set.
+same edge
+STATUS read at the edge of a write-1-to-clear       The read returns the bits before the clear.
+``pix_in_sof`` with ENABLE 0 during a frame         Ignored without an error, and the frame completes.
+``pix_in_sof`` during a frame with illegal          SOF_EARLY and CONFIG are set, and the open frame is dropped.
+committed geometry
+Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high.
+frame
+``axi_rst_n`` during an AXI transfer                The transfer is lost without a response and must be issued
+                                                    again after the reset.
+AXI request in the first cycle after ``axi_rst_n``  The bank leaves reset four axi_clk edges after the release
+rises                                               (five if the release meets the synchronizer's sampling
+                                                    window). The request waits for its READY and is then taken as
+                                                    usual.
+Pixels in the first cycles after ``pwr_pix_rst_n``  Pixels sampled before the pixel domain leaves reset, three clk
+rises                                               edges after the release, are ignored without an error. Later
+                                                    pixels of an interrupted frame set STRAY.
+Pixel reset during a frame                          The frame stops, the output falls to 0 without an eol and
+                                                    ``pwr_pix_busy`` falls. The register bank is unaffected.
+``pwr_iso_en`` and a pixel reset in any order       The clamps open only after the whole pixel domain has been
+                                                    reset with isolation low, in every order.
+``scan_en`` high while ``iso_hold`` is set          The hold no longer closes the clamps, so the pixel scan chains
+                                                    shift out. ``pwr_iso_en`` still closes them.
+==================================================  ================================================================
