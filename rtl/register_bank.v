@@ -76,23 +76,30 @@ module register_bank #(
     localparam [1:0]  RESPONSE_OKAY  = 2'b00;
 
     // ------------------------------------------------------------------------
-    // Write channel
+    // Request capture
     // ------------------------------------------------------------------------
 
-    // The address, data and strobes are taken every cycle. AXI holds them
+    // Addresses, data and strobes are taken every cycle. AXI holds them
     // stable while the valids are high, so the copy taken at the edge that
-    // raises the readies is the one written at the handshake, and no decode
-    // runs from the input pins.
+    // raises a ready is the one used at the handshake, and no decode runs
+    // from the input pins.
     reg  [9:0]  write_address;
     reg  [28:0] write_data;
     reg  [3:0]  write_strobe;
-    reg         write_ready;
+    reg  [9:0]  read_address;
 
     always @(posedge clock) begin
         write_address <= axi_awaddr[11:2];
         write_data    <= axi_wdata[28:0];
         write_strobe  <= axi_wstrb;
+        read_address  <= axi_araddr[11:2];
     end
+
+    // ------------------------------------------------------------------------
+    // Write channel
+    // ------------------------------------------------------------------------
+
+    reg         write_ready;
 
     always @(posedge clock) begin
         if (reset)
@@ -187,6 +194,8 @@ module register_bank #(
     wire [40*TAPS-1:0]    horizontal_kernels;
     wire [80*TAPS-1:0]    vertical_kernels_default;
     wire [40*TAPS-1:0]    horizontal_kernels_default;
+    wire [80*TAPS-1:0]    vertical_reads;
+    wire [40*TAPS-1:0]    horizontal_reads;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -261,6 +270,7 @@ module register_bank #(
 
             assign vertical_kernels_default[index*10 +: 10] = (TAP == CENTER) ? KERNEL_DEFAULT : 10'd0;
             assign vertical_kernels[index*10 +: 10]         = coefficient;
+            assign vertical_reads[index*10 +: 10]           = (read_address == WORD) ? coefficient : 10'd0;
 
             always @(posedge clock) begin
                 if (reset) begin
@@ -287,6 +297,7 @@ module register_bank #(
 
             assign horizontal_kernels_default[index*10 +: 10] = (TAP == CENTER) ? KERNEL_DEFAULT : 10'd0;
             assign horizontal_kernels[index*10 +: 10]         = coefficient;
+            assign horizontal_reads[index*10 +: 10]           = (read_address == WORD) ? coefficient : 10'd0;
 
             always @(posedge clock) begin
                 if (reset) begin
@@ -329,18 +340,12 @@ module register_bank #(
     // Read channel
     // ------------------------------------------------------------------------
 
-    reg  [9:0]  read_address;
     reg         read_ready;
     reg  [31:0] read_value;
+    reg  [9:0]  kernel_read;
+    integer     term;
 
     wire [1:0]  read_plane  = read_address[1:0];
-    wire [2:0]  read_tap    = read_address[2:0];
-    wire [2:0]  read_group  = read_address[5:3];
-    wire        read_in_row = read_tap < TAPS;
-
-    always @(posedge clock) begin
-        read_address <= axi_araddr[11:2];
-    end
 
     always @(posedge clock) begin
         if (reset)
@@ -398,12 +403,18 @@ module register_bank #(
                 read_value[15:8] = horizontal_offsets[read_plane*8 +: 8];
             end
             default: begin
-                if (read_address[9:6] == WORD_VKERNEL[9:6] && read_in_row)
-                    read_value[9:0] = vertical_kernels[(read_group*TAPS + read_tap)*10 +: 10];
-                if (read_address[9:6] == WORD_HKERNEL[9:6] && read_in_row && !read_group[2])
-                    read_value[9:0] = horizontal_kernels[(read_group[1:0]*TAPS + read_tap)*10 +: 10];
+                read_value[9:0] = kernel_read;
             end
         endcase
+    end
+
+    // Kernel reads, each coefficient gated by its own address
+    always @(*) begin
+        kernel_read = 10'd0;
+        for (term = 0; term < VKERNEL_COUNT; term = term + 1)
+            kernel_read = kernel_read | vertical_reads[term*10 +: 10];
+        for (term = 0; term < HKERNEL_COUNT; term = term + 1)
+            kernel_read = kernel_read | horizontal_reads[term*10 +: 10];
     end
 
     // The value is taken at the handshake edge, before any write at that edge
