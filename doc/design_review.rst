@@ -1,0 +1,197 @@
+==============================
+Binned demosaic design review
+==============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the timing, area and
+power budgets. Each row below is a case that fails under the plan as first
+written, with its severity, the change that followed and the test or run that
+covers it. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The rail returns, ``pwr_iso_en`` falls and ``pwr_pix_rst_n`` pulses.
+       The hold flag cleared on the assertion, before the reset had crossed
+       the two-stage tree, so ``u_output`` took unreset pixel outputs for two
+       cycles (``pix_out_valid`` unknown, sticky status bits corrupted). A
+       boot with ``pwr_iso_en`` already high never set the flag.
+     - Serious
+     - ``iso_hold`` resets to 1, is set by the level of ``pwr_iso_en``, and
+       clears only after the domain has been reset with isolation low and
+       every reset source has been released for 4 cycles. Completed by S2.
+     - ``+test=power``, four-state netlist simulation
+   * - R2
+     - A flush pattern of 0011 leaves ``iso_hold`` at 1 in half the shift
+       cycles, which closes the clamps on all 16 pixel scan outputs.
+     - Serious
+     - Clamp enable ``pwr_iso_en | (iso_hold & ~scan_en)``, a clamp being an
+       AND with its inverse.
+     - Scan shift simulation through every chain
+   * - R3
+     - ENABLE resets to 0, so the pixel clock gates stay closed during
+       ``rst_n``, no pixel flop sees an edge, and ``pix_out_valid`` is
+       unknown once the clamps open. A power cycle of a disabled pipe fails
+       the same way.
+     - Serious
+     - The pixel clock gates open while the pixel reset is asserted and for
+       the tree depth after it, and the reset tree runs on the ungated clock.
+     - ``+test=resets`` (reset of a disabled pipe), four-state netlist
+       simulation
+   * - R4
+     - ENABLE cleared in mid-line, by software or by ``axi_rst_n`` alone,
+       froze the last demosaic stage with valid high, and the ungated output
+       stage repeated that pixel in every cycle.
+     - Serious
+     - ENABLE acts only at ``pix_in_sof``, a disabled pipe finishes its frame
+       and flush, and ``pix_out_data`` is 0 whenever ``pix_out_valid`` is 0.
+       Completed by S5.
+     - ``+test=disable``, ``+test=resets``
+   * - R5
+     - Power-down at camera idle cut off the last TAPS+1 rows. The flush
+       lasts 5L + D after the last input row (about 20,600 cycles at
+       4096-pixel lines), and the block had no way to tell the power
+       controller.
+     - Serious
+     - Clamped output ``pwr_pix_busy``, high from an accepted frame start
+       until the last pixel of the frame has left, and isolation rises only
+       while it is low.
+     - ``+test=power``
+   * - R6
+     - ``pwr_iso_en`` was held constant in every mode, so its 445 ps budget
+       and the clamp enable tree were never timed.
+     - Serious
+     - func leaves ``pwr_iso_en`` free with its input delay, and iso holds it
+       at 1.
+     - Timing in func, which must report paths from ``pwr_iso_en``
+   * - R7
+     - The macro power was counted about three times over. The kit view
+       carries 1.345 pJ a clock edge (about 3 mW at 1.125 GHz), and sign-off
+       adds ``macro_mw`` to it, so the grid over the macro row would have been
+       sized for about three times the required 1.5 mW.
+     - Serious
+     - The build makes a run-time copy of the view with its power groups
+       removed and its timing unchanged, and 1.5 mW a macro is counted
+       through ``macro_mw``.
+     - Sign-off power report, 1.5 mW for each macro
+   * - N1
+     - The limit on synthesized cells was read as 75,000, 1.5 times a planned
+       size of 50,000.
+     - None
+     - Not taken. The limits file sets the planned size to 100,000, twice the
+       estimate, so sign-off accepts 150,000. The wording of the plan was
+       corrected.
+     - Sign-off cell count of the synthesized netlist
+   * - M1
+     - The blend needs a multiplier of its own, which the cell estimate left
+       out.
+     - Minor
+     - Estimate raised to 54,000 cells.
+     - Synthesized cell count
+   * - M2
+     - The vertical steering gradient reads two more columns, so the
+       horizontal reach is 8 cycles.
+     - Minor
+     - Latency budget D raised to 33 cycles, 3 below the limit.
+     - ``+test=workload`` (``latency_extra_cycles``), ``+test=edges``
+   * - M3
+     - The kit macro model ORs a write into the old word and drives unknown
+       read data while ``ce_in`` is low.
+     - Minor
+     - The project's simulations use a write-replacing model, the read
+       registers load only in read slots, and output data is 0 while valid
+       is low.
+     - ``+test=random``, four-state netlist simulation
+   * - M4
+     - A configuration update of several words can straddle a frame start.
+     - Minor
+     - COMMIT arms the copy for the next frame start, and PENDING clears
+       when it is taken. Completed by S4.
+     - ``+test=config``
+   * - M5
+     - Two budget lines left out the 27 ps uncertainty.
+     - Minor
+     - AXI inputs have 771 ps and the pixel output 462 ps.
+     - Timing in func, port budgets
+   * - M6
+     - ``pixels_per_cycle`` must count both end cycles of a line
+       (``t_last - t_first + 1``), or a line with one bubble still reads 1.
+     - Minor
+     - Definition fixed in the specification.
+     - ``+test=workload``
+   * - M7
+     - The checkerboard gives each pixel rail half the bump density. Not
+       shown to fail.
+     - Minor
+     - No change. Static drop is analysed with the bump sources from the
+       first placed run.
+     - Sign-off static IR drop
+
+2 Review of the revised plan
+============================
+
+The revised plan was reviewed in the same way, and the five cases below
+failed. Each is resolved in the specification as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - S1
+     - A sensor that stops in mid-frame holds ``pwr_pix_busy`` high
+       indefinitely, so the rail can never drop.
+     - Serious
+     - A line that is overdue (no first pixel exactly L cycles after the
+       previous line start, or no row 1 within 65535 cycles of row 0) ends
+       the frame with LINE_PERIOD and stops its output, and busy falls after
+       the drain.
+     - ``+test=malformed``, ``+test=power``
+   * - S2
+     - A pixel reset that ends while isolation is still asserted leaves the
+       clamps closed indefinitely.
+     - Serious
+     - The always-on sequencer asserts the pixel reset itself for 8 cycles
+       whenever isolation is released with ``iso_hold`` set, and clears
+       ``iso_hold`` only after every pixel reset source has been released
+       for 4 cycles. Every order works, including a reset held across the
+       release and no external reset at all.
+     - ``+test=power``, ``+test=resets``
+   * - S3
+     - An asynchronously asserted reset that drives synchronous-reset flops
+       can be taken by some flops only, for example a commit flop missing
+       the edge while the kernel flops clear.
+     - Serious
+     - Each reset synchronizer is followed by two plain flops on the same
+       clock, and every synchronous reset is driven from the second, so the
+       assertion is synchronous too. The minimum reset lengths include these
+       cycles.
+     - ``+test=resets``, four-state netlist simulation
+   * - S4
+     - The reload after a pixel reset copies register contents that were
+       never committed.
+     - Serious
+     - A committed set of always-on flops is loaded by COMMIT, and the
+       shadows load only from it, at every accepted frame start.
+     - ``+test=config``, ``+test=power``
+   * - S5
+     - After a reset of the register bank alone the pipe keeps running,
+       although ENABLE reads 0.
+     - Minor
+     - ENABLE is sampled directly at every ``pix_in_sof``, without commit,
+       so a reset bank stops the pipe after the current frame.
+     - ``+test=resets``, ``+test=disable``
