@@ -65,9 +65,9 @@ module edge_demosaic (
         input [11:0] east;
         input [11:0] north;
         input [11:0] south;
-        reg   [15:0] total;
+        reg   [14:0] total;
         begin
-            total  = {value, 2'b00} - west - east - north - south + 16'd1;
+            total  = {1'b0, value, 2'b00} - {3'd0, west} - {3'd0, east} - {3'd0, north} - {3'd0, south} + 15'd1;
             excess = total[14:2];
         end
     endfunction
@@ -78,7 +78,7 @@ module edge_demosaic (
         input [11:0] b;
         reg   [12:0] total;
         begin
-            total = a + b;
+            total = {1'b0, a} + {1'b0, b};
             level = (total[12:10] != 3'd0) ? 6'd63 : total[9:4];
         end
     endfunction
@@ -193,11 +193,25 @@ module edge_demosaic (
 
     wire               green_site_1 = plane_1[1] ^ plane_1[0];
 
-    wire signed [17:0] estimate_sum = north_estimate + south_estimate + west_estimate + east_estimate;
+    wire signed [17:0] north_wide   = {{2{north_estimate[15]}}, north_estimate};
+    wire signed [17:0] south_wide   = {{2{south_estimate[15]}}, south_estimate};
+    wire signed [17:0] west_wide    = {{2{west_estimate[15]}}, west_estimate};
+    wire signed [17:0] east_wide    = {{2{east_estimate[15]}}, east_estimate};
+    wire signed [17:0] estimate_sum = north_wide + south_wide + west_wide + east_wide;
 
-    wire signed [14:0] diagonal_sum = northwest_excess + northeast_excess + southwest_excess + southeast_excess + 15'sd2;
-    wire signed [15:0] row_pair     = $signed({3'b000, centre_1, 1'b0}) + west_excess + east_excess + 16'sd1;
-    wire signed [15:0] column_pair  = $signed({3'b000, centre_1, 1'b0}) + north_excess + south_excess + 16'sd1;
+    wire signed [14:0] diagonal_sum = {{2{northwest_excess[12]}}, northwest_excess}
+                                    + {{2{northeast_excess[12]}}, northeast_excess}
+                                    + {{2{southwest_excess[12]}}, southwest_excess}
+                                    + {{2{southeast_excess[12]}}, southeast_excess}
+                                    + 15'sd2;
+    wire signed [15:0] row_pair     = {3'b000, centre_1, 1'b0}
+                                    + {{3{west_excess[12]}}, west_excess}
+                                    + {{3{east_excess[12]}}, east_excess}
+                                    + 16'sd1;
+    wire signed [15:0] column_pair  = {3'b000, centre_1, 1'b0}
+                                    + {{3{north_excess[12]}}, north_excess}
+                                    + {{3{south_excess[12]}}, south_excess}
+                                    + 16'sd1;
     wire [11:0]        row_value    = clamp(row_pair >>> 1);
     wire [11:0]        column_value = clamp(column_pair >>> 1);
 
@@ -225,10 +239,10 @@ module edge_demosaic (
         west_weight     <= weight_table[level(horizontal_gradient, west_gradient)];
         east_weight     <= weight_table[level(horizontal_gradient, east_gradient)];
 
-        north_deviation <= (north_estimate <<< 1) + north_estimate - south_estimate - west_estimate - east_estimate;
-        south_deviation <= (south_estimate <<< 1) + south_estimate - north_estimate - west_estimate - east_estimate;
-        west_deviation  <= (west_estimate <<< 1) + west_estimate - north_estimate - south_estimate - east_estimate;
-        east_deviation  <= (east_estimate <<< 1) + east_estimate - north_estimate - south_estimate - west_estimate;
+        north_deviation <= (north_wide <<< 1) + north_wide - south_wide - west_wide - east_wide;
+        south_deviation <= (south_wide <<< 1) + south_wide - north_wide - west_wide - east_wide;
+        west_deviation  <= (west_wide <<< 1) + west_wide - north_wide - south_wide - east_wide;
+        east_deviation  <= (east_wide <<< 1) + east_wide - north_wide - south_wide - west_wide;
         estimate_total  <= estimate_sum;
 
         centre_2        <= centre_1;
@@ -267,7 +281,7 @@ module edge_demosaic (
         south_high  <= south_deviation * $signed({1'b0, south_weight[10:6]});
         west_high   <= west_deviation * $signed({1'b0, west_weight[10:6]});
         east_high   <= east_deviation * $signed({1'b0, east_weight[10:6]});
-        denominator <= north_weight + south_weight + west_weight + east_weight;
+        denominator <= {2'b00, north_weight} + {2'b00, south_weight} + {2'b00, west_weight} + {2'b00, east_weight};
 
         estimate_3  <= estimate_total;
         centre_3    <= centre_2;
@@ -280,8 +294,14 @@ module edge_demosaic (
     // Stage 4: numerator and reciprocal
     // ------------------------------------------------------------------------
 
-    wire signed [29:0] numerator_sum = north_low + south_low + west_low + east_low
-                                     + ((north_high + south_high + west_high + east_high) <<< 6);
+    wire signed [29:0] numerator_sum = {{6{north_low[23]}}, north_low}
+                                     + {{6{south_low[23]}}, south_low}
+                                     + {{6{west_low[23]}}, west_low}
+                                     + {{6{east_low[23]}}, east_low}
+                                     + {north_high[22], north_high, 6'd0}
+                                     + {south_high[22], south_high, 6'd0}
+                                     + {west_high[22], west_high, 6'd0}
+                                     + {east_high[22], east_high, 6'd0};
 
     // Leading one of the denominator (64..4096) and the seven bits below it
     reg [2:0] shift_next;
@@ -299,7 +319,9 @@ module edge_demosaic (
         endcase
     end
 
-    reg signed [29:0] numerator;
+    // The numerator is shifted by e >= 6 in the next stage, so its low six
+    // bits are not kept.
+    reg signed [23:0] numerator;
     reg [2:0]         exponent;
     reg [16:0]        reciprocal;
     reg signed [17:0] estimate_4;
@@ -309,7 +331,7 @@ module edge_demosaic (
     reg [1:0]         plane_4;
 
     always @(posedge clock) begin
-        numerator  <= numerator_sum;
+        numerator  <= numerator_sum[29:6];
         exponent   <= shift_next;
         reciprocal <= reciprocal_table[index_next];
 
@@ -326,9 +348,19 @@ module edge_demosaic (
 
     // exponent holds e - 6. The shifted numerator stays within 19 bits,
     // because it is at most twice the largest deviation.
-    wire signed [23:0] numerator_coarse = numerator[29:6];
-    wire signed [23:0] numerator_scaled = numerator_coarse >>> exponent;
-    wire signed [18:0] quotient         = numerator_scaled[18:0];
+    reg signed [18:0] quotient;
+
+    always @(*) begin
+        case (exponent)
+            3'd0:    quotient = numerator[18:0];
+            3'd1:    quotient = numerator[19:1];
+            3'd2:    quotient = numerator[20:2];
+            3'd3:    quotient = numerator[21:3];
+            3'd4:    quotient = numerator[22:4];
+            3'd5:    quotient = numerator[23:5];
+            default: quotient = {numerator[23], numerator[23:6]};
+        endcase
+    end
 
     reg signed [27:0] correction_low;
     reg signed [26:0] correction_high;
@@ -354,8 +386,11 @@ module edge_demosaic (
     // ------------------------------------------------------------------------
 
     // Both roundings fold into one sum, shifted by 16 + 4
-    wire signed [35:0] green_sum = correction_low + (correction_high <<< 9) + 36'sd32768
-                                 + ((estimate_5 + 36'sd8) <<< 16);
+    wire signed [35:0] green_sum = {{8{correction_low[27]}}, correction_low}
+                                 + {correction_high, 9'd0}
+                                 + {{2{estimate_5[17]}}, estimate_5, 16'd0}
+                                 + 36'sd32768
+                                 + (36'sd8 <<< 16);
     wire signed [15:0] green_raw = green_sum[35:20];
 
     reg [11:0]        green_6;
@@ -377,7 +412,7 @@ module edge_demosaic (
     // Stage 7: red and blue
     // ------------------------------------------------------------------------
 
-    wire [11:0] diagonal_value = clamp($signed({4'b0000, green_6}) + other_6);
+    wire [11:0] diagonal_value = clamp({4'b0000, green_6} + {{3{other_6[12]}}, other_6});
 
     always @(posedge clock) begin
         case (plane_6)

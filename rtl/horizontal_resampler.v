@@ -94,7 +94,7 @@ module horizontal_resampler #(
         for (lane = 0; lane < 5; lane = lane + 1) begin : g_lane
 
             // Rows r-1 and r+1 lie on the other row parity
-            localparam ODD = lane % 2;
+            localparam ODD = (lane % 2 == 1);
 
             wire [TAPS*10-1:0] kernel = ODD ? kernel_odd : kernel_even;
             wire               down   = ODD ? down_odd : down_even;
@@ -157,9 +157,12 @@ module horizontal_resampler #(
             assign partial[0] = 128;
 
             for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_sum
+                wire [16:0] low  = low_products[tap*17 +: 17];
+                wire [16:0] high = high_products[tap*17 +: 17];
+
                 assign partial[tap+1] = partial[tap]
-                                      + $signed({1'b0, low_products[tap*17 +: 17]})
-                                      + ($signed(high_products[tap*17 +: 17]) <<< 5);
+                                      + $signed({{(SUM_WIDTH-17){1'b0}}, low})
+                                      + $signed({{(SUM_WIDTH-22){high[16]}}, high, 5'd0});
             end
 
             reg signed [PROG_WIDTH-1:0] programmed;
@@ -173,7 +176,7 @@ module horizontal_resampler #(
             // of the rounded sum are exact.
             wire [11:0]        near        = down ? samples[2*12 +: 12] : samples[6*12 +: 12];
             reg  signed [12:0] step;
-            wire signed [21:0] step_scaled = $signed({1'b0, amount}) * step + 22'sd128;
+            wire signed [19:0] step_scaled = $signed({1'b0, amount}) * step + 20'sd128;
             reg  [11:0]        linear;
 
             always @(posedge clock) begin
@@ -182,14 +185,16 @@ module horizontal_resampler #(
             end
 
             // Blend
-            reg signed [PROG_WIDTH:0]   difference;
-            reg [11:0]                  linear_late;
-            wire signed [PROG_WIDTH+6:0] blend  = $signed({1'b0, weights[3*5 +: 5]}) * difference + 8;
-            wire signed [PROG_WIDTH+3:0] result = $signed({1'b0, linear_late}) + (blend >>> 4);
-            reg [5*12-1:0]              resampled;
+            reg signed [PROG_WIDTH:0]    difference;
+            reg [11:0]                   linear_late;
+            wire signed [PROG_WIDTH+5:0] blend      = $signed({1'b0, weights[3*5 +: 5]}) * difference + 8;
+            wire signed [PROG_WIDTH+1:0] blend_step = blend[PROG_WIDTH+5:4];
+            wire signed [PROG_WIDTH+2:0] result     = {{(PROG_WIDTH-9){1'b0}}, linear_late}
+                                                    + {blend_step[PROG_WIDTH+1], blend_step};
+            reg [5*12-1:0]               resampled;
 
             always @(posedge clock) begin
-                difference  <= programmed - $signed({1'b0, linear});
+                difference  <= {programmed[PROG_WIDTH-1], programmed} - {{(PROG_WIDTH-11){1'b0}}, linear};
                 linear_late <= linear;
                 if (result < 0)
                     resampled <= {resampled[4*12-1:0], 12'd0};
