@@ -323,9 +323,9 @@ index (dy+2)*5 + (dx+2) holds Z(dx, dy). Each stage flags ``*_first`` and
 -----------
 
 Output pixel (c, r) leaves at t_in(c, r+TAPS+1) + D, which is TAPS+1 line
-periods plus a constant D after input pixel (c, r) arrived. The exact
-rule at the ports is given in the *Binned demosaic interface*, section 2.4. From
-the column stream and the stage contracts::
+periods plus a constant D after input pixel (c, r) arrived. The exact rule at
+the ports is given in the *Binned demosaic interface*, section 2.4. From the
+column stream and the stage contracts::
 
     D = 16 + S + LV + LH + LD + LO
 
@@ -336,8 +336,9 @@ here.
 
 The latency constant is **D = 33 cycles**.
 
-It rests on the stage budgets below, which give S = -3 with LV = 5, LH = 5,
-LD = 8 and LO = 2.
+It is the sum of the stage budgets below. With the budgeted stage latencies
+(LV = 5, LH = 5, LD = 8, LO = 2) S is -3. S is set at integration from the
+stage latencies of the RTL, so that D comes out as stated.
 
 ==========================================================================  ======
 Stage                                                                       Cycles
@@ -415,9 +416,11 @@ copies them into the committed set. The committed set is a group of always-on
 axi_clk flops in ``u_registers``, reset by ``axi_rst_n`` to the register
 defaults. The shadow ``u_shadow`` copies the committed set at every accepted
 frame start and is the only source of configuration for the datapath. It needs
-no reset. Because the shadow loads from the committed set alone, a frame after
-a pixel reset or a power-up runs with the last committed configuration and
-never with registers that were written but not committed. Frame acceptance
+no reset, and it also loads during the pixel reset, so it holds the committed
+set rather than unknown values before the first frame. Because the shadow
+loads from the committed set alone, a frame after a pixel reset or a power-up
+runs with the last committed configuration and never with registers that were
+written but not committed. Frame acceptance
 uses the committed geometry in the cycle of ``pix_in_sof``, and the shadow's
 outputs are valid from the cycle after ``frame_start``.
 
