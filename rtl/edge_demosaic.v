@@ -30,11 +30,11 @@ module edge_demosaic (
     // Helpers
     // ------------------------------------------------------------------------
 
-    function integer at;
+    function integer position;
         input integer dx;
         input integer dy;
         begin
-            at = (dy + 2) * 5 + dx + 2;
+            position = (dy + 2) * 5 + dx + 2;
         end
     endfunction
 
@@ -46,14 +46,14 @@ module edge_demosaic (
         end
     endfunction
 
-    // 4 near + 2 centre - far_a - far_b
+    // 4 near + 2 middle - far_a - far_b
     function signed [15:0] estimate;
         input [11:0] near;
-        input [11:0] centre;
+        input [11:0] middle;
         input [11:0] far_a;
         input [11:0] far_b;
         begin
-            estimate = $signed({2'b00, near, 2'b00}) + $signed({3'b000, centre, 1'b0})
+            estimate = $signed({2'b00, near, 2'b00}) + $signed({3'b000, middle, 1'b0})
                      - $signed({4'b0000, far_a}) - $signed({4'b0000, far_b});
         end
     endfunction
@@ -61,13 +61,13 @@ module edge_demosaic (
     // Z(d) - Gh(d), with the rounding of Gh folded into one shift
     function signed [12:0] excess;
         input [11:0] value;
-        input [11:0] west;
-        input [11:0] east;
-        input [11:0] north;
-        input [11:0] south;
+        input [11:0] left;
+        input [11:0] right;
+        input [11:0] above;
+        input [11:0] below;
         reg   [14:0] total;
         begin
-            total  = {1'b0, value, 2'b00} - {3'd0, west} - {3'd0, east} - {3'd0, north} - {3'd0, south} + 15'd1;
+            total  = {1'b0, value, 2'b00} - {3'd0, left} - {3'd0, right} - {3'd0, above} - {3'd0, below} + 15'd1;
             excess = total[14:2];
         end
     endfunction
@@ -126,15 +126,15 @@ module edge_demosaic (
         end
     endgenerate
 
-    wire [11:0] centre    = z[at(0, 0)];
-    wire [11:0] north     = z[at(0, -1)];
-    wire [11:0] south     = z[at(0, 1)];
-    wire [11:0] west      = z[at(-1, 0)];
-    wire [11:0] east      = z[at(1, 0)];
-    wire [11:0] far_north = z[at(0, -2)];
-    wire [11:0] far_south = z[at(0, 2)];
-    wire [11:0] far_west  = z[at(-2, 0)];
-    wire [11:0] far_east  = z[at(2, 0)];
+    wire [11:0] centre    = z[position(0, 0)];
+    wire [11:0] north     = z[position(0, -1)];
+    wire [11:0] south     = z[position(0, 1)];
+    wire [11:0] west      = z[position(-1, 0)];
+    wire [11:0] east      = z[position(1, 0)];
+    wire [11:0] far_north = z[position(0, -2)];
+    wire [11:0] far_south = z[position(0, 2)];
+    wire [11:0] far_west  = z[position(-2, 0)];
+    wire [11:0] far_east  = z[position(2, 0)];
 
     // ------------------------------------------------------------------------
     // Stage 1: gradients, estimates and colour differences
@@ -174,14 +174,14 @@ module edge_demosaic (
         west_estimate       <= estimate(west, centre, far_west, far_east);
         east_estimate       <= estimate(east, centre, far_west, far_east);
 
-        northwest_excess    <= excess(z[at(-1, -1)], z[at(-2, -1)], z[at(0, -1)], z[at(-1, -2)], z[at(-1, 0)]);
-        northeast_excess    <= excess(z[at(1, -1)], z[at(0, -1)], z[at(2, -1)], z[at(1, -2)], z[at(1, 0)]);
-        southwest_excess    <= excess(z[at(-1, 1)], z[at(-2, 1)], z[at(0, 1)], z[at(-1, 0)], z[at(-1, 2)]);
-        southeast_excess    <= excess(z[at(1, 1)], z[at(0, 1)], z[at(2, 1)], z[at(1, 0)], z[at(1, 2)]);
-        west_excess         <= excess(west, far_west, centre, z[at(-1, -1)], z[at(-1, 1)]);
-        east_excess         <= excess(east, centre, far_east, z[at(1, -1)], z[at(1, 1)]);
-        north_excess        <= excess(north, z[at(-1, -1)], z[at(1, -1)], far_north, centre);
-        south_excess        <= excess(south, z[at(-1, 1)], z[at(1, 1)], centre, far_south);
+        northwest_excess    <= excess(z[position(-1, -1)], z[position(-2, -1)], z[position(0, -1)], z[position(-1, -2)], z[position(-1, 0)]);
+        northeast_excess    <= excess(z[position(1, -1)], z[position(0, -1)], z[position(2, -1)], z[position(1, -2)], z[position(1, 0)]);
+        southwest_excess    <= excess(z[position(-1, 1)], z[position(-2, 1)], z[position(0, 1)], z[position(-1, 0)], z[position(-1, 2)]);
+        southeast_excess    <= excess(z[position(1, 1)], z[position(0, 1)], z[position(2, 1)], z[position(1, 0)], z[position(1, 2)]);
+        west_excess         <= excess(west, far_west, centre, z[position(-1, -1)], z[position(-1, 1)]);
+        east_excess         <= excess(east, centre, far_east, z[position(1, -1)], z[position(1, 1)]);
+        north_excess        <= excess(north, z[position(-1, -1)], z[position(1, -1)], far_north, centre);
+        south_excess        <= excess(south, z[position(-1, 1)], z[position(1, 1)], centre, far_south);
 
         centre_1            <= centre;
         plane_1             <= {window_row_odd, window_odd};
@@ -229,26 +229,26 @@ module edge_demosaic (
     // diagonal term (red or blue centre) or the row value (green centre), then
     // the column value, which only a green centre uses.
     reg [11:0]        centre_2;
-    reg signed [12:0] other_2;
+    reg signed [12:0] row_or_diagonal_2;
     reg [11:0]        column_2;
     reg [1:0]         plane_2;
 
     always @(posedge clock) begin
-        north_weight    <= weight_table[level(vertical_gradient, north_gradient)];
-        south_weight    <= weight_table[level(vertical_gradient, south_gradient)];
-        west_weight     <= weight_table[level(horizontal_gradient, west_gradient)];
-        east_weight     <= weight_table[level(horizontal_gradient, east_gradient)];
+        north_weight      <= weight_table[level(vertical_gradient, north_gradient)];
+        south_weight      <= weight_table[level(vertical_gradient, south_gradient)];
+        west_weight       <= weight_table[level(horizontal_gradient, west_gradient)];
+        east_weight       <= weight_table[level(horizontal_gradient, east_gradient)];
 
-        north_deviation <= (north_wide <<< 1) + north_wide - south_wide - west_wide - east_wide;
-        south_deviation <= (south_wide <<< 1) + south_wide - north_wide - west_wide - east_wide;
-        west_deviation  <= (west_wide <<< 1) + west_wide - north_wide - south_wide - east_wide;
-        east_deviation  <= (east_wide <<< 1) + east_wide - north_wide - south_wide - west_wide;
-        estimate_total  <= estimate_sum;
+        north_deviation   <= (north_wide <<< 1) + north_wide - south_wide - west_wide - east_wide;
+        south_deviation   <= (south_wide <<< 1) + south_wide - north_wide - west_wide - east_wide;
+        west_deviation    <= (west_wide <<< 1) + west_wide - north_wide - south_wide - east_wide;
+        east_deviation    <= (east_wide <<< 1) + east_wide - north_wide - south_wide - west_wide;
+        estimate_total    <= estimate_sum;
 
-        centre_2        <= centre_1;
-        other_2         <= green_site_1 ? $signed({1'b0, row_value}) : diagonal_sum[14:2];
-        column_2        <= column_value;
-        plane_2         <= plane_1;
+        centre_2          <= centre_1;
+        row_or_diagonal_2 <= green_site_1 ? {1'b0, row_value} : diagonal_sum[14:2];
+        column_2          <= column_value;
+        plane_2           <= plane_1;
     end
 
     // ------------------------------------------------------------------------
@@ -268,26 +268,26 @@ module edge_demosaic (
     reg [12:0]        denominator;
     reg signed [17:0] estimate_3;
     reg [11:0]        centre_3;
-    reg signed [12:0] other_3;
+    reg signed [12:0] row_or_diagonal_3;
     reg [11:0]        column_3;
     reg [1:0]         plane_3;
 
     always @(posedge clock) begin
-        north_low   <= north_deviation * $signed({1'b0, north_weight[5:0]});
-        south_low   <= south_deviation * $signed({1'b0, south_weight[5:0]});
-        west_low    <= west_deviation * $signed({1'b0, west_weight[5:0]});
-        east_low    <= east_deviation * $signed({1'b0, east_weight[5:0]});
-        north_high  <= north_deviation * $signed({1'b0, north_weight[10:6]});
-        south_high  <= south_deviation * $signed({1'b0, south_weight[10:6]});
-        west_high   <= west_deviation * $signed({1'b0, west_weight[10:6]});
-        east_high   <= east_deviation * $signed({1'b0, east_weight[10:6]});
-        denominator <= {2'b00, north_weight} + {2'b00, south_weight} + {2'b00, west_weight} + {2'b00, east_weight};
+        north_low         <= north_deviation * $signed({1'b0, north_weight[5:0]});
+        south_low         <= south_deviation * $signed({1'b0, south_weight[5:0]});
+        west_low          <= west_deviation * $signed({1'b0, west_weight[5:0]});
+        east_low          <= east_deviation * $signed({1'b0, east_weight[5:0]});
+        north_high        <= north_deviation * $signed({1'b0, north_weight[10:6]});
+        south_high        <= south_deviation * $signed({1'b0, south_weight[10:6]});
+        west_high         <= west_deviation * $signed({1'b0, west_weight[10:6]});
+        east_high         <= east_deviation * $signed({1'b0, east_weight[10:6]});
+        denominator       <= {2'b00, north_weight} + {2'b00, south_weight} + {2'b00, west_weight} + {2'b00, east_weight};
 
-        estimate_3  <= estimate_total;
-        centre_3    <= centre_2;
-        other_3     <= other_2;
-        column_3    <= column_2;
-        plane_3     <= plane_2;
+        estimate_3        <= estimate_total;
+        centre_3          <= centre_2;
+        row_or_diagonal_3 <= row_or_diagonal_2;
+        column_3          <= column_2;
+        plane_3           <= plane_2;
     end
 
     // ------------------------------------------------------------------------
@@ -304,54 +304,66 @@ module edge_demosaic (
                                      + {east_high[22], east_high, 6'd0};
 
     // Leading one of the denominator (64..4096) and the seven bits below it
-    reg [2:0] shift_next;
+    reg [2:0] scale_next;
     reg [6:0] index_next;
 
     always @(*) begin
         casez (denominator[12:6])
-            7'b1??????: begin shift_next = 3'd6; index_next = denominator[11:5]; end
-            7'b01?????: begin shift_next = 3'd5; index_next = denominator[10:4]; end
-            7'b001????: begin shift_next = 3'd4; index_next = denominator[9:3]; end
-            7'b0001???: begin shift_next = 3'd3; index_next = denominator[8:2]; end
-            7'b00001??: begin shift_next = 3'd2; index_next = denominator[7:1]; end
-            7'b000001?: begin shift_next = 3'd1; index_next = denominator[6:0]; end
-            default:    begin shift_next = 3'd0; index_next = {denominator[5:0], 1'b0}; end
+            7'b1??????: scale_next = 3'd6;
+            7'b01?????: scale_next = 3'd5;
+            7'b001????: scale_next = 3'd4;
+            7'b0001???: scale_next = 3'd3;
+            7'b00001??: scale_next = 3'd2;
+            7'b000001?: scale_next = 3'd1;
+            default:    scale_next = 3'd0;
+        endcase
+    end
+
+    always @(*) begin
+        case (scale_next)
+            3'd6:    index_next = denominator[11:5];
+            3'd5:    index_next = denominator[10:4];
+            3'd4:    index_next = denominator[9:3];
+            3'd3:    index_next = denominator[8:2];
+            3'd2:    index_next = denominator[7:1];
+            3'd1:    index_next = denominator[6:0];
+            default: index_next = {denominator[5:0], 1'b0};
         endcase
     end
 
     // The numerator is shifted by e >= 6 in the next stage, so its low six
     // bits are not kept.
     reg signed [23:0] numerator;
-    reg [2:0]         exponent;
+    reg [2:0]         scale;
     reg [16:0]        reciprocal;
     reg signed [17:0] estimate_4;
     reg [11:0]        centre_4;
-    reg signed [12:0] other_4;
+    reg signed [12:0] row_or_diagonal_4;
     reg [11:0]        column_4;
     reg [1:0]         plane_4;
 
     always @(posedge clock) begin
-        numerator  <= numerator_sum[29:6];
-        exponent   <= shift_next;
-        reciprocal <= reciprocal_table[index_next];
+        numerator         <= numerator_sum[29:6];
+        scale             <= scale_next;
+        reciprocal        <= reciprocal_table[index_next];
 
-        estimate_4 <= estimate_3;
-        centre_4   <= centre_3;
-        other_4    <= other_3;
-        column_4   <= column_3;
-        plane_4    <= plane_3;
+        estimate_4        <= estimate_3;
+        centre_4          <= centre_3;
+        row_or_diagonal_4 <= row_or_diagonal_3;
+        column_4          <= column_3;
+        plane_4           <= plane_3;
     end
 
     // ------------------------------------------------------------------------
     // Stage 5: normalised numerator times reciprocal
     // ------------------------------------------------------------------------
 
-    // exponent holds e - 6. The shifted numerator stays within 19 bits,
+    // scale holds e - 6. The shifted numerator stays within 19 bits,
     // because it is at most twice the largest deviation.
     reg signed [18:0] quotient;
 
     always @(*) begin
-        case (exponent)
+        case (scale)
             3'd0:    quotient = numerator[18:0];
             3'd1:    quotient = numerator[19:1];
             3'd2:    quotient = numerator[20:2];
@@ -366,26 +378,26 @@ module edge_demosaic (
     reg signed [26:0] correction_high;
     reg signed [17:0] estimate_5;
     reg [11:0]        centre_5;
-    reg signed [12:0] other_5;
+    reg signed [12:0] row_or_diagonal_5;
     reg [11:0]        column_5;
     reg [1:0]         plane_5;
 
     always @(posedge clock) begin
-        correction_low  <= quotient * $signed({1'b0, reciprocal[8:0]});
-        correction_high <= quotient * $signed({1'b0, reciprocal[16:9]});
+        correction_low    <= quotient * $signed({1'b0, reciprocal[8:0]});
+        correction_high   <= quotient * $signed({1'b0, reciprocal[16:9]});
 
-        estimate_5      <= estimate_4;
-        centre_5        <= centre_4;
-        other_5         <= other_4;
-        column_5        <= column_4;
-        plane_5         <= plane_4;
+        estimate_5        <= estimate_4;
+        centre_5          <= centre_4;
+        row_or_diagonal_5 <= row_or_diagonal_4;
+        column_5          <= column_4;
+        plane_5           <= plane_4;
     end
 
     // ------------------------------------------------------------------------
     // Stage 6: green
     // ------------------------------------------------------------------------
 
-    // Both roundings fold into one sum, shifted by 16 + 4
+    // The roundings of the correction and of G fold into one sum shifted by 20
     wire signed [35:0] green_sum = {{8{correction_low[27]}}, correction_low}
                                  + {correction_high, 9'd0}
                                  + {{2{estimate_5[17]}}, estimate_5, 16'd0}
@@ -395,30 +407,30 @@ module edge_demosaic (
 
     reg [11:0]        green_6;
     reg [11:0]        centre_6;
-    reg signed [12:0] other_6;
+    reg signed [12:0] row_or_diagonal_6;
     reg [11:0]        column_6;
     reg [1:0]         plane_6;
 
     always @(posedge clock) begin
-        green_6  <= clamp(green_raw);
+        green_6           <= clamp(green_raw);
 
-        centre_6 <= centre_5;
-        other_6  <= other_5;
-        column_6 <= column_5;
-        plane_6  <= plane_5;
+        centre_6          <= centre_5;
+        row_or_diagonal_6 <= row_or_diagonal_5;
+        column_6          <= column_5;
+        plane_6           <= plane_5;
     end
 
     // ------------------------------------------------------------------------
     // Stage 7: red and blue
     // ------------------------------------------------------------------------
 
-    wire [11:0] diagonal_value = clamp({4'b0000, green_6} + {{3{other_6[12]}}, other_6});
+    wire [11:0] diagonal_value = clamp({4'b0000, green_6} + {{3{row_or_diagonal_6[12]}}, row_or_diagonal_6});
 
     always @(posedge clock) begin
         case (plane_6)
             2'd0:    pixel_data <= {centre_6, green_6, diagonal_value};
-            2'd1:    pixel_data <= {other_6[11:0], centre_6, column_6};
-            2'd2:    pixel_data <= {column_6, centre_6, other_6[11:0]};
+            2'd1:    pixel_data <= {row_or_diagonal_6[11:0], centre_6, column_6};
+            2'd2:    pixel_data <= {column_6, centre_6, row_or_diagonal_6[11:0]};
             default: pixel_data <= {diagonal_value, green_6, centre_6};
         endcase
     end
