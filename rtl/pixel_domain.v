@@ -155,7 +155,9 @@ module pixel_domain #(
     wire             column_row_last;
     wire [ROWS*12-1:0] column_data;
 
-    line_buffer_controller u_line_buffer (
+    line_buffer_controller #(
+        .TAPS (TAPS)
+    ) u_line_buffer (
         .clock             (clk),
         .datapath_clock    (line_buffer_clock),
         .reset             (unit_reset),
@@ -317,7 +319,7 @@ module pixel_domain #(
         end
     end
 
-    // The frame start is added here to gain a cycle on pwr_pix_busy
+    // The frame start is added to bring pwr_pix_busy up a cycle earlier
     assign busy = busy_state | frame_start;
 
     // ------------------------------------------------------------------------

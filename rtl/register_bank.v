@@ -325,10 +325,12 @@ module register_bank #(
                                               32'd0, 32'd0, SHIFT_DEFAULT, SHIFT_DEFAULT,
                                               1'b0, 1'b0, HEIGHT_DEFAULT, WIDTH_DEFAULT};
 
-    // The copy is taken one cycle after the COMMIT write. The shadow loads two
-    // clk cycles after the edge that samples pix_in_sof, so a commit at that
-    // edge or later reaches the following frame. No register can be written
-    // in between, because the next write waits for the response to this one.
+    // The copy is taken one cycle after the COMMIT write. The pixel domain
+    // reads the committed set in the clk cycle after the edge that samples
+    // pix_in_sof, so a commit at that edge or at the clk edge before it goes
+    // to the next frame, which is exactly where PENDING ignores the frame
+    // start. No register is written in between, because the next write waits
+    // for the response to this one.
     always @(posedge clock) begin
         if (reset)
             configuration <= working_default;
