@@ -46,7 +46,8 @@ module horizontal_resampler #(
     localparam SUM_WIDTH   = (TAPS > 4) ? 25 : 24;
     localparam PROG_WIDTH  = SUM_WIDTH - 8;
 
-    // Window positions of the first tap (position j holds V(x+4-j))
+    // Window positions of the first tap (position j holds V(x+4-j)). The
+    // nine-column window holds the supports of 3 to 5 taps.
     localparam FIRST_DOWN  = 4 + 2 * ((TAPS - 1) / 2);
     localparam FIRST_UP    = 4 + 2 * (TAPS / 2);
 
