@@ -84,20 +84,26 @@ module line_buffer_controller #(
     // Input register
     // ------------------------------------------------------------------------
 
+    // ENABLE is taken at the edge that samples pix_in_sof, so a write at
+    // that edge or later applies to the next frame start. The committed set
+    // is read in the following cycle, as the register bank expects.
     reg        in_valid;
     reg        in_sof;
     reg        in_eol;
+    reg        in_enable;
     reg [11:0] in_data;
 
     always @(posedge clock) begin
         if (reset) begin
-            in_valid <= 1'b0;
-            in_sof   <= 1'b0;
-            in_eol   <= 1'b0;
+            in_valid  <= 1'b0;
+            in_sof    <= 1'b0;
+            in_eol    <= 1'b0;
+            in_enable <= 1'b0;
         end else begin
-            in_valid <= pix_in_valid;
-            in_sof   <= pix_in_sof;
-            in_eol   <= pix_in_eol;
+            in_valid  <= pix_in_valid;
+            in_sof    <= pix_in_sof;
+            in_eol    <= pix_in_eol;
+            in_enable <= enable;
         end
     end
 
@@ -147,24 +153,37 @@ module line_buffer_controller #(
 
     wire [15:0] phase_next   = phase + 16'd1;
 
-    wire sof_request  = in_valid & in_sof & enable;
+    wire sof_request  = in_valid & in_sof & in_enable;
     wire accept       = sof_request & width_legal & height_legal & ~reset;
     wire pixel        = in_valid & ~sof_request;
 
     // The phase counts cycles since the last line start, so inside a line
     // it equals the pixel index from pixel 1 on.
     wire blank        = input_open & ~in_line;
-    wire period_due   = (phase == period);
-    wire phase_full   = (phase == 16'hffff);
-    wire phase_long   = (phase >= {3'd0, width_blank});
-    wire last_pixel   = (phase_next == {3'd0, frame_width});
+
+    // Compares of the phase are made a cycle ahead on the incremented value.
+    // A line start sets the phase to 1, which matches none of them.
+    reg restarted;
+    reg period_hit;
+    reg mark_hit;
+    reg full_hit;
+    reg long_hit;
+    reg last_hit;
+
+    wire [12:0] width_last = frame_width - 13'd1;
+
+    wire period_due   = period_hit & ~restarted;
+    wire mark_due     = mark_hit & ~restarted;
+    wire phase_full   = full_hit & ~restarted;
+    wire phase_long   = long_hit & ~restarted;
+    wire last_pixel   = last_hit & ~restarted;
     wire last_row     = (input_row == height_last);
 
     wire line_start   = blank & pixel & (measured ? period_due : phase_long);
     wire line_end     = input_open & in_line & pixel & in_eol & last_pixel;
 
-    wire start_fault  = (accept | line_start) & in_eol;
-    wire length_fault = start_fault | (input_open & in_line & ~sof_request & (~in_valid | (in_eol ^ last_pixel)));
+    wire line_fault   = (line_start & in_eol) | (input_open & in_line & ~sof_request & (~in_valid | (in_eol ^ last_pixel)));
+    wire length_fault = line_fault | (accept & in_eol);
     wire early_fault  = pixel & (measured ? ~period_due : ~phase_long);
     wire overdue      = ~pixel & (measured ? period_due : phase_full);
     wire period_fault = blank & ~sof_request & (early_fault | overdue);
@@ -172,8 +191,9 @@ module line_buffer_controller #(
     wire sof_early    = sof_request & frame_active;
     wire config_fault = sof_request & ~(width_legal & height_legal);
 
-    wire drop         = length_fault | period_fault | sof_early;
-    wire abort        = drop | accept;
+    // A frame start while a frame runs is a drop too, and a frame whose
+    // first pixel ends its line never opens, so drops alone stop the frame.
+    wire drop         = line_fault | period_fault | sof_early;
 
     // Virtual lines of the flush keep the measured period
     wire virtual_start = frame_active & ~input_open & measured & period_due;
@@ -192,6 +212,24 @@ module line_buffer_controller #(
             error_line_period <= period_fault;
             error_stray       <= stray;
             error_config      <= config_fault;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            restarted  <= 1'b0;
+            period_hit <= 1'b0;
+            mark_hit   <= 1'b0;
+            full_hit   <= 1'b0;
+            long_hit   <= 1'b0;
+            last_hit   <= 1'b0;
+        end else begin
+            restarted  <= accept | line_start | virtual_start;
+            period_hit <= (phase_next == period);
+            mark_hit   <= (phase_next == read_mark);
+            full_hit   <= (phase_next == 16'hffff);
+            long_hit   <= (phase_next >= {3'd0, width_blank});
+            last_hit   <= (phase_next == {3'd0, width_last});
         end
     end
 
@@ -272,7 +310,7 @@ module line_buffer_controller #(
     reg [12:0] out_remaining;
 
     wire rows_pending = ~rows_started | (out_remaining != 13'd0);
-    wire read_start   = frame_active & measured & (lines_seen == 3'd4) & (phase == read_mark) & rows_pending & ~abort;
+    wire read_start   = frame_active & measured & (lines_seen == 3'd4) & mark_due & rows_pending & ~drop;
 
     // out_row saturates at 4, past the reach of the top mirror
     always @(posedge clock) begin
@@ -282,7 +320,7 @@ module line_buffer_controller #(
             out_parity    <= 1'b0;
             out_memory    <= 4'd0;
             out_remaining <= 13'd0;
-        end else if (accept) begin
+        end else if (~frame_active | sof_early) begin
             rows_started  <= 1'b0;
         end else if (read_start) begin
             rows_started <= 1'b1;
@@ -322,7 +360,7 @@ module line_buffer_controller #(
             read_count   <= 12'd0;
             read_address <= 11'd0;
             read_down    <= 1'b0;
-        end else if (abort) begin
+        end else if (drop) begin
             read_active  <= 1'b0;
         end else if (read_start) begin
             read_active  <= 1'b1;
@@ -374,7 +412,7 @@ module line_buffer_controller #(
         if (reset) begin
             pair_ready <= 1'b0;
         end else begin
-            pair_ready <= pair_now & ~abort;
+            pair_ready <= pair_now & ~drop;
         end
     end
 
@@ -402,6 +440,14 @@ module line_buffer_controller #(
     reg                shift_returned;
 
     // Input row y is written into memory y mod 10, every memory is read
+    wire [MEMORIES-1:0] enable_next;
+
+    generate
+        for (memory = 0; memory < MEMORIES; memory = memory + 1) begin : g_enable
+            assign enable_next[memory] = read_next | (write_next & (write_memory == memory));
+        end
+    endgenerate
+
     always @(posedge clock) begin
         if (reset) begin
             memory_enable  <= {MEMORIES{1'b0}};
@@ -411,6 +457,7 @@ module line_buffer_controller #(
             shift_issued   <= 1'b0;
             shift_returned <= 1'b0;
         end else begin
+            memory_enable  <= enable_next;
             memory_write   <= write_next & ~read_next;
             read_issued    <= read_next;
             read_returned  <= read_issued;
@@ -418,18 +465,6 @@ module line_buffer_controller #(
             shift_returned <= shift_issued;
         end
     end
-
-    generate
-        for (memory = 0; memory < MEMORIES; memory = memory + 1) begin : g_enable
-            always @(posedge clock) begin
-                if (reset) begin
-                    memory_enable[memory] <= 1'b0;
-                end else begin
-                    memory_enable[memory] <= read_next | (write_next & (write_memory == memory));
-                end
-            end
-        end
-    endgenerate
 
     always @(posedge clock) begin
         if (read_next) begin
@@ -468,7 +503,7 @@ module line_buffer_controller #(
             start_delay <= 4'd0;
             emit_active <= 1'b0;
             emit_index  <= 13'd0;
-        end else if (abort) begin
+        end else if (drop) begin
             start_delay <= 4'd0;
             emit_active <= 1'b0;
         end else begin
@@ -503,7 +538,7 @@ module line_buffer_controller #(
             select_row_first <= 1'b0;
             select_row_last  <= 1'b0;
         end else begin
-            select_valid <= emit_now & ~abort;
+            select_valid <= emit_now & ~drop;
             select_first <= emit_start;
             select_last  <= emit_final;
             select_odd   <= emit_position[0] ^ cfa_x;
@@ -521,38 +556,7 @@ module line_buffer_controller #(
     end
 
     // ------------------------------------------------------------------------
-    // Row rotation and mirror
-    // ------------------------------------------------------------------------
-
-    // Slot n carries raw row r-5+n. Rows above 0 or below H-1 are mirrored,
-    // which only changes the memory the slot reads.
-    reg [MEMORIES-1:0] rotation [1:USED_SLOTS];
-
-    generate
-        for (slot = 1; slot <= USED_SLOTS; slot = slot + 1) begin : g_rotation
-            localparam integer DISTANCE = slot - (TAPS + 1);
-            localparam integer BIAS     = DISTANCE + 10;
-
-            wire [4:0] base_sum = {1'b0, out_memory} + BIAS[4:0];
-            wire [3:0] base     = (base_sum >= 5'd20) ? base_sum[3:0] - 4'd4 : (base_sum >= 5'd10) ? base_sum[3:0] - 4'd10 : base_sum[3:0];
-            wire [4:0] fold_sum = {1'b0, mirror_base} + 5'd10 - {1'b0, base};
-            wire [3:0] fold     = (fold_sum >= 5'd10) ? fold_sum[3:0] - 4'd10 : fold_sum[3:0];
-            wire       top      = (DISTANCE < 0) && ({29'd0, out_row} < -DISTANCE);
-            wire       bottom   = (DISTANCE > 0) && ({19'd0, out_remaining} < DISTANCE);
-            wire [3:0] source   = top ? 4'd10 - base : bottom ? fold : base;
-
-            for (memory = 0; memory < MEMORIES; memory = memory + 1) begin : g_memory
-                always @(posedge datapath_clock) begin
-                    if (emit_start) begin
-                        rotation[slot][memory] <= (source == memory);
-                    end
-                end
-            end
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------------
-    // Read registers and column data
+    // Read registers
     // ------------------------------------------------------------------------
 
     wire [11:0] channel_pixel [0:MEMORIES-1];
@@ -579,21 +583,54 @@ module line_buffer_controller #(
         end
     endgenerate
 
-    reg [USED_SLOTS*12-1:0] column_pixels;
+    // ------------------------------------------------------------------------
+    // Row rotation, mirror and column data
+    // ------------------------------------------------------------------------
+
+    // Slot n carries raw row r-5+n. Rows above 0 or below H-1 are mirrored,
+    // which only changes the memory the slot reads.
+    wire [USED_SLOTS*12-1:0] column_pixels;
 
     generate
-        for (slot = 1; slot <= USED_SLOTS; slot = slot + 1) begin : g_column
-            wire [11:0] picked [0:MEMORIES];
+        for (slot = 1; slot <= USED_SLOTS; slot = slot + 1) begin : g_slot
+            localparam integer DISTANCE = slot - (TAPS + 1);
+            localparam integer BIAS     = DISTANCE + 10;
+
+            wire [4:0] base_sum = {1'b0, out_memory} + BIAS[4:0];
+            wire [3:0] base     = (base_sum >= 5'd20) ? base_sum[3:0] - 4'd4 : (base_sum >= 5'd10) ? base_sum[3:0] - 4'd10 : base_sum[3:0];
+            wire [4:0] fold_sum = {1'b0, mirror_base} + 5'd10 - {1'b0, base};
+            wire [3:0] fold     = (fold_sum >= 5'd10) ? fold_sum[3:0] - 4'd10 : fold_sum[3:0];
+            wire       top      = (DISTANCE < 0) && ({29'd0, out_row} < -DISTANCE);
+            wire       bottom   = (DISTANCE > 0) && ({19'd0, out_remaining} < DISTANCE);
+            wire [3:0] source   = top ? 4'd10 - base : bottom ? fold : base;
+
+            wire [MEMORIES-1:0] source_hot;
+            wire [11:0]         picked [0:MEMORIES];
+
+            reg  [3:0]          source_memory;
+            reg  [MEMORIES-1:0] rotation;
+            reg  [11:0]         slot_pixel;
 
             assign picked[0] = 12'd0;
 
-            for (memory = 0; memory < MEMORIES; memory = memory + 1) begin : g_pick
-                assign picked[memory+1] = picked[memory] | (channel_pixel[memory] & {12{rotation[slot][memory]}});
+            for (memory = 0; memory < MEMORIES; memory = memory + 1) begin : g_memory
+                assign source_hot[memory] = (source_memory == memory);
+                assign picked[memory+1]   = picked[memory] | (channel_pixel[memory] & {12{rotation[memory]}});
             end
 
+            // The row state settles a cycle after the read start, and the
+            // previous row keeps its rotation until this row's first column.
             always @(posedge datapath_clock) begin
-                column_pixels[(slot-1)*12 +: 12] <= picked[MEMORIES];
+                if (start_delay[0]) begin
+                    source_memory <= source;
+                end
+                if (emit_start) begin
+                    rotation <= source_hot;
+                end
+                slot_pixel <= picked[MEMORIES];
             end
+
+            assign column_pixels[(slot-1)*12 +: 12] = slot_pixel;
         end
     endgenerate
 
@@ -609,7 +646,7 @@ module line_buffer_controller #(
             column_row_first <= 1'b0;
             column_row_last  <= 1'b0;
         end else begin
-            column_valid     <= select_valid & ~abort;
+            column_valid     <= select_valid & ~drop;
             column_first     <= select_first;
             column_last      <= select_last;
             column_odd       <= select_odd;

@@ -118,6 +118,34 @@ module vertical_resampler #(
     end
 
     // ------------------------------------------------------------------------
+    // Coefficients of each plane
+    // ------------------------------------------------------------------------
+
+    // Everything that depends on the offset alone is settled per plane, so
+    // the parity of the entering column only drives the final choice.
+    wire [4*40-1:0] plane_up;
+    wire [4*40-1:0] plane_down;
+    wire [4*40-1:0] plane_centre;
+    wire [4*8-1:0]  plane_size;
+    wire [3:0]      plane_negative;
+
+    genvar plane_index;
+
+    generate
+        for (plane_index = 0; plane_index < 4; plane_index = plane_index + 1) begin : g_plane
+            wire [7:0]  offset = vertical_offsets[plane_index*8 +: 8];
+            wire [39:0] up     = vertical_kernels[(plane_index*2)*40 +: 40];
+            wire [39:0] down   = vertical_kernels[(plane_index*2+1)*40 +: 40];
+
+            assign plane_up[plane_index*40 +: 40]     = up;
+            assign plane_down[plane_index*40 +: 40]   = down;
+            assign plane_centre[plane_index*40 +: 40] = offset[7] ? up : down;
+            assign plane_size[plane_index*8 +: 8]     = offset[7] ? (~offset + 8'd1) : offset;
+            assign plane_negative[plane_index]        = offset[7];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // One neighbourhood row per k = row - 2
     // ------------------------------------------------------------------------
 
@@ -132,11 +160,10 @@ module vertical_resampler #(
 
             // Coefficient choice, registered with the raw rows
             wire [1:0]  plane        = {column_row_odd ^ FLIP, column_odd};
-            wire [7:0]  offset       = vertical_offsets[plane*8 +: 8];
-            wire        down_support = (row < 2) ? 1'b1 : (row > 2) ? 1'b0 : ~offset[7];
-            wire [2:0]  kernel_index = {plane, down_support};
-            wire [39:0] kernel       = vertical_kernels[kernel_index*40 +: 40];
-            wire [7:0]  offset_size  = offset[7] ? (~offset + 8'd1) : offset;
+            wire        negative     = plane_negative[plane];
+            wire        down_support = (row < 2) ? 1'b1 : (row > 2) ? 1'b0 : ~negative;
+            wire [39:0] kernel       = (row < 2) ? plane_down[plane*40 +: 40] : (row > 2) ? plane_up[plane*40 +: 40] : plane_centre[plane*40 +: 40];
+            wire [7:0]  offset_size  = plane_size[plane*8 +: 8];
 
             reg [39:0] coef_kernel;
             reg [7:0]  coef_size;
@@ -146,7 +173,7 @@ module vertical_resampler #(
             always @(posedge clock) begin
                 coef_kernel   <= kernel;
                 coef_size     <= offset_size;
-                coef_negative <= offset[7];
+                coef_negative <= negative;
                 coef_down     <= down_support;
             end
 
