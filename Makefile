@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of the binned demosaic block
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+TOP     := binned_demosaic
+RTL_DIR ?= rtl
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+
+.PHONY: all lib synth floorplan place ci-flow check-floorplan FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so a touched but unchanged file rebuilds nothing.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha
+	@rm -f $(STAMPS)/$(1).new
+endef
+
+# ----------------------------------------------------------------------------
+# Macro view
+# ----------------------------------------------------------------------------
+
+KIT_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
+MACRO_LIB     := $(BUILD)/lib/fakeram7_2048x39.lib
+
+lib: $(MACRO_LIB)
+
+$(STAMPS)/lib.sha: FORCE
+	$(call content_stamp,lib,flow/macro_liberty.tcl $(KIT_MACRO_LIB))
+
+$(MACRO_LIB): $(STAMPS)/lib.sha
+	tclsh flow/macro_liberty.tcl $(KIT_MACRO_LIB) $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+NETLIST      := $(BUILD)/synth/$(TOP).v
+CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS  = $(sort $(wildcard $(RTL_DIR)/*.v)) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIB)
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha: $(MACRO_LIB) FORCE
+	$(call content_stamp,synth,$(SYNTH_INPUTS))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/synth
+	$(SYNTHESIZE) $(RTL_DIR) $(BUILD)/synth $(MACRO_LIB) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	cat $(BUILD)/synth/results.txt
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+FLOW_WORK    := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL_VARS)
+FLOW_COMMON  := flow/config.mk tools/tools.mk
+
+# flow_stage RESULT, INPUTS, FLOW TARGETS: the stage reruns when the content
+# of its inputs, the earlier stage's database among them, changes.
+define flow_stage
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(call content_stamp,$(1),$(2) $(FLOW_COMMON))
+
+$(FLOW_RESULTS)/$(1).odb: $(STAMPS)/$(1).sha
+	$(FLOW) $(3)
+endef
+
+$(eval $(call flow_stage,1_synth,\
+    $(NETLIST) $(CONSTRAINTS),\
+    do-yosys do-1_synth))
+
+$(eval $(call flow_stage,2_1_floorplan,\
+    $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/post_floorplan.tcl \
+    flow/scan_swap.tcl flow/pixel_region.tcl flow/pins.tcl,\
+    do-2_1_floorplan))
+
+$(eval $(call flow_stage,2_2_floorplan_macro,\
+    $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl,\
+    do-2_2_floorplan_macro))
+
+$(eval $(call flow_stage,2_3_floorplan_tapcell,\
+    $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/taps.tcl flow/domains.tcl,\
+    do-2_3_floorplan_tapcell))
+
+$(eval $(call flow_stage,2_floorplan,\
+    $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_seam.tcl flow/domains.tcl,\
+    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+
+$(eval $(call flow_stage,3_1_place_gp_skip_io,\
+    $(FLOW_RESULTS)/2_floorplan.odb,\
+    do-3_1_place_gp_skip_io))
+
+$(eval $(call flow_stage,3_2_place_iop,\
+    $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb,\
+    do-3_2_place_iop))
+
+$(eval $(call flow_stage,3_3_place_gp,\
+    $(FLOW_RESULTS)/3_2_place_iop.odb flow/place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl,\
+    do-3_3_place_gp))
+
+$(eval $(call flow_stage,3_4_place_resized,\
+    $(FLOW_RESULTS)/3_3_place_gp.odb,\
+    do-3_4_place_resized))
+
+$(eval $(call flow_stage,3_place,\
+    $(FLOW_RESULTS)/3_4_place_resized.odb flow/pixel_cells.tcl flow/channels.tcl flow/domains.tcl,\
+    do-3_5_place_dp do-3_place do-3_place.sdc))
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place:     $(FLOW_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+MODES    := func iso shift
+
+check-floorplan: place
+	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+ci-flow: place
+	for mode in $(MODES); do \
+	    $(FLOW) run RUN_SCRIPT=flow/check_placed.tcl CHECK_MODE=$$mode CHECK_DB=$(CHECK_DB); \
+	done
+	$(MAKE) --no-print-directory check-floorplan
+
+FORCE:
