@@ -15,7 +15,7 @@ RTL_DIR ?= rtl
 BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
-.PHONY: all lib synth floorplan place ci-flow check-floorplan FORCE
+.PHONY: all lib synth floorplan place timing ci-flow check-floorplan FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -139,6 +139,14 @@ MODES    := func iso shift
 check-floorplan: place
 	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 	CHECK_DB=$(CHECK_DB) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+timing: place
+	@mkdir -p $(FLOW_WORK)/timing
+	for mode in $(MODES); do \
+	    $(FLOW) run RUN_SCRIPT=flow/report_timing.tcl CHECK_MODE=$$mode CHECK_DB=$(CHECK_DB) \
+	        REPORT=$(FLOW_WORK)/timing/$$mode.txt > /dev/null; \
+	done
+	cat $(foreach mode,$(MODES),$(FLOW_WORK)/timing/$(mode).txt)
 
 ci-flow: place
 	for mode in $(MODES); do \
