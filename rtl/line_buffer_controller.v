@@ -169,6 +169,7 @@ module line_buffer_controller #(
     reg full_hit;
     reg long_hit;
     reg last_hit;
+    reg over_hit;
 
     wire [12:0] width_last = frame_width - 13'd1;
 
@@ -177,12 +178,15 @@ module line_buffer_controller #(
     wire phase_full   = full_hit & ~restarted;
     wire phase_long   = long_hit & ~restarted;
     wire last_pixel   = last_hit & ~restarted;
+    wire over_pixel   = over_hit & ~restarted;
     wire last_row     = (input_row == height_last);
 
     wire line_start   = blank & pixel & (measured ? period_due : phase_long);
     wire line_end     = input_open & in_line & pixel & in_eol & last_pixel;
 
-    wire line_fault   = (line_start & in_eol) | (input_open & in_line & ~sof_request & (~in_valid | (in_eol ^ last_pixel)));
+    // A line without eol on pixel W-1 fails on the next cycle, so a pixel
+    // past the end belongs to the bad line rather than counting as stray.
+    wire line_fault   = (line_start & in_eol) | (input_open & in_line & ~sof_request & (~in_valid | (in_eol & ~last_pixel) | over_pixel));
     wire length_fault = line_fault | (accept & in_eol);
     wire early_fault  = pixel & (measured ? ~period_due : ~phase_long);
     wire overdue      = ~pixel & (measured ? period_due : phase_full);
@@ -223,6 +227,7 @@ module line_buffer_controller #(
             full_hit   <= 1'b0;
             long_hit   <= 1'b0;
             last_hit   <= 1'b0;
+            over_hit   <= 1'b0;
         end else begin
             restarted  <= accept | line_start | virtual_start;
             period_hit <= (phase_next == period);
@@ -230,6 +235,7 @@ module line_buffer_controller #(
             full_hit   <= (phase_next == 16'hffff);
             long_hit   <= (phase_next >= {3'd0, width_blank});
             last_hit   <= (phase_next == {3'd0, width_last});
+            over_hit   <= (phase_next == {3'd0, frame_width});
         end
     end
 
