@@ -8,9 +8,11 @@ module vertical_resampler #(
 ) (
     input  wire                     clock,
     input  wire                     reset,
+
     input  wire [4*2*TAPS*10-1:0]   vertical_kernels,
     input  wire [31:0]              vertical_offsets,
     input  wire [3:0]               vertical_shift,
+
     input  wire                     column_valid,
     input  wire                     column_first,
     input  wire                     column_last,
@@ -19,6 +21,7 @@ module vertical_resampler #(
     input  wire                     column_row_first,
     input  wire                     column_row_last,
     input  wire [(2*TAPS+3)*12-1:0] column_data,
+
     output wire                     sample_valid,
     output wire                     sample_first,
     output wire                     sample_last,
@@ -177,7 +180,9 @@ module vertical_resampler #(
                 coef_down     <= down_support;
             end
 
-            // Stage 1: partial products, linear step, gradient along
+            // Stage 1: partial products, linear step, gradient along. Each
+            // 12x10 product is split on the coefficient into a signed high
+            // and an unsigned low 5-bit half, which stage 2 adds up.
 
             wire [11:0] centre = raw_rows[CENTRE*12 +: 12];
             wire [11:0] above  = raw_rows[ABOVE*12 +: 12];
