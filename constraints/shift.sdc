@@ -12,7 +12,10 @@ source constraints/common.sdc
 # Mode
 # ----------------------------------------------------------------------------
 
+# Every scan flop takes its chain input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+
+# The pixel domain is on while shifting, so the clamps stay open.
 set_case_analysis 0 [get_ports pwr_iso_en]
 
 # ----------------------------------------------------------------------------
