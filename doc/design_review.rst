@@ -102,8 +102,9 @@ covers it. Testbench runs are named by their plusargs.
      - The vertical steering gradient reads two more columns, so the
        horizontal reach is 8 cycles.
      - Minor
-     - Latency budget D raised to 33 cycles, 3 below the limit.
-     - ``+test=workload`` (``latency_extra_cycles``), ``+test=edges``
+     - The reach is part of the latency sum, which gives D = 31 cycles, 5 below
+       the limit.
+     - ``+test=workload`` (``latency_extra_cycles``), ``+test=patterns``
    * - M3
      - The kit macro model ORs a write into the old word and drives unknown
        read data while ``ce_in`` is low.
@@ -160,7 +161,7 @@ failed. Each is resolved in the specification as stated.
        previous line start, or no row 1 within 65535 cycles of row 0) ends
        the frame with LINE_PERIOD and stops its output, and busy falls after
        the drain.
-     - ``+test=malformed``, ``+test=power``
+     - ``+test=errors``, ``+test=power``
    * - S2
      - A pixel reset that ends while isolation is still asserted leaves the
        clamps closed indefinitely.

@@ -292,16 +292,18 @@ AXI write and read to one address handshaking at    The read returns the old val
 the same edge                                       an idle bank in the same cycle handshake at the same edge.
 AXI write and read to different addresses at the    Both take effect independently.
 same edge
-COMMIT handshake before E                           The frame takes the new committed set, for its geometry check
+COMMIT handshake two or more clk cycles before E    The frame takes the new committed set, for its geometry check
                                                     as well as its processing.
-COMMIT handshake at E or later                      The set applies to the next accepted frame start.
+COMMIT handshake one clk cycle before E or later    The set applies to the next accepted frame start. The committed
+                                                    set changes one axi_clk cycle after the handshake, so a commit
+                                                    this close to E misses the frame.
 Frame-start clear of PENDING and a COMMIT           The frame start clears PENDING at the axi_clk edge F, the first
-                                                    axi_clk edge at least two clk cycles after E. If a COMMIT
+                                                    axi_clk edge at least one clk cycle after E. If a COMMIT
                                                     handshake falls at F or at the axi_clk edge before F, the clear
                                                     is ignored and PENDING stays set until the next accepted frame
-                                                    start. These are exactly the commits at or after E that meet
-                                                    the clear, so PENDING reads 0 after F only when the frame took
-                                                    the latest commit.
+                                                    start. These are exactly the commits that miss the frame, so
+                                                    PENDING reads 0 after F only when the frame took the latest
+                                                    commit.
 Configuration write during a frame                  No effect on the frame, and none on later frames until COMMIT
                                                     and the next accepted frame start.
 ENABLE written during a frame                       The frame and its flush complete. The new value decides the

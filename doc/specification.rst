@@ -334,27 +334,28 @@ specification's limit). The testbench measures it and reports it as
 ``FIGURE latency_extra_cycles``. The other documents refer to the value given
 here.
 
-The latency constant is **D = 33 cycles**.
+The latency constant is **D = 31 cycles**.
 
-It is the sum of the stage budgets below. With the budgeted stage latencies
-(LV = 5, LH = 5, LD = 8, LO = 2) S is -3. S is set at integration from the
-stage latencies of the RTL, so that D comes out as stated.
+It is the sum below, with the stage latencies of the RTL. The first row is the
+reach of the column stream: the extended stream starts 8 columns ahead, the
+vertical window needs 2 more, the horizontal window 4 and the neighbourhood 2.
 
 ==========================================================================  ======
 Stage                                                                       Cycles
 ==========================================================================  ======
-Input register and pair packing                                             1
-Read issue, macro read, capture at the channel, transport to the window     4
-Horizontal reach (two neighbourhood columns, two same-colour taps, the      8
-steering gradient column)
-Vertical resampler                                                          5
-Horizontal resampler                                                        5
-Demosaic                                                                    8
-Seam crossing, clamp and output register                                    2
-Total                                                                       33
+Column reach (stream start, vertical window, horizontal window, window)     16
+Start offset S of the line buffer controller                                -3
+Vertical resampler (LV)                                                     5
+Horizontal resampler (LH)                                                   5
+Demosaic (LD)                                                               7
+Seam crossing, clamp and output register (LO)                               1
+Total                                                                       31
 ==========================================================================  ======
 
-The total leaves 3 cycles below the limit.
+The total leaves 5 cycles below the limit. The line buffer reads the stored
+rows ahead of the live row, which is why S is negative. The read issue, the
+macro read, the capture at the channel and the transport to the window take 4
+cycles inside that lead.
 
 3.4 Line buffer
 ---------------
