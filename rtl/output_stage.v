@@ -73,9 +73,11 @@ module output_stage (
         end
     end
 
-    // Data is forced to zero while valid is low
+    // Data is forced to zero while valid is low, reset included
+    wire data_open = valid_clamped & ~reset;
+
     always @(posedge clock) begin
-        pix_out_data <= data_clamped & {36{valid_clamped}};
+        pix_out_data <= data_clamped & {36{data_open}};
     end
 
     assign busy = pwr_pix_busy;
