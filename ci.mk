@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# ci.mk
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PLACED_DEF     := $(BUILD)/place/$(TOP).def
+
+.PHONY: ci ci-bench ci-early
+
+ci: ci-bench ci-flow equiv ci-early
+
+# Testbench, mutants and the locked limits
+ci-bench: lib
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+
+# Constraints and taps of the placed design
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
+	@mkdir -p $(dir $@)
+	CHECK_DB=$< DEF_OUT=$@ $(LAYOUT_SCRIPT) scripts/write_def.tcl > $(BUILD)/place/write_def.log
+
+ci-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
