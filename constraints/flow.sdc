@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# flow.sdc
+# Layout constraints covering functional and shift paths
+# ----------------------------------------------------------------------------
+
+set core_period     889
+set register_period 1778
+
+source constraints/common.sdc
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# scan_en stays free, so placement and repair see the shift paths into SI
+# and SE next to the functional ones, and hold on them is repaired at the
+# core period. pwr_iso_en stays free as in func.
+source constraints/interfaces.sdc
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# scan_en changes only between shift and capture, and sign-off holds it
+# constant in every mode. Its setup is not timed here, and its paths through
+# the clamp enable to the output ports are never captured.
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [all_outputs]
+
+# The pixel chains leave through clamps that pwr_iso_en closes. scan_out is
+# read only while shifting, when pwr_iso_en is held low, so this port-to-port
+# path through the clamp is never captured.
+set_false_path -from [get_ports pwr_iso_en] \
+               -to   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                                   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                                   scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+                                   scan_out[15]}]
