@@ -15,7 +15,8 @@ RTL_DIR ?= rtl
 BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
-.PHONY: all lib synth floorplan place timing ci-flow check-floorplan FORCE
+.PHONY: all lib synth floorplan place cts grt route final gds views ir picture timing ci-flow \
+        check-floorplan FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -126,8 +127,76 @@ $(eval $(call flow_stage,3_place,\
     $(FLOW_RESULTS)/3_4_place_resized.odb flow/pixel_cells.tcl flow/channels.tcl flow/domains.tcl,\
     do-3_5_place_dp do-3_place do-3_place.sdc))
 
+CLOCK_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clocks.tcl flow/legalize.tcl \
+                 flow/domains.tcl flow/constraints.tcl flow/ports.tcl
+ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalize.tcl flow/domains.tcl \
+                 flow/constraints.tcl flow/ports.tcl
+
+$(eval $(call flow_stage,4_cts,\
+    $(FLOW_RESULTS)/3_place.odb $(CLOCK_SCRIPTS) $(CONSTRAINTS),\
+    do-4_1_cts do-4_cts))
+
+$(eval $(call flow_stage,5_1_grt,\
+    $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS),\
+    do-5_1_grt))
+
+$(eval $(call flow_stage,5_2_route,\
+    $(FLOW_RESULTS)/5_1_grt.odb flow/constraints.tcl,\
+    do-5_2_route))
+
+$(eval $(call flow_stage,5_route,\
+    $(FLOW_RESULTS)/5_2_route.odb,\
+    do-5_3_fillcell do-5_route do-5_route.sdc))
+
+$(eval $(call flow_stage,6_final,\
+    $(FLOW_RESULTS)/5_route.odb flow/pre_final_report.tcl flow/domains.tcl flow/constraints.tcl,\
+    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(FLOW_RESULTS)/3_place.odb
+cts:       $(FLOW_RESULTS)/4_cts.odb
+grt:       $(FLOW_RESULTS)/5_1_grt.odb
+route:     $(FLOW_RESULTS)/5_route.odb
+final:     $(FLOW_RESULTS)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+FINAL     := $(BUILD)/final
+FINAL_GDS := $(FINAL)/$(TOP).gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW) do-gds
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(FINAL)
+	cp $< $@
+
+gds: $(FINAL_GDS)
+
+# The netlist, DEF and SPEF of the final step, and the layout constraints
+views: final
+	@mkdir -p $(FINAL)
+	cp $(FLOW_RESULTS)/6_final.v    $(FINAL)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.def  $(FINAL)/$(TOP).def
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL)/$(TOP).spef
+	cp constraints/*.sdc $(FINAL)/
+
+# ----------------------------------------------------------------------------
+# Supply and picture
+# ----------------------------------------------------------------------------
+
+IR_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+ir: final
+	@mkdir -p $(BUILD)/ir
+	$(FLOW) run RUN_SCRIPT=flow/ir_drop.tcl IR_DB=$(IR_DB) IR_DIR=$(BUILD)/ir > $(BUILD)/ir/ir.log
+	cat $(BUILD)/ir/summary.txt
+
+picture: views
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -67,3 +67,36 @@ export PRE_GLOBAL_PLACE_TCL   = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/pixel_cells.tcl
 export POST_DETAIL_PLACE_TCL  = flow/channels.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# From the tree on, the constraints are read again for the mean clock
+# arrival, with scan_en free so that shift paths get hold repair.
+export LAYOUT_SDC             = constraints/flow.sdc
+export PRE_CTS_TCL            = flow/pre_cts.tcl
+export POST_CTS_TCL           = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -max_skew 40 -max_sink_slew 75
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL   = flow/constraints.tcl
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = flow/pre_final_report.tcl
+
+# Static drop is analyzed from the package bumps by its own step.
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =

@@ -46,8 +46,8 @@ foreach {grid domain} {always_on CORE pixel PD_PIX} {
     add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
     add_pdn_stripe -grid $grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-    add_pdn_stripe -grid $grid -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid $grid -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
+    add_pdn_stripe -grid $grid -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
+    add_pdn_stripe -grid $grid -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
 
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
