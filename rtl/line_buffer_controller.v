@@ -46,24 +46,24 @@ module line_buffer_controller #(
     // ------------------------------------------------------------------------
 
     // Column x of output row r leaves at t_in(0, r+5) + x + 8 + START_OFFSET.
-    // Values from -10 to +4 keep the reads of a row clear of the writes.
+    // Values from -9 to +4 keep the reads of a row clear of the writes.
     localparam integer START_OFFSET = -3;
 
-    localparam integer MEMORIES     = 2 * TAPS + 2;
-    localparam integer USED_SLOTS   = 2 * TAPS + 1;
+    localparam integer MEMORIES      = 2 * TAPS + 2;
+    localparam integer USED_SLOTS    = 2 * TAPS + 1;
 
     // The reads of output row r begin LEAD cycles before input row r+5, and
     // the read sequencer is started two cycles before its first read.
-    localparam integer LEAD         = 5 - START_OFFSET;
-    localparam integer READ_LEAD    = LEAD + 2;
+    localparam integer LEAD          = 5 - START_OFFSET;
+    localparam integer READ_LEAD     = LEAD + 2;
 
-    // Reads take the line-relative cycles of parity LEAD, writes the others.
-    // A pair is held for two cycles, so an odd offset writes it in the
-    // second one.
-    localparam         WRITE_LATE   = (START_OFFSET % 2) != 0;
+    // Reads take the line-relative cycles of parity LEAD at the macros,
+    // writes the others. An odd offset issues a pair as soon as it is
+    // complete, and an even one a cycle later.
+    localparam         WRITE_DELAYED = (START_OFFSET % 2) == 0;
 
     // Word holding raw column 8, the first read of the left border
-    localparam [10:0]  FIRST_WORD   = 11'd4;
+    localparam [10:0]  FIRST_WORD    = 11'd4;
 
     // ------------------------------------------------------------------------
     // Supported size
@@ -355,9 +355,24 @@ module line_buffer_controller #(
     reg [11:0] read_count;
     reg [10:0] read_address;
     reg        read_down;
+    reg        read_next;
+    reg        tail_next;
 
-    wire read_next = read_active & read_phase & (read_count != read_total);
-    wire tail_next = read_active & read_phase & (read_count == read_total);
+    // The read and tail slots are decoded a cycle ahead for the issue
+    // registers below, and registered for the sequencer.
+    wire read_done  = (read_count == read_total);
+    wire read_ahead = read_start | (~drop & read_active & ~read_phase & ~read_done);
+    wire tail_ahead = ~drop & ~read_start & read_active & ~read_phase & read_done;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            read_next <= 1'b0;
+            tail_next <= 1'b0;
+        end else begin
+            read_next <= read_ahead;
+            tail_next <= tail_ahead;
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -409,62 +424,83 @@ module line_buffer_controller #(
     // Pixel 2j+1 is on the input register when the phase is odd
     wire pair_now = input_open & in_line & pixel & phase[0];
 
-    reg        pair_ready;
     reg [11:0] low_pixel;
     reg [23:0] pair_word;
-    reg [10:0] pair_address;
-
-    always @(posedge clock) begin
-        if (reset) begin
-            pair_ready <= 1'b0;
-        end else begin
-            pair_ready <= pair_now & ~drop;
-        end
-    end
 
     always @(posedge datapath_clock) begin
         low_pixel <= in_data;
         if (pair_now) begin
-            pair_word    <= {in_data, low_pixel};
-            pair_address <= phase[11:1];
+            pair_word <= {in_data, low_pixel};
         end
     end
 
-    wire        write_next    = WRITE_LATE ? pair_ready : pair_now;
-    wire [10:0] write_address = WRITE_LATE ? pair_address : phase[11:1];
+    // Write decode, a cycle ahead of the issue registers
+    wire        write_ahead;
+    wire [10:0] write_address;
+
+    generate
+        if (WRITE_DELAYED) begin : g_write_delayed
+            reg        pair_ready;
+            reg [10:0] pair_address;
+
+            always @(posedge clock) begin
+                if (reset) begin
+                    pair_ready <= 1'b0;
+                end else begin
+                    pair_ready <= pair_now & ~drop;
+                end
+            end
+
+            always @(posedge datapath_clock) begin
+                if (pair_now) begin
+                    pair_address <= phase[11:1];
+                end
+            end
+
+            assign write_ahead   = pair_ready & ~drop;
+            assign write_address = pair_address;
+        end else begin : g_write_direct
+            assign write_ahead   = pair_now & ~drop;
+            assign write_address = phase[11:1];
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Line memories
     // ------------------------------------------------------------------------
 
-    reg [MEMORIES-1:0] memory_enable;
-    reg                memory_write;
-    reg [10:0]         memory_address;
+    // An operation is issued here in the cycle before the channel registers
+    // of line_memory take it, and the macro runs it a cycle later. The issue
+    // registers therefore load the decode of the cycle ahead, so that the run
+    // to every channel starts at a flop and ends at a gate or two.
+    reg [MEMORIES-1:0] issue_enable;
+    reg                issue_write;
+    reg [10:0]         issue_address;
     reg                read_issued;
     reg                read_returned;
     reg                shift_issued;
     reg                shift_returned;
 
     // Input row y is written into memory y mod 10, every memory is read
-    wire [MEMORIES-1:0] enable_next;
+    wire [MEMORIES-1:0] enable_ahead;
 
     generate
         for (memory = 0; memory < MEMORIES; memory = memory + 1) begin : g_enable
-            assign enable_next[memory] = read_next | (write_next & (write_memory == memory));
+            assign enable_ahead[memory] = read_ahead | (write_ahead & (write_memory == memory));
         end
     endgenerate
 
     always @(posedge clock) begin
         if (reset) begin
-            memory_enable  <= {MEMORIES{1'b0}};
-            memory_write   <= 1'b0;
+            issue_enable   <= {MEMORIES{1'b0}};
+            issue_write    <= 1'b0;
             read_issued    <= 1'b0;
             read_returned  <= 1'b0;
             shift_issued   <= 1'b0;
             shift_returned <= 1'b0;
         end else begin
-            memory_enable  <= enable_next;
-            memory_write   <= write_next & ~read_next;
+            issue_enable   <= enable_ahead;
+            issue_write    <= write_ahead & ~read_ahead;
             read_issued    <= read_next;
             read_returned  <= read_issued;
             shift_issued   <= read_next | tail_next;
@@ -472,23 +508,27 @@ module line_buffer_controller #(
         end
     end
 
-    always @(posedge clock) begin
-        if (read_next) begin
-            memory_address <= read_address;
-        end else if (write_next) begin
-            memory_address <= write_address;
+    // A read start takes the first word, and any other read slot the
+    // address the sequencer already holds.
+    always @(posedge datapath_clock) begin
+        if (read_ahead) begin
+            issue_address <= read_start ? FIRST_WORD : read_address;
+        end else if (write_ahead) begin
+            issue_address <= write_address;
         end
     end
 
-    wire [MEMORIES*39-1:0] memory_read_data;
+    wire [MEMORIES*24-1:0] memory_read_data;
 
     line_memory u_memory [MEMORIES-1:0] (
-        .clock        (clock),
-        .chip_enable  (memory_enable),
-        .write_enable (memory_write),
-        .address      (memory_address),
-        .write_data   ({15'd0, pair_word}),
-        .read_data    (memory_read_data)
+        .clock          (clock),
+        .datapath_clock (datapath_clock),
+        .reset          (reset),
+        .chip_enable    (issue_enable),
+        .write_enable   (issue_write),
+        .address        (issue_address),
+        .write_data     (pair_word),
+        .read_data      (memory_read_data)
     );
 
     // ------------------------------------------------------------------------
@@ -576,7 +616,7 @@ module line_buffer_controller #(
             // is unknown in any other cycle.
             always @(posedge datapath_clock) begin
                 if (read_returned) begin
-                    newest <= memory_read_data[memory*39 +: 24];
+                    newest <= memory_read_data[memory*24 +: 24];
                 end
                 if (shift_returned) begin
                     previous <= newest;
