@@ -367,12 +367,18 @@ macro registers its read data, which is valid after the edge that sampled
 ``ce_in = 1`` with ``we_in = 0``.
 
 Row y of a frame is kept in macro y mod 10, so the map from rows to macros
-rotates by one at every line. The macros share one address. Read slots and
-write slots alternate relative to the start of each line. In a read slot every
-macro is read at word j, and in the next slot the incoming pair for word j is
-written into macro (row mod 10), which holds the oldest row. The read-data
-registers at the macro outputs load only in read slots, because the kit model
-drives unknown data in a cycle with ``ce_in`` low.
+rotates by one at every line. Each macro has its own address, enable and
+write-data registers at the mouth of its channel, loaded from a central issue
+stage one cycle earlier, so that no register drives pins of more than one
+macro. Read slots and write slots alternate relative to the start of each
+line. In a read slot every macro is read at the same word, in the order that
+the extended column stream needs (words are read again at the frame's left
+and right edges). In a write slot the incoming pair is written into macro
+(row mod 10). The reads for output row r start 5 - S cycles before row r+5
+arrives, so W/2 + 8 reads fit the read slots of the shortest line period,
+W + 16 cycles. The read-data registers at the macro outputs load only in read
+slots, because the kit model drives unknown data in a cycle with ``ce_in``
+low.
 
 After the last input row the controller runs TAPS+1 = 5 flush lines at the
 measured line period, reading the macros without writing, so the last rows
