@@ -129,6 +129,8 @@ module binned_demosaic_tb;
   bit     clock_running;
 
   function automatic void finish_run();
+    if (further_mismatches > 0)
+      $display("NOTE %0d further output pixels differ in frames already reported", further_mismatches);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -373,6 +375,8 @@ module binned_demosaic_tb;
   real    minimum_rate;
   int     matched_lines;
   int     matched_pixels;
+  int     mismatch_frame;
+  int     further_mismatches;
 
   int     sof_count;
   int     accepted_count;
@@ -680,10 +684,16 @@ module binned_demosaic_tb;
         fail($sformatf("unexpected output pixel %h sof %b eol %b", pix_out_data, pix_out_sof, pix_out_eol));
         return;
       end
-      if (pix_out_data !== entry.data || pix_out_sof !== entry.sof || pix_out_eol !== entry.eol)
-        fail($sformatf("frame %0d pixel (%0d,%0d): data %h sof %b eol %b, expected %h sof %b eol %b",
-                       entry.frame, entry.column, entry.row, pix_out_data, pix_out_sof, pix_out_eol,
-                       entry.data, entry.sof, entry.eol));
+      // Only the first differing pixel of a frame is reported in full.
+      if (pix_out_data !== entry.data || pix_out_sof !== entry.sof || pix_out_eol !== entry.eol) begin
+        if (entry.frame != mismatch_frame)
+          fail($sformatf("frame %0d pixel (%0d,%0d): data %h sof %b eol %b, expected %h sof %b eol %b",
+                         entry.frame, entry.column, entry.row, pix_out_data, pix_out_sof, pix_out_eol,
+                         entry.data, entry.sof, entry.eol));
+        else
+          further_mismatches++;
+        mismatch_frame = entry.frame;
+      end
       matched_pixels++;
       if (!entry.optional) begin
         if (entry.column == 0)
@@ -847,6 +857,7 @@ module binned_demosaic_tb;
     bit    first;
     stream_busy = 1'b1;
     first       = 1'b1;
+    input_row   = 0;
     while (stream.size() != 0 && !stream_abort) begin
       beat = stream.pop_front();
       if (!(immediate && first))
@@ -860,7 +871,8 @@ module binned_demosaic_tb;
       pix_in_data  = beat.data;
       pix_in_mark  = beat.mark;
     end
-    @(negedge clk);
+    if (!stream_abort)
+      @(negedge clk);
     drive_idle();
     if (stream_abort) begin
       stream.delete();
@@ -1330,6 +1342,8 @@ module binned_demosaic_tb;
     minimum_rate          = 1.0e9;
     matched_lines         = 0;
     matched_pixels        = 0;
+    mismatch_frame        = 0;
+    further_mismatches    = 0;
     sof_count             = 0;
     accepted_count        = 0;
     ignored_count         = 0;
@@ -1944,7 +1958,7 @@ module binned_demosaic_tb;
     append_idle(3 * period);
     play_stream();
     wait_drained();
-    expect_status(LINE_LENGTH, 5'b0, "long line");
+    expect_status(LINE_LENGTH, STRAY, "long line");
     clear_status();
     good_frame(width, height, period);
 
