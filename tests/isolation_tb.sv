@@ -1,0 +1,433 @@
+// ----------------------------------------------------------------------------
+// isolation_tb.sv
+// Unknown-value checks of resets and pixel power-down
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module isolation_tb;
+
+    import binned_demosaic_model::*;
+
+    localparam real CLOCK_PERIOD = 10.0;
+
+    localparam int WIDTH  = 16;
+    localparam int HEIGHT = 11;
+    localparam int LINE   = WIDTH + 16;
+    localparam int LATENCY = 5 * LINE + 31;
+
+    localparam logic [11:0] ADDRESS_CONTROL  = 12'h000;
+    localparam logic [11:0] ADDRESS_COMMIT   = 12'h004;
+    localparam logic [11:0] ADDRESS_STATUS   = 12'h008;
+    localparam logic [11:0] ADDRESS_GEOMETRY = 12'h00C;
+    localparam logic [11:0] ADDRESS_CFA      = 12'h010;
+    localparam logic [11:0] ADDRESS_STEER    = 12'h014;
+    localparam logic [11:0] ADDRESS_OFFSET   = 12'h020;
+    localparam logic [11:0] ADDRESS_VKERNEL  = 12'h100;
+    localparam logic [11:0] ADDRESS_HKERNEL  = 12'h200;
+
+    localparam int STATUS_ISOLATED = 9;
+
+    // ------------------------------------------------------------------------
+    // Clocks and ports
+    // ------------------------------------------------------------------------
+
+    logic clk     = 1'b0;
+    logic axi_clk = 1'b0;
+
+    // axi_clk rises with every second rise of clk, in the same time step
+    initial forever begin
+        #(CLOCK_PERIOD / 2);
+        clk     = 1'b1;
+        axi_clk = ~axi_clk;
+        #(CLOCK_PERIOD / 2);
+        clk     = 1'b0;
+    end
+
+    logic        rst_n         = 1'b0;
+    logic        axi_rst_n     = 1'b0;
+    logic        pix_in_valid  = 1'b0;
+    logic        pix_in_sof    = 1'b0;
+    logic        pix_in_eol    = 1'b0;
+    logic [11:0] pix_in_data   = '0;
+    logic        axi_awvalid   = 1'b0;
+    logic [11:0] axi_awaddr    = '0;
+    logic        axi_wvalid    = 1'b0;
+    logic [31:0] axi_wdata     = '0;
+    logic [3:0]  axi_wstrb     = '0;
+    logic        axi_bready    = 1'b0;
+    logic        axi_arvalid   = 1'b0;
+    logic [11:0] axi_araddr    = '0;
+    logic        axi_rready    = 1'b0;
+    logic        pwr_iso_en    = 1'b0;
+    logic        pwr_pix_rst_n = 1'b1;
+
+    wire        pix_out_valid;
+    wire        pix_out_sof;
+    wire        pix_out_eol;
+    wire [35:0] pix_out_data;
+    wire        axi_awready;
+    wire        axi_wready;
+    wire        axi_bvalid;
+    wire [1:0]  axi_bresp;
+    wire        axi_arready;
+    wire        axi_rvalid;
+    wire [31:0] axi_rdata;
+    wire [1:0]  axi_rresp;
+    wire        pwr_pix_busy;
+    wire [19:0] scan_out;
+
+    binned_demosaic dut (
+        .clk           (clk),
+        .axi_clk       (axi_clk),
+        .rst_n         (rst_n),
+        .axi_rst_n     (axi_rst_n),
+        .pix_in_valid  (pix_in_valid),
+        .pix_in_sof    (pix_in_sof),
+        .pix_in_eol    (pix_in_eol),
+        .pix_in_data   (pix_in_data),
+        .pix_out_valid (pix_out_valid),
+        .pix_out_sof   (pix_out_sof),
+        .pix_out_eol   (pix_out_eol),
+        .pix_out_data  (pix_out_data),
+        .axi_awvalid   (axi_awvalid),
+        .axi_awready   (axi_awready),
+        .axi_awaddr    (axi_awaddr),
+        .axi_wvalid    (axi_wvalid),
+        .axi_wready    (axi_wready),
+        .axi_wdata     (axi_wdata),
+        .axi_wstrb     (axi_wstrb),
+        .axi_bvalid    (axi_bvalid),
+        .axi_bready    (axi_bready),
+        .axi_bresp     (axi_bresp),
+        .axi_arvalid   (axi_arvalid),
+        .axi_arready   (axi_arready),
+        .axi_araddr    (axi_araddr),
+        .axi_rvalid    (axi_rvalid),
+        .axi_rready    (axi_rready),
+        .axi_rdata     (axi_rdata),
+        .axi_rresp     (axi_rresp),
+        .pwr_iso_en    (pwr_iso_en),
+        .pwr_pix_rst_n (pwr_pix_rst_n),
+        .pwr_pix_busy  (pwr_pix_busy),
+        .scan_en       (1'b0),
+        .scan_in       (20'd0),
+        .scan_out      (scan_out)
+    );
+
+    // Forces of the switched rail and the always-on watch list
+    `include "power_domain.svh"
+
+    // ------------------------------------------------------------------------
+    // Failures
+    // ------------------------------------------------------------------------
+
+    int errors = 0;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 20)
+            $error("isolation: %s at %0t", message, $time);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Output monitor
+    // ------------------------------------------------------------------------
+
+    longint cycle = 0;
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    bit check_outputs  = 1'b0;
+    bit check_always_on = 1'b0;
+
+    typedef struct {
+        logic [35:0] data;
+        logic        sof;
+        logic        eol;
+        longint      cycle;
+    } output_pixel_t;
+
+    output_pixel_t captured [$];
+
+    // Every output is looked at in the middle of the cycle that holds it.
+    always @(negedge clk) begin
+        string first;
+        int    unknown;
+        if (check_outputs) begin
+            if ($isunknown({pix_out_valid, pix_out_sof, pix_out_eol, pwr_pix_busy}))
+                fail("pixel control output unknown");
+            if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid,
+                            axi_bresp, axi_rresp}))
+                fail("AXI control output unknown");
+            if (pix_out_valid === 1'b0 && pix_out_data !== 36'd0)
+                fail($sformatf("pix_out_data %h while valid is low", pix_out_data));
+            if (pix_out_valid === 1'b1)
+                captured.push_back('{pix_out_data, pix_out_sof, pix_out_eol, cycle});
+        end
+        if (check_always_on) begin
+            if ($isunknown({pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data, pwr_pix_busy,
+                            axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
+                            axi_rvalid, axi_rdata, axi_rresp, scan_out}))
+                fail("block output unknown during isolation");
+            unknown = always_on_unknown(first);
+            if (unknown != 0)
+                fail($sformatf("%0d always-on signals unknown during isolation, first %s",
+                               unknown, first));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // AXI4-Lite
+    // ------------------------------------------------------------------------
+
+    task automatic axi_write(logic [11:0] address, logic [31:0] data);
+        @(negedge axi_clk);
+        axi_awvalid = 1'b1;
+        axi_awaddr  = address;
+        axi_wvalid  = 1'b1;
+        axi_wdata   = data;
+        axi_wstrb   = 4'hF;
+        do @(negedge axi_clk); while (axi_awready !== 1'b1);
+        @(negedge axi_clk);
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_bready  = 1'b1;
+        while (axi_bvalid !== 1'b1)
+            @(negedge axi_clk);
+        @(negedge axi_clk);
+        axi_bready = 1'b0;
+    endtask
+
+    task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+        @(negedge axi_clk);
+        axi_arvalid = 1'b1;
+        axi_araddr  = address;
+        do @(negedge axi_clk); while (axi_arready !== 1'b1);
+        @(negedge axi_clk);
+        axi_arvalid = 1'b0;
+        axi_rready  = 1'b1;
+        while (axi_rvalid !== 1'b1)
+            @(negedge axi_clk);
+        data = axi_rdata;
+        @(negedge axi_clk);
+        axi_rready = 1'b0;
+    endtask
+
+    task automatic wait_isolation_released(string what);
+        logic [31:0] status;
+        for (int attempt = 0; attempt < 64; attempt++) begin
+            axi_read(ADDRESS_STATUS, status);
+            if (status[STATUS_ISOLATED] === 1'b0)
+                return;
+        end
+        fail($sformatf("%s: STATUS.ISOLATED still %b", what, status[STATUS_ISOLATED]));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+
+    configuration_t configuration;
+
+    function automatic configuration_t programmed_configuration();
+        configuration_t result;
+        result                  = default_configuration();
+        result.width            = 13'(WIDTH);
+        result.height           = 13'(HEIGHT);
+        result.cfa_x            = 1'($urandom_range(0, 1));
+        result.cfa_y            = 1'($urandom_range(0, 1));
+        result.vertical_shift   = 4'($urandom_range(6, 9));
+        result.horizontal_shift = 4'($urandom_range(6, 9));
+        for (int p = 0; p < 4; p++) begin
+            result.vertical_offsets[p]   = 8'($urandom);
+            result.horizontal_offsets[p] = 8'($urandom);
+            for (int i = 0; i < TAPS; i++) begin
+                result.horizontal_kernels[p][i]  = 10'($urandom_range(0, 600) - 200);
+                result.vertical_kernels[p][0][i] = 10'($urandom_range(0, 600) - 200);
+                result.vertical_kernels[p][1][i] = 10'($urandom_range(0, 600) - 200);
+            end
+        end
+        return result;
+    endfunction
+
+    task automatic program_configuration(configuration_t value);
+        axi_write(ADDRESS_GEOMETRY, {3'b0, value.height, 3'b0, value.width});
+        axi_write(ADDRESS_CFA, {30'b0, value.cfa_y, value.cfa_x});
+        axi_write(ADDRESS_STEER, {20'b0, value.horizontal_shift, 4'b0, value.vertical_shift});
+        for (int p = 0; p < 4; p++) begin
+            axi_write(ADDRESS_OFFSET + 12'(4 * p),
+                      {16'b0, value.horizontal_offsets[p], value.vertical_offsets[p]});
+            for (int i = 0; i < TAPS; i++) begin
+                axi_write(ADDRESS_HKERNEL + 12'(32 * p + 4 * i), {22'b0, value.horizontal_kernels[p][i]});
+                for (int side = 0; side < 2; side++)
+                    axi_write(ADDRESS_VKERNEL + 12'(32 * (2 * p + side) + 4 * i),
+                              {22'b0, value.vertical_kernels[p][side][i]});
+            end
+        end
+        axi_write(ADDRESS_COMMIT, 32'd1);
+        axi_write(ADDRESS_CONTROL, 32'd1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frames
+    // ------------------------------------------------------------------------
+
+    task automatic run_frame(string what);
+        raw_frame_t raw;
+        rgb_frame_t expected;
+        longint     first_input;
+
+        raw = new[WIDTH * HEIGHT];
+        foreach (raw[index])
+            raw[index] = 12'($urandom);
+        expected = demosaic_frame(configuration, raw);
+        captured.delete();
+
+        // Rows of WIDTH pixels at a line period of LINE cycles
+        for (int row = 0; row < HEIGHT; row++) begin
+            for (int column = 0; column < LINE; column++) begin
+                @(negedge clk);
+                if (row == 0 && column == 0)
+                    first_input = cycle;
+                pix_in_valid = column < WIDTH;
+                pix_in_sof   = row == 0 && column == 0;
+                pix_in_eol   = column == WIDTH - 1;
+                pix_in_data  = column < WIDTH ? raw[row * WIDTH + column] : 12'd0;
+            end
+        end
+        @(negedge clk);
+        pix_in_valid = 1'b0;
+        pix_in_sof   = 1'b0;
+        pix_in_eol   = 1'b0;
+        pix_in_data  = '0;
+
+        // Seven line periods of blanking cover the flush and the drain
+        repeat (7 * LINE) @(negedge clk);
+        if (pwr_pix_busy !== 1'b0)
+            fail($sformatf("%s: still busy after the frame", what));
+
+        // Compare
+        if (captured.size() != WIDTH * HEIGHT) begin
+            fail($sformatf("%s: %0d output pixels, %0d expected", what, captured.size(), WIDTH * HEIGHT));
+            return;
+        end
+        foreach (captured[index]) begin
+            int     column = index % WIDTH;
+            int     row    = index / WIDTH;
+            longint due    = first_input + row * LINE + column + LATENCY;
+            if (captured[index].data !== expected[index])
+                fail($sformatf("%s: pixel (%0d,%0d) is %h, model %h", what, column, row,
+                               captured[index].data, expected[index]));
+            if (captured[index].sof !== (index == 0) || captured[index].eol !== (column == WIDTH - 1))
+                fail($sformatf("%s: pixel (%0d,%0d) has sof %b eol %b", what, column, row,
+                               captured[index].sof, captured[index].eol));
+            if (captured[index].cycle != due)
+                fail($sformatf("%s: pixel (%0d,%0d) at cycle %0d, due at %0d", what, column, row,
+                               captured[index].cycle, due));
+        end
+        $display("isolation: %s matches the model, %0d pixels", what, captured.size());
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Power cycle of the pixel domain
+    // ------------------------------------------------------------------------
+
+    localparam int OFF_CYCLES = 24;
+
+    task automatic power_cycle(bit pixel_reset, string what);
+        logic [31:0] status;
+
+        // Isolate once idle
+        while (pwr_pix_busy !== 1'b0)
+            @(negedge clk);
+        axi_read(ADDRESS_STATUS, status);
+        @(negedge clk);
+        pwr_iso_en = 1'b1;
+        repeat (2) @(negedge clk);
+        check_always_on = 1'b1;
+
+        // Rail off: every pixel flop and output unknown
+        rail_off_force();
+        repeat (OFF_CYCLES) begin
+            rail_off_hold();
+            @(posedge clk);
+            #(CLOCK_PERIOD / 4);
+        end
+
+        // Rail back with its flops still unknown
+        rail_off_hold();
+        @(negedge clk);
+        rail_off_release();
+        repeat (8) @(negedge clk);
+
+        if (pixel_reset) begin
+            pwr_pix_rst_n = 1'b0;
+            repeat (6) @(negedge clk);
+        end
+        check_always_on = 1'b0;
+        pwr_iso_en = 1'b0;
+        if (pixel_reset) begin
+            repeat (3) @(negedge clk);
+            pwr_pix_rst_n = 1'b1;
+        end
+
+        wait_isolation_released(what);
+        $display("isolation: %s, clamps open again", what);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    initial begin
+        logic [31:0] status;
+
+        // Power-on reset of both clock domains
+        repeat (16) @(negedge clk);
+        check_outputs = 1'b1;
+        repeat (8) @(negedge clk);
+        rst_n     = 1'b1;
+        axi_rst_n = 1'b1;
+        wait_isolation_released("power-on");
+
+        configuration = programmed_configuration();
+        program_configuration(configuration);
+        run_frame("first frame");
+
+        power_cycle(1'b0, "isolation alone");
+        run_frame("frame after isolation");
+
+        power_cycle(1'b1, "isolation with pixel reset");
+        run_frame("frame after isolation and pixel reset");
+
+        // Core reset, then register bank reset
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (10) @(negedge clk);
+        rst_n = 1'b1;
+        wait_isolation_released("core reset");
+        @(negedge axi_clk);
+        axi_rst_n = 1'b0;
+        repeat (6) @(negedge axi_clk);
+        axi_rst_n = 1'b1;
+        axi_read(ADDRESS_STATUS, status);
+        repeat (20) @(negedge clk);
+
+        if (errors != 0)
+            $error("isolation: %0d errors, %0d pixel registers, %0d always-on signals watched",
+                   errors, PIXEL_REGISTERS, WATCHED);
+        else
+            $display("isolation: pass, %0d pixel registers, %0d always-on signals watched",
+                     PIXEL_REGISTERS, WATCHED);
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #(CLOCK_PERIOD * 40000);
+        $error("isolation: watchdog expired");
+        $finish;
+    end
+
+endmodule

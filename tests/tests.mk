@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# tests.mk
+# Netlist checks: equivalence, scan shift and isolation
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv scan-sim xprop-sim verify-faults
+
+VERIFY := $(BUILD)/verify
+FAULTS := $(VERIFY)/faults
+
+KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+                       AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+OWN_CELL_MODELS := tests/sequential_cells.sv sim/ICGx1_ASAP7_75t_L.v sim/fakeram7_2048x39.v
+
+# cell_flavours NETLIST, OUTPUT: LVT and SLVT wrappers of the kit's RVT models
+cell_flavours = python3 tests/cases/cell_flavours.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+                $(addprefix --own ,$(filter-out %fakeram7_2048x39.v,$(OWN_CELL_MODELS))) --output $(2) $(1)
+
+# ----------------------------------------------------------------------------
+# Placed netlists
+# ----------------------------------------------------------------------------
+
+PLACED_NETLIST    := $(VERIFY)/placed/binned_demosaic.v
+PLACED_FUNCTIONAL := $(VERIFY)/placed/functional.v
+
+$(PLACED_NETLIST) $(PLACED_FUNCTIONAL) &: $(FLOW_RESULTS)/3_place.odb tests/cases/placed_netlist.tcl
+	@mkdir -p $(VERIFY)/placed
+	PLACED_DB=$< NETLIST_DIR=$(VERIFY)/placed $(LAYOUT_SCRIPT) tests/cases/placed_netlist.tcl \
+	    > $(VERIFY)/placed/netlist.log 2>&1 || { tail -20 $(VERIFY)/placed/netlist.log; exit 1; }
+	tail -1 $(VERIFY)/placed/netlist.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_RTL     ?= $(RTL_DIR)
+EQUIV_NETLIST ?= $(PLACED_FUNCTIONAL)
+EQUIV_DIR     ?= $(VERIFY)/equiv
+
+equiv: $(EQUIV_NETLIST) $(MACRO_LIB)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equivalence_stages,$(EQUIV_RTL),$(EQUIV_DIR)/synthesis,$(EQUIV_DIR)/in/stages) \
+	    > $(EQUIV_DIR)/stages.log 2>&1 || { tail -20 $(EQUIV_DIR)/stages.log; exit 1; }
+	$(call equivalence_reference,$(EQUIV_RTL),$(EQUIV_DIR)/in/reference.v) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	$(call check_equivalence,$(EQUIV_DIR))
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the placed netlist
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR     ?= $(VERIFY)/scan
+
+scan-sim: $(SCAN_NETLIST)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	python3 tests/cases/chain_groups.py $(SCAN_NETLIST) $(SCAN_DIR)/chain_groups.svh
+	$(call cell_flavours,$(SCAN_NETLIST),$(SCAN_DIR)/flavours.v)
+	status=0; $(call simulate_netlist,scan_shift_tb,$(SCAN_DIR),\
+	    $(KIT_CELL_MODELS) $(SCAN_DIR)/flavours.v $(OWN_CELL_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv,\
+	    $(SCAN_DIR)/sim.log) || status=$$?; \
+	sed -n '/^chain/,$$p' $(SCAN_DIR)/sim.log; \
+	[ $$status -eq 0 ] && grep -q "^scan shift: all 20 chains pass" $(SCAN_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Unknown values after resets and around pixel power-down
+# ----------------------------------------------------------------------------
+
+XPROP_RTL     ?= $(RTL_DIR)
+XPROP_NETLIST ?= $(NETLIST)
+XPROP_DIR     ?= $(VERIFY)/xprop
+XPROP_BENCH   := model/binned_demosaic_model.sv tests/isolation_tb.sv
+
+# The RTL view takes its pixel flops from the equivalence reference, the
+# netlist view from the cell names. Both views run before the verdict.
+xprop-sim: $(XPROP_RTL)/output_stage.v $(XPROP_NETLIST) $(MACRO_LIB)
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)/rtl $(XPROP_DIR)/netlist
+	$(call equivalence_reference,$(XPROP_RTL),$(XPROP_DIR)/rtl/reference.v) \
+	    > $(XPROP_DIR)/rtl/reference.log 2>&1 || { tail -20 $(XPROP_DIR)/rtl/reference.log; exit 1; }
+	python3 tests/cases/power_domain.py --reference $(XPROP_DIR)/rtl/reference.v $(XPROP_DIR)/rtl/power_domain.svh
+	python3 tests/cases/power_domain.py --netlist $(XPROP_NETLIST) \
+	    --simulated $(XPROP_DIR)/netlist/binned_demosaic.v $(XPROP_DIR)/netlist/power_domain.svh
+	$(call cell_flavours,$(XPROP_NETLIST),$(XPROP_DIR)/netlist/flavours.v)
+	status=0; \
+	$(call simulate,isolation_tb,$(XPROP_DIR)/rtl,\
+	    $(sort $(wildcard $(XPROP_RTL)/*.v)) $(filter sim/%,$(OWN_CELL_MODELS)) $(XPROP_BENCH),\
+	    $(XPROP_DIR)/rtl/sim.log) || status=1; \
+	$(call simulate_netlist,isolation_tb,$(XPROP_DIR)/netlist,\
+	    $(KIT_CELL_MODELS) $(XPROP_DIR)/netlist/flavours.v $(OWN_CELL_MODELS) \
+	    $(XPROP_DIR)/netlist/binned_demosaic.v $(XPROP_BENCH),\
+	    $(XPROP_DIR)/netlist/sim.log) || status=1; \
+	for view in rtl netlist; do \
+	    echo "== $$view"; grep -h "^isolation\|^ERROR" $(XPROP_DIR)/$$view/sim.log | head -12; \
+	    grep -q "^isolation: pass" $(XPROP_DIR)/$$view/sim.log || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Deliberately broken inputs
+# ----------------------------------------------------------------------------
+
+$(FAULTS)/flipped_gate.v: $(PLACED_FUNCTIONAL) tests/faults/flip_gate.py
+	python3 tests/faults/flip_gate.py $< $@
+
+$(FAULTS)/cut_chain.v: $(PLACED_NETLIST) tests/faults/cut_scan_chain.py
+	python3 tests/faults/cut_scan_chain.py $< $@
+
+$(FAULTS)/unclamped/output_stage.v: $(wildcard $(RTL_DIR)/*.v) tests/faults/remove_clamp.py
+	python3 tests/faults/remove_clamp.py $(RTL_DIR) $(FAULTS)/unclamped
+
+# Each check must reject its broken input, and for the expected reason.
+verify-faults: $(FAULTS)/flipped_gate.v $(FAULTS)/cut_chain.v $(FAULTS)/unclamped/output_stage.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_NETLIST=$(FAULTS)/flipped_gate.v EQUIV_DIR=$(FAULTS)/equiv
+	grep -q "NOT-EQUIVALENT (exit 1)" $(FAULTS)/equiv/eqcheck.out
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SCAN_NETLIST=$(FAULTS)/cut_chain.v SCAN_DIR=$(FAULTS)/scan
+	grep -q "scan shift: 1 of 20 chains failed" $(FAULTS)/scan/sim.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-sim XPROP_RTL=$(FAULTS)/unclamped XPROP_DIR=$(FAULTS)/xprop
+	grep -q "always-on signals unknown during isolation" $(FAULTS)/xprop/rtl/sim.log
+	@echo "verify-faults: every check rejected its broken input"
