@@ -15,8 +15,8 @@ RTL_DIR ?= rtl
 BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
-.PHONY: all lib synth floorplan place cts grt route final gds views ir picture timing ci-flow \
-        check-floorplan FORCE
+.PHONY: all lib synth floorplan place cts grt route final gds views ir picture check-domains timing \
+        ci-flow check-floorplan FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -141,7 +141,7 @@ $(eval $(call flow_stage,5_1_grt,\
     do-5_1_grt))
 
 $(eval $(call flow_stage,5_2_route,\
-    $(FLOW_RESULTS)/5_1_grt.odb flow/constraints.tcl,\
+    $(FLOW_RESULTS)/5_1_grt.odb flow/constraints.tcl flow/route_repair.tcl flow/legalize.tcl flow/domains.tcl,\
     do-5_2_route))
 
 $(eval $(call flow_stage,5_route,\
@@ -183,6 +183,10 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.spef $(FINAL)/$(TOP).spef
 	cp constraints/*.sdc $(FINAL)/
 
+# Every cell on the supply of its region and of the logic around it
+check-domains: final
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl
+
 # ----------------------------------------------------------------------------
 # Supply and picture
 # ----------------------------------------------------------------------------
@@ -194,9 +198,9 @@ ir: final
 	$(FLOW) run RUN_SCRIPT=flow/ir_drop.tcl IR_DB=$(IR_DB) IR_DIR=$(BUILD)/ir > $(BUILD)/ir/ir.log
 	cat $(BUILD)/ir/summary.txt
 
-picture: views
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+picture: gds
+	klayout -zz -r flow/picture.py -rd gds=$(FINAL_GDS) -rd out=doc/layout.png -rd width=1200 -rd height=800 \
+	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -78,7 +78,6 @@ export LAYOUT_SDC             = constraints/flow.sdc
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -max_skew 40 -max_sink_slew 75
 
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
@@ -90,6 +89,7 @@ export HOLD_SLACK_MARGIN      = 5
 export PRE_GLOBAL_ROUTE_TCL   = flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = flow/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL   = flow/constraints.tcl
+export POST_DETAIL_ROUTE_TCL  = flow/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Final

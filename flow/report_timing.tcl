@@ -4,14 +4,28 @@
 # ----------------------------------------------------------------------------
 
 # Runs in the flow's environment with CHECK_DB, CHECK_MODE and REPORT set,
-# with wires estimated from placement.
+# with wires estimated from placement or, where the database has its SPEF,
+# extracted.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)
+
+# Behind the tree the port budgets count from the mean clock arrival.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc constraints/$::env(CHECK_MODE).sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# A final database is timed on its extracted wires.
+set spef [file rootname $::env(CHECK_DB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT) w]
 foreach corner {slow fast} {
