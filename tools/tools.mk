@@ -16,3 +16,9 @@ LAYOUT_SCRIPT  = $(LAYOUT_EXE) -no_splash -exit
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 
 TOOL_VERSIONS  = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version
+
+# The layout tool's tree builder spends skew on timing unless it is bounded,
+# and its leaves aim at a slew of their own. Skew stays within 40 ps and the
+# register clock pins within 75 ps at the slow corner, which keeps them
+# under 60 ps at the typical one.
+export CTS_ARGS = -max_skew 40 -max_sink_slew 75
