@@ -343,9 +343,9 @@ module isolation_tb;
             @(negedge clk);
         axi_read(ADDRESS_STATUS, status);
         @(negedge clk);
-        pwr_iso_en = 1'b1;
-        repeat (2) @(negedge clk);
+        pwr_iso_en      = 1'b1;
         check_always_on = 1'b1;
+        repeat (2) @(negedge clk);
 
         // Rail off: every pixel flop and output unknown
         rail_off_force();

@@ -91,8 +91,8 @@ module scan_shift_tb;
     // Pattern
     // ------------------------------------------------------------------------
 
-    // 0011 0011 leads in, then a maximal 7-bit LFSR, so that no shift of the
-    // pattern equals it or its complement.
+    // 0011 0011 leads in, then a maximal 7-bit LFSR, so that a copy shifted
+    // by a few bits, or its complement, cannot pass for the pattern.
     logic [PATTERN_BITS-1:0] pattern;
 
     initial begin
