@@ -34,7 +34,7 @@ EQUIVALENCE_LIBERTY  = \
     $(EQUIVALENCE_LIB_DIR)/fakeram7_2048x39.lib
 
 # equivalence_reference RTL_DIR, FILE: word-level reference without scan outputs
-equivalence_reference = $(SYNTHESIS_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
+equivalence_reference = $(SYNTHESIS_EXE) ref --threads 4 --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) \
                         --remove-port scan_out --findings $(2).findings -o $(2) $(sort $(wildcard $(1)/*.v))
 
 # equivalence_stages RTL_DIR, WORK_DIR, STAGES_DIR: synthesis again, for its stages
