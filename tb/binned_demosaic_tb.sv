@@ -126,6 +126,7 @@ module binned_demosaic_tb;
   longint cycle;
   longint cycle_limit;
   int     error_count;
+  int     further_mismatches;
   bit     clock_running;
 
   function automatic void finish_run();
@@ -376,7 +377,6 @@ module binned_demosaic_tb;
   int     matched_lines;
   int     matched_pixels;
   int     mismatch_frame;
-  int     further_mismatches;
 
   int     sof_count;
   int     accepted_count;
@@ -1207,6 +1207,19 @@ module binned_demosaic_tb;
     return raw;
   endfunction
 
+  // Gentle texture, so that the direction weights of the demosaic spread over
+  // their table instead of saturating.
+  function automatic raw_frame_t soft_frame(int width, int height, int amplitude);
+    raw_frame_t raw;
+    int         base;
+    raw  = new[width * height];
+    base = random_range(0, 4095 - amplitude);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        raw[y * width + x] = 12'(base + (x * amplitude) / (4 * width) + random_range(0, amplitude - amplitude / 4));
+    return raw;
+  endfunction
+
   function automatic raw_frame_t flat_frame(int width, int height, int value);
     raw_frame_t raw;
     raw = new[width * height];
@@ -1488,6 +1501,8 @@ module binned_demosaic_tb;
                              widths[cfa] + 16, TAPS + 3));
           kind++;
         end
+        void'(append_frame(soft_frame(widths[cfa], heights[cfa], 32 << setting), widths[cfa], heights[cfa],
+                           widths[cfa] + 16, TAPS + 3));
         play_stream();
       end
     end
@@ -1514,10 +1529,11 @@ module binned_demosaic_tb;
       period = width + 16 + random_range(0, 3) * random_range(0, 12);
       program_configuration(random_configuration(width, height));
       for (int frame = random_range(1, 2); frame > 0; frame--) begin
-        texture = random_range(0, 3);
+        texture = random_range(0, 5);
         case (texture)
           0:       raw = noise_frame(width, height);
           1:       raw = toggle_frame(width, height);
+          2, 3:    raw = soft_frame(width, height, 16 << random_range(0, 6));
           default: raw = pattern_frame(width, height, random_range(0, 13));
         endcase
         void'(append_frame(raw, width, height, period, TAPS + 3 + random_range(0, 1)));
@@ -2315,6 +2331,10 @@ module binned_demosaic_tb;
       // Power-down requested during the flush of a frame
       void'(append_frame(noise_frame(width, height), width, height, period, TAPS + 3));
       start_stream();
+      wait_input_row(3);
+      read_status(value);
+      if (value[9:8] !== 2'b01)
+        fail($sformatf("STATUS %h during a frame, expected BUSY alone", value));
       wait_input_row(height);
       power_down();
       finish_stream();
@@ -2360,6 +2380,10 @@ module binned_demosaic_tb;
       wait_isolation_released();
       expect_status(5'b0, 5'b0, $sformatf("after power-up order %0d", order));
       run_frame(noise_frame(width, height), width, height, period, TAPS + 3);
+      wait_drained();
+      read_status(value);
+      if (value !== 32'h0)
+        fail($sformatf("STATUS %h with the pipe idle", value));
     end
   endtask
 
