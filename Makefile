@@ -228,3 +228,11 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Netlist checks and CI
+# ----------------------------------------------------------------------------
+
+include tools/equivalence.mk
+include tests/tests.mk
+include ci.mk

@@ -9,7 +9,7 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 
 .PHONY: ci ci-bench ci-early
 
-ci: ci-bench ci-flow equiv ci-early
+ci: ci-bench ci-flow equiv scan-sim xprop-sim ci-early
 
 # Testbench, mutants and the locked limits
 ci-bench: lib
