@@ -199,7 +199,7 @@ ir: final
 	cat $(BUILD)/ir/summary.txt
 
 picture: gds
-	klayout -zz -r flow/picture.py -rd gds=$(FINAL_GDS) -rd out=doc/layout.png -rd width=1200 -rd height=800 \
+	klayout -zz -r flow/picture.py -rd gds=$(FINAL_GDS) -rd out=doc/layout.png -rd width=900 -rd height=600 \
 	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # ----------------------------------------------------------------------------
