@@ -365,10 +365,7 @@ module binned_demosaic_tb;
   int     frame_count;
   int     current_frame;
   int     pending_pixels;
-  longint current_frame_start;
   longint current_frame_last_key;
-  int     current_frame_period;
-  int     current_frame_height;
   bit     current_frame_dropped;
   longint delay;
   bit     delay_known;
@@ -384,7 +381,6 @@ module binned_demosaic_tb;
   int     rejected_count;
   int     early_count;
   longint last_sof_cycle;
-  bit     last_sof_accepted;
   longint pixel_available_from;
   bit     checking;
 
@@ -393,10 +389,7 @@ module binned_demosaic_tb;
   longint busy_low_from;
 
   int     input_row;
-  longint input_line_start;
-  bit     previous_input_valid;
   bit     pix_in_mark;
-  longint last_mark_cycle;
   int     mark_drain;
 
   function automatic void drop_frame(longint at, int slack, int drain);
@@ -446,9 +439,6 @@ module binned_demosaic_tb;
     frame_count++;
     accepted_count++;
     current_frame          = frame_count;
-    current_frame_start    = cycle;
-    current_frame_period   = plan.period;
-    current_frame_height   = height;
     current_frame_dropped  = 1'b0;
     current_frame_last_key = cycle + longint'(height - 1 + LINE_DELAY) * plan.period + width - 1;
     pending_pixels         = 0;
@@ -481,7 +471,6 @@ module binned_demosaic_tb;
     configuration_t configuration;
     sof_count++;
     last_sof_cycle    = cycle;
-    last_sof_accepted = 1'b0;
     if (plans.size() == 0) begin
       fail("frame start without a frame plan");
       return;
@@ -496,7 +485,6 @@ module binned_demosaic_tb;
       rejected_count++;
       return;
     end
-    last_sof_accepted = 1'b1;
     accept_frame(plan);
   endfunction
 
@@ -735,14 +723,10 @@ module binned_demosaic_tb;
     if (pix_in_valid === 1'b1) begin
       if (pix_in_sof === 1'b1)
         input_row = 0;
-      if (!previous_input_valid)
-        input_line_start = cycle;
       if (pix_in_eol === 1'b1)
         input_row++;
     end
-    previous_input_valid = pix_in_valid === 1'b1;
     if (pix_in_mark === 1'b1) begin
-      last_mark_cycle = cycle;
       if (pending_pixels > 0 || !current_frame_dropped)
         drop_frame(cycle, DROP_SLACK, mark_drain);
     end
@@ -1344,10 +1328,7 @@ module binned_demosaic_tb;
     frame_count           = 0;
     current_frame         = 0;
     pending_pixels        = 0;
-    current_frame_start   = 0;
     current_frame_last_key = 0;
-    current_frame_period  = 0;
-    current_frame_height  = 0;
     current_frame_dropped = 1'b1;
     delay                 = 0;
     delay_known           = 1'b0;
@@ -1363,16 +1344,12 @@ module binned_demosaic_tb;
     rejected_count        = 0;
     early_count           = 0;
     last_sof_cycle        = -1;
-    last_sof_accepted     = 1'b0;
     pixel_available_from  = NEVER;
     checking              = 1'b0;
     busy_high_from        = NEVER;
     busy_high_to          = NEVER;
     busy_low_from         = 0;
     input_row             = 0;
-    input_line_start      = 0;
-    previous_input_valid  = 1'b0;
-    last_mark_cycle       = -1;
     mark_drain            = DRAIN_LIMIT;
     previous_aw_w_valid   = 1'b0;
     previous_awready      = 1'b0;
@@ -1556,7 +1533,7 @@ module binned_demosaic_tb;
     expect_read(address, value, "first access after reset", 1'b1);
   endtask
 
-  task automatic all_resets(int width, int height, int period);
+  task automatic all_resets();
     @(negedge clk);
     rst_n         = 1'b0;
     axi_rst_n     = 1'b0;
@@ -1663,7 +1640,7 @@ module binned_demosaic_tb;
       axi_write(ADDRESS_STEER, register_value[ADDRESS_STEER >> 2]);
       begin
         wait_cycles(1);
-        all_resets(width, height, period);
+        all_resets();
       end
     join
     first_cycle_access(ADDRESS_INFO, INFO_VALUE, width, height, period);
@@ -1897,7 +1874,6 @@ module binned_demosaic_tb;
     int             first;
     int             row;
     beat_t          beat;
-    logic [31:0]    value;
     int             illegal_width [5];
     int             illegal_height [5];
     width             = 16;
