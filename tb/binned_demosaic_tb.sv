@@ -209,6 +209,7 @@ module binned_demosaic_tb;
 
   logic [31:0] register_value  [1024];
   logic [31:0] committed_value [1024];
+  logic [31:0] earlier_value [1024];
   longint      commit_count;
   longint      last_commit_cycle;
   longint      last_write_cycle;
@@ -267,6 +268,7 @@ module binned_demosaic_tb;
     for (int word = 0; word < 1024; word++) begin
       register_value[word]  = reset_value(12'(word * 4));
       committed_value[word] = register_value[word];
+      earlier_value[word]   = register_value[word];
     end
   endfunction
 
@@ -275,8 +277,10 @@ module binned_demosaic_tb;
     lanes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
     if (address == ADDRESS_COMMIT) begin
       if (strobe[0] && data[0]) begin
-        for (int word = 0; word < 1024; word++)
+        for (int word = 0; word < 1024; word++) begin
+          earlier_value[word]   = committed_value[word];
           committed_value[word] = register_value[word];
+        end
         commit_count++;
         last_commit_cycle = cycle;
       end
@@ -309,21 +313,29 @@ module binned_demosaic_tb;
 
   function automatic configuration_t committed_configuration();
     configuration_t configuration;
+    logic [31:0]    held_value [1024];
+    // The committed set changes one axi_clk cycle after the COMMIT handshake,
+    // so a frame start sampled less than two clk cycles later takes the set
+    // before it.
+    if (last_commit_cycle >= 0 && cycle - last_commit_cycle < 2)
+      held_value = earlier_value;
+    else
+      held_value = committed_value;
     configuration                  = '0;
-    configuration.width            = committed_value[ADDRESS_GEOMETRY >> 2][12:0];
-    configuration.height           = committed_value[ADDRESS_GEOMETRY >> 2][28:16];
-    configuration.cfa_x            = committed_value[ADDRESS_CFA >> 2][0];
-    configuration.cfa_y            = committed_value[ADDRESS_CFA >> 2][1];
-    configuration.vertical_shift   = committed_value[ADDRESS_STEER >> 2][3:0];
-    configuration.horizontal_shift = committed_value[ADDRESS_STEER >> 2][11:8];
+    configuration.width            = held_value[ADDRESS_GEOMETRY >> 2][12:0];
+    configuration.height           = held_value[ADDRESS_GEOMETRY >> 2][28:16];
+    configuration.cfa_x            = held_value[ADDRESS_CFA >> 2][0];
+    configuration.cfa_y            = held_value[ADDRESS_CFA >> 2][1];
+    configuration.vertical_shift   = held_value[ADDRESS_STEER >> 2][3:0];
+    configuration.horizontal_shift = held_value[ADDRESS_STEER >> 2][11:8];
     for (int p = 0; p < 4; p++) begin
-      configuration.vertical_offsets[p]   = committed_value[(ADDRESS_OFFSET >> 2) + p][7:0];
-      configuration.horizontal_offsets[p] = committed_value[(ADDRESS_OFFSET >> 2) + p][15:8];
+      configuration.vertical_offsets[p]   = held_value[(ADDRESS_OFFSET >> 2) + p][7:0];
+      configuration.horizontal_offsets[p] = held_value[(ADDRESS_OFFSET >> 2) + p][15:8];
       for (int i = 0; i < TAPS; i++) begin
-        configuration.horizontal_kernels[p][i] = committed_value[horizontal_kernel_address(p, i) >> 2][9:0];
+        configuration.horizontal_kernels[p][i] = held_value[horizontal_kernel_address(p, i) >> 2][9:0];
         for (int side = 0; side < 2; side++)
           configuration.vertical_kernels[p][side][i] =
-            committed_value[vertical_kernel_address(p, side, i) >> 2][9:0];
+            held_value[vertical_kernel_address(p, side, i) >> 2][9:0];
       end
     end
     return configuration;
@@ -1810,7 +1822,7 @@ module binned_demosaic_tb;
       if (seen != deltas[i])
         fail($sformatf("frame start %0d cycles from the commit handshake, intended %0d", seen, deltas[i]));
       axi_read(ADDRESS_COMMIT, value);
-      if (seen <= 0 && value !== 32'h1)
+      if (seen <= 1 && value !== 32'h1)
         fail($sformatf("PENDING %h after a frame start %0d cycles from its commit", value, seen));
       if (seen >= 8 && value !== 32'h0)
         fail($sformatf("PENDING %h after a frame start %0d cycles after its commit", value, seen));
