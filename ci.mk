@@ -11,9 +11,9 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 
 ci: ci-bench ci-flow equiv scan-sim xprop-sim ci-early
 
-# Testbench, mutants and the locked limits
+# Testbench, coverage, mutants and the locked limits
 ci-bench: lib
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 # Constraints and taps of the placed design
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
