@@ -1935,6 +1935,20 @@ module binned_demosaic_tb;
     axi_write(ADDRESS_STATUS, 32'h2);
     expect_status(5'b0, 5'b0, "after writing one to LINE_LENGTH");
 
+    // LINE_LENGTH: only the last pixel missing
+    // The drop leaves the line phase at W-1, where the next frame start
+    // restarts it, so the frame after it must run clean.
+    first = append_frame(noise_frame(width, height), width, height, period, TAPS + 3);
+    truncate_stream(first + row * period + width);
+    stream[first + row * period + width - 1] = marked_idle();
+    append_idle(3 * period);
+    play_stream();
+    wait_drained();
+    expect_status(LINE_LENGTH, 5'b0, "last pixel missing");
+    clear_status();
+    good_frame(width, height, period);
+    expect_status(5'b0, 5'b0, "frame after a line one pixel short");
+
     // LINE_LENGTH: eol one pixel early
     first = append_frame(noise_frame(width, height), width, height, period, TAPS + 3);
     truncate_stream(first + row * period + width);
@@ -2147,6 +2161,20 @@ module binned_demosaic_tb;
       axi_write(vertical_kernel_address(3, 1, 2), 32'hFFFF_FFFF, 4'(strobe));
       axi_read(vertical_kernel_address(3, 1, 2), value);
       axi_write(vertical_kernel_address(3, 1, 2), 32'h0);
+    end
+
+    // Byte lanes of every kernel word
+    // The bank registers WDATA in every cycle, so each partial write carries
+    // a low byte that differs from the one the word must keep.
+    foreach (configuration_addresses[i]) begin
+      address = configuration_addresses[i];
+      if (address < ADDRESS_VKERNEL)
+        continue;
+      axi_write(address, 32'h0000_02A5);
+      axi_write(address, 32'h0000_015A, 4'b1110);
+      expect_read(address, 32'h0000_01A5, "kernel written without its low byte");
+      axi_write(address, 32'h0000_033C, 4'b0001);
+      expect_read(address, 32'h0000_013C, "kernel written in its low byte alone");
     end
 
     // Read-only fields and COMMIT
