@@ -22,3 +22,21 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
 
 ci-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SLVT_LIMIT := 28
+
+.PHONY: signoff check-vt
+
+# SLVT share of the final netlist, and the same check on a netlist made bad
+check-vt: views
+	python3 scripts/check_vt_mix.py $(FINAL)/$(TOP).v $(SLVT_LIMIT)
+	python3 tests/faults/slvt_heavy.py $(FINAL)/$(TOP).v $(BUILD)/final/slvt_heavy.v
+	! python3 scripts/check_vt_mix.py $(BUILD)/final/slvt_heavy.v $(SLVT_LIMIT)
+
+signoff: gds views check-domains ir check-vt
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory scan-sim xprop-sim
