@@ -58,3 +58,18 @@ scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func", "iso"]
 reason = "asynchronously asserted resets, released through reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "the register bank answers every transfer with OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are whole 32-bit words, and no field uses write data bits 31 to 29"
