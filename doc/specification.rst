@@ -73,6 +73,13 @@ The window holds 2*TAPS+3 rows, which are the live row and the 2*TAPS+2 stored
 rows. At TAPS = 4 only rows r-4..r+4 are used. The rest of this document
 describes the built size.
 
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at commit 164593e, after the testbench reached 100% of
+lines and 99.7% of branches. A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded in runs/.
+
 2 Algorithm
 ===========
 
