@@ -196,3 +196,50 @@ failed. Each is resolved in the specification as stated.
      - ENABLE is sampled directly at every ``pix_in_sof``, without commit,
        so a reset bank stops the pipe after the current frame.
      - ``+test=resets``, ``+test=disable``
+
+3 Findings of the implementation
+================================
+
+The cases below were found while the block was built and checked. Each is
+resolved as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - F1
+     - A COMMIT handshake one clk cycle before the edge that samples
+       ``pix_in_sof``. The committed set changes one axi_clk cycle after the
+       handshake, so the frame cannot take the new set while its geometry
+       check and its shadow stay consistent.
+     - Minor
+     - The rule is stated exactly: a commit applies to a frame only when its
+       handshake is at least two clk cycles before that edge, and PENDING
+       stays set otherwise.
+     - ``+test=config``
+   * - F2
+     - A core reset in mid-line. ``pix_out_valid`` is reset at once, while
+       the pixel domain still drives valid data for the depth of its reset
+       tree, so ``pix_out_data`` held one non-zero word with valid low.
+     - Minor
+     - The output data register takes the same reset term as valid.
+     - ``+test=resets``
+   * - F3
+     - One address and enable register drove all ten macros across 270 um,
+       and the placed design missed setup by 528 ps.
+     - Serious
+     - Each macro has its own address, enable and write-data registers at
+       its channel, loaded from an issue stage a cycle earlier.
+     - Sign-off timing, every mode and corner
+   * - F4
+     - The sixteen pixel scan chains hold 508 or 509 flops each, over the
+       plan's 500 flops a chain, because the 20 scan ports were fixed before
+       the flop count was known.
+     - Minor
+     - Open. A seventeenth pixel chain needs a port change.
+     - ``make scan-sim`` (chain lengths)
