@@ -3,13 +3,16 @@ Runs
 
 Each run that decided something has a short record in this folder. The
 table below lists them with the stage each reached. Slacks are at SS in the
-func mode, in ps. A dash marks a figure the stage does not give.
+func mode, in ps, and cell areas leave out the macros. A dash marks a figure the stage does not give.
 
 =====  =======================  =========  ========  =======  ========  ====  ===========
 Run    Stage                    WNS        TNS       Hold     Overflow  DRC   Cell area
 =====  =======================  =========  ========  =======  ========  ====  ===========
-r01    Synthesis                -112 [1]_  -5,088    -        -         -     40,208 um2
+r01    Synthesis                -112 [1]_  -5,088    -        -         -     6,670 um2
 r02    Detailed placement       -528       -18,164   +14      0 [2]_    -     not recorded
+r03    Controller synthesis     -2.6 [1]_  -4.6      -        -         -     not recorded
+r04    Final (flow extraction)  +46        0         +17.5    0         0     8,668 um2
+r05    Sign-off, SIGNOFF PASS   +51.7      0         +17.3    0         0     8,668 um2
 =====  =======================  =========  ========  =======  ========  ====  ===========
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.
