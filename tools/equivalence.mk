@@ -53,3 +53,6 @@ define check_equivalence
 	grep -h "Verdict" $(1)/eqcheck.out || tail -5 $(1)/eqcheck.out || true; \
 	echo "equivalence exit $$status"; exit $$status
 endef
+
+# Whether a run in folder $(1) ended with a proved difference
+EQUIV_REJECTED = grep -q "NOT-EQUIVALENT (exit 1)" $(1)/eqcheck.out
