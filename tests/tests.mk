@@ -115,7 +115,7 @@ $(FAULTS)/unclamped/output_stage.v: $(wildcard $(RTL_DIR)/*.v) tests/faults/remo
 # Each check must reject its broken input, and for the expected reason.
 verify-faults: $(FAULTS)/flipped_gate.v $(FAULTS)/cut_chain.v $(FAULTS)/unclamped/output_stage.v
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_NETLIST=$(FAULTS)/flipped_gate.v EQUIV_DIR=$(FAULTS)/equiv
-	grep -q "NOT-EQUIVALENT (exit 1)" $(FAULTS)/equiv/eqcheck.out
+	$(call EQUIV_REJECTED,$(FAULTS)/equiv)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SCAN_NETLIST=$(FAULTS)/cut_chain.v SCAN_DIR=$(FAULTS)/scan
 	grep -q "scan shift: 1 of 20 chains failed" $(FAULTS)/scan/sim.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-sim XPROP_RTL=$(FAULTS)/unclamped XPROP_DIR=$(FAULTS)/xprop
