@@ -83,11 +83,12 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
-name     = ["pwr_*"]
-modes    = ["func", "iso"]
-input_ns = [0.0, 0.445]
-driver   = "BUFx2_ASAP7_75t_R"
-load_ff  = 4.0
+name      = ["pwr_*"]
+modes     = ["func", "iso"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
 
 [[timing.port]]
 name      = ["*"]
@@ -119,3 +120,11 @@ min    = 1.0
 figure = "bench_max_latency_extra_cycles"
 min    = 0
 max    = 36
+
+# Outline at RTL freeze: the 3:2 die that 54% starting utilization gives for
+# the frozen netlist with its scan flops, taps and ten macros (80,690 um2),
+# held within 1%
+[[goal]]
+figure = "die_area_um2"
+min    = 79880
+max    = 81490
