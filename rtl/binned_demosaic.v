@@ -42,8 +42,8 @@ module binned_demosaic (
     output wire        pwr_pix_busy,
 
     input  wire        scan_en,
-    input  wire [19:0] scan_in,
-    output wire [19:0] scan_out
+    input  wire [20:0] scan_in,
+    output wire [20:0] scan_out
 );
 
     localparam TAPS        = 4;
@@ -82,7 +82,7 @@ module binned_demosaic (
     wire [35:0]            pixel_data;
     wire                   pixel_busy;
     wire [5:0]             pixel_events;
-    wire [15:0]            pixel_scan_out;
+    wire [16:0]            pixel_scan_out;
 
     pixel_domain #(
         .TAPS        (TAPS),
@@ -103,7 +103,7 @@ module binned_demosaic (
         .pixel_data    (pixel_data),
         .busy          (pixel_busy),
         .events        (pixel_events),
-        .scan_in       (scan_in[15:0]),
+        .scan_in       (scan_in[16:0]),
         .scan_out      (pixel_scan_out)
     );
 
@@ -128,7 +128,7 @@ module binned_demosaic (
         .pixel_busy     (pixel_busy),
         .pixel_events   (pixel_events),
         .pixel_scan_out (pixel_scan_out),
-        .scan_in        (scan_in[19]),
+        .scan_in        (scan_in[20]),
         .pix_out_valid  (pix_out_valid),
         .pix_out_sof    (pix_out_sof),
         .pix_out_eol    (pix_out_eol),
@@ -138,8 +138,8 @@ module binned_demosaic (
         .busy           (busy),
         .isolated       (isolated),
         .pixel_reset    (pixel_reset),
-        .scan_out_pixel (scan_out[15:0]),
-        .scan_out       (scan_out[19])
+        .scan_out_pixel (scan_out[16:0]),
+        .scan_out       (scan_out[20])
     );
 
     // ------------------------------------------------------------------------
@@ -179,8 +179,8 @@ module binned_demosaic (
         .isolated          (isolated),
         .enable            (enable),
         .configuration     (configuration),
-        .scan_in           (scan_in[18:16]),
-        .scan_out          (scan_out[18:16])
+        .scan_in           (scan_in[19:17]),
+        .scan_out          (scan_out[19:17])
     );
 
 endmodule

@@ -16,7 +16,7 @@ module output_stage (
     input  wire [35:0] pixel_data,
     input  wire        pixel_busy,
     input  wire [5:0]  pixel_events,
-    input  wire [15:0] pixel_scan_out,
+    input  wire [16:0] pixel_scan_out,
     input  wire        scan_in,
 
     output reg         pix_out_valid,
@@ -28,7 +28,7 @@ module output_stage (
     output wire        busy,
     output reg         isolated,
     output reg         pixel_reset,
-    output wire [15:0] scan_out_pixel,
+    output wire [16:0] scan_out_pixel,
     output wire        scan_out
 );
 
@@ -53,7 +53,7 @@ module output_stage (
     wire        busy_clamped   = pixel_busy & clamp_open;
 
     assign events         = pixel_events & {6{clamp_open}};
-    assign scan_out_pixel = pixel_scan_out & {16{clamp_open}};
+    assign scan_out_pixel = pixel_scan_out & {17{clamp_open}};
 
     // ------------------------------------------------------------------------
     // Output registers

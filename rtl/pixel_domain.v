@@ -26,8 +26,8 @@ module pixel_domain #(
     output wire                   busy,
     output wire [5:0]             events,
 
-    input  wire [15:0]            scan_in,
-    output wire [15:0]            scan_out
+    input  wire [16:0]            scan_in,
+    output wire [16:0]            scan_out
 );
 
     localparam ROWS         = 2 * TAPS + 3;
