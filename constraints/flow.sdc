@@ -21,9 +21,10 @@ source constraints/interfaces.sdc
 # Exceptions
 # ----------------------------------------------------------------------------
 
-# scan_en changes only between shift and capture, and sign-off holds it
-# constant in every mode. Its setup is not timed here, and its paths through
-# the clamp enable to the output ports are never captured.
+# scan_en switches only between shift and capture, and its setup is timed
+# in the shift mode at the shift period. Here the core period would hold its
+# tree to a budget that it never has to meet, so only its hold is repaired.
+# Its paths through the clamp enable to the output ports are never captured.
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [all_outputs]
 
@@ -34,4 +35,4 @@ set_false_path -from [get_ports pwr_iso_en] \
                -to   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
                                    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
                                    scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
-                                   scan_out[15]}]
+                                   scan_out[15] scan_out[16]}]
