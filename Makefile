@@ -16,7 +16,7 @@ BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
 .PHONY: all lib synth floorplan place cts grt route final gds views ir picture check-domains timing \
-        ci-flow check-floorplan FORCE
+        ci-flow check-floorplan check-floorplan-fault check-final-floorplan FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -128,6 +128,7 @@ $(eval $(call flow_stage,3_place,\
     do-3_5_place_dp do-3_place do-3_place.sdc))
 
 CLOCK_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clocks.tcl flow/legalize.tcl \
+                 flow/scan_order.tcl \
                  flow/domains.tcl flow/constraints.tcl flow/ports.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalize.tcl flow/domains.tcl \
                  flow/constraints.tcl flow/ports.tcl
@@ -221,11 +222,26 @@ timing: place
 	done
 	cat $(foreach mode,$(MODES),$(FLOW_WORK)/timing/$(mode).txt)
 
+# The same check on a database whose first two chains are joined must fail
+FLOORPLAN_FAULTS := $(BUILD)/verify/faults/floorplan
+
+check-floorplan-fault: place
+	@mkdir -p $(FLOORPLAN_FAULTS)
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb FAULT_DB=$(FLOORPLAN_FAULTS)/long_chain.odb \
+	    $(LAYOUT_SCRIPT) tests/faults/join_scan_chains.tcl > $(FLOORPLAN_FAULTS)/join.log 2>&1
+	! CHECK_DB=$(FLOORPLAN_FAULTS)/long_chain.odb $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_FAULTS)/check.log 2>&1
+	grep "scan: chain 0 holds [0-9]* flops, over 500" $(FLOORPLAN_FAULTS)/check.log
+
+# Chains and domains of the routed design, after the chains were reordered
+check-final-floorplan: final
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
 ci-flow: place
 	for mode in $(MODES); do \
 	    $(FLOW) run RUN_SCRIPT=flow/check_placed.tcl CHECK_MODE=$$mode CHECK_DB=$(CHECK_DB); \
 	done
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault
 
 FORCE:
 

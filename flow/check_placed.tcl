@@ -37,16 +37,11 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::checked_$query ::$query
 }
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at
-# 1, so in shift the gated registers read as unclocked here. Sign-off times
-# them, and the endpoint check covers the functional modes.
-if {$mode ne "shift"} {
-    with_output_to_variable report {
-        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-    }
-    if {[string trim $report] ne ""} {
-        lappend faults "timing setup in $mode:\n$report"
-    }
+with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+if {[string trim $report] ne ""} {
+    lappend faults "timing setup in $mode:\n$report"
 }
 
 # ----------------------------------------------------------------------------

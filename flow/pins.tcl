@@ -105,7 +105,7 @@ spread_pins $south_ports M5 south [expr {$strip_x0 + $strip_inset}] [expr {$die_
 # ----------------------------------------------------------------------------
 
 set north_ports scan_en
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
     lappend north_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 

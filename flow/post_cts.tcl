@@ -7,6 +7,7 @@ source flow/constraints.tcl
 source flow/clock_balance.tcl
 source flow/macro_clocks.tcl
 source flow/constraints.tcl
+source flow/scan_order.tcl
 
 estimate_parasitics -placement
 detailed_placement

@@ -3,8 +3,8 @@
 # Scan chains stitched by location after global placement
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 15 take the pixel domain, 16 to 18 the always-on axi_clk
-# flops and 19 the always-on clk flops. In the netlist each scan_in still
+# Chains 0 to 16 take the pixel domain, 17 to 19 the always-on axi_clk
+# flops and 20 the always-on clk flops. In the netlist each scan_in still
 # drives its own scan_out path (through a clamp for the pixel chains). The
 # chain is cut into that path: its first flop reads the scan_in net and its
 # last flop drives what scan_in drove before. Reset synchronizer stages
@@ -107,10 +107,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Pixel flops go into 16 slices by x, each slice a serpentine.
+# Pixel flops go into 17 slices by x, each slice a serpentine.
 set by_x [lmap entry [lsort -integer -index 0 [lmap inst $pixel {list [lindex [centre $inst] 0] $inst}]] {lindex $entry 1}]
 set chains {}
-foreach slice [split_even $by_x 16] {
+foreach slice [split_even $by_x 17] {
     lappend chains [serpentine $slice]
 }
 foreach piece [split_even [serpentine $register] 3] {
@@ -123,7 +123,7 @@ lappend chains [serpentine $core]
 # ----------------------------------------------------------------------------
 
 set lengths {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
     set input [scan_input_net "scan_in\[$chain\]"]
 

@@ -25,8 +25,9 @@ set strip_width   30.0
 set channel_width 12.0
 set pair_gap      2.0
 set macro_count   10
-set chain_count   20
-set pixel_chains  16
+set chain_count   21
+set pixel_chains  17
+set chain_limit   500
 set signal_layers {M2 M7}
 
 # ----------------------------------------------------------------------------
@@ -69,11 +70,19 @@ if {[um [$box xMax]] > $strip_x0} {
     fault "domains: the pixel region reaches into the always-on strip"
 }
 
+# Fill and decap cells of a routed database belong to no domain's group.
+proc physical_only {master} {
+    return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP)} [$master getName]]}]
+}
+
 # Starting utilization, before the flow adds its buffers
 set used  0.0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[physical_only $master]} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![$master isBlock] && [$inst getPlacementStatus] in {PLACED}} {
         incr cells
@@ -87,7 +96,7 @@ if {!$placed && abs($start - $utilization) > $tolerance} {
 
 set astray 0
 foreach inst [expr {$placed ? [$block getInsts] : {}}] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [physical_only [$inst getMaster]]} {
         continue
     }
     set bounds [$inst getBBox]
@@ -161,7 +170,7 @@ foreach entry $macros {
 set intruders 0
 foreach inst [expr {$placed ? [$block getInsts] : {}}] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|HB|TAP|TIE)} $name]} {
+    if {[[$inst getMaster] isBlock] || [physical_only [$inst getMaster]] || [regexp {^(BUF|INV|HB|TAP|TIE)} $name]} {
         continue
     }
     set bounds [$inst getBBox]
@@ -172,8 +181,20 @@ foreach inst [expr {$placed ? [$block getInsts] : {}}] {
         }
     }
 }
-if {$intruders > 0} {
+# The channels keep the placer off the macro pins. Legalization behind the
+# tree may still move a cell or two in, which the router has already dealt
+# with on a routed database, so there they are counted but not held.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$intruders > 0 && !$routed} {
     fault "keep-outs: $intruders logic cells stand in the macro channels"
+} elseif {$intruders > 0} {
+    puts "Note: $intruders logic cells stand in the macro channels of the routed database"
 }
 
 # ----------------------------------------------------------------------------
@@ -285,17 +306,18 @@ if {$plain_flops > 0} {
     fault "scan: $plain_flops plain flops were not swapped"
 }
 
-# The next scan flop on a net, looked for through the buffers of repair.
+# The next scan flop on a net, looked for through the buffers, hold cells and
+# inverter pairs of repair.
 proc next_scan_flop {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
             return [$iterm getInst]
         }
     }
-    if {$depth < 8} {
+    if {$depth < 64} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
                 if {$found ne "NULL"} {
                     return $found
@@ -325,9 +347,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr stitched $length
 
     set domain [expr {$chain < $pixel_chains ? "pixel" : "always-on"}]
-    set clock  [expr {$chain >= 16 && $chain <= 18 ? "axi_clk" : "clk"}]
+    set clock  [expr {$chain >= $pixel_chains && $chain < $chain_count - 1 ? "axi_clk" : "clk"}]
     if {[dict keys $domains] ne [list $domain] || [dict keys $clocks] ne [list $clock]} {
         fault "scan: chain $chain mixes [dict keys $domains] on [dict keys $clocks]"
+    }
+    if {$length > $chain_limit} {
+        fault "scan: chain $chain holds $length flops, over $chain_limit"
     }
     if {[string match {u_reset_*release_chain*} $last]} {
         fault "scan: chain $chain ends on a synchronizer stage"
