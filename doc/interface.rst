@@ -47,16 +47,18 @@ Name                 Dir  Width  Clock     Reset value or behaviour         Desc
 ``pwr_pix_rst_n``    in   1      clk       Active low, synchronous          Pixel domain reset
 ``pwr_pix_busy``     out  1      clk       0 in core reset, pixel reset     A frame is in the pipe
                                            and isolation
-``scan_en``          in   1      shift                                      Scan shift enable, clock gate test enable
-``scan_in``          in   20     shift                                      Chains 0..15 pixel, 16..18 register bank,
-                                                                            19 always-on clk logic
-``scan_out``         out  20     shift     Chains 0..15 read 0 while the    Chain outputs
+``scan_en``          in   1      shift     Held 0 outside scan shift        Scan shift enable, clock gate test enable
+``scan_in``          in   21     shift                                      Chains 0..16 pixel, 17..19 register bank,
+                                                                            20 always-on clk logic
+``scan_out``         out  21     shift     Chains 0..16 read 0 while the    Chain outputs
                                            clamps are closed
 ===================  ===  =====  ========  ===============================  ===============================================
 
 The minimum length of each reset and the effect of a reset of one domain alone
 are given in the *Binned demosaic specification*, sections 5.2 and 5.3. No
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. The scan chains
+and the timing of the shift mode are given in the same document, sections 4.3
+and 8.
 
 2 Pixel stream
 ==============

@@ -78,7 +78,13 @@ describes the built size.
 
 The RTL is frozen at commit 164593e, after the testbench reached 100% of
 lines and 99.7% of branches. A later RTL change needs a reason from a report,
-a review or a failing test, and is recorded in runs/.
+a review or a failing test, and is recorded in the run records.
+
+One exception has been recorded since the freeze. The scan ports were widened
+from 20 to 21 bits for a seventeenth pixel scan chain, because the placed-design
+check reported the 16 pixel chains at 508 and 509 flops against the limit of
+500 (section 8). The change and its reason are given in run record r06,
+*Seventeenth pixel scan chain and clock-tree stitching*.
 
 2 Algorithm
 ===========
@@ -494,8 +500,14 @@ Ports                           Clock     Input delay   Output delay
 ``pwr_pix_rst_n``               clk       445 ps
 ``pwr_pix_busy``                clk                     400 ps
 ``rst_n``, ``axi_rst_n``        none      asynchronous
-``scan_*`` in shift             both      50%           50%
+``scan_in``, ``scan_out``       by chain  445 ps        400 ps
+``scan_en``, ``scan_in`` and    both      50%           50%
+``scan_out`` in shift
 ==============================  ========  ============  =============
+
+In func and iso each scan port is timed against the clock of its chain
+(section 8). In shift every port gets half of the 10 ns period, counted from
+the mean clock arrival.
 
 4.3 Modes
 ---------
@@ -508,12 +520,20 @@ Mode     Case analysis                                 Meaning
 func     ``scan_en = 0``, ``pwr_iso_en`` free with     Pixel domain on
          its 445 ps input delay
 iso      ``scan_en = 0``, ``pwr_iso_en = 1``           Pixel domain off and isolated
-shift    ``scan_en = 1``, ``pwr_iso_en = 0``,          Scan shift
-         both clocks at 10 ns
+shift    ``pwr_iso_en = 0``, ``scan_en`` free with     Scan shift
+         its 50% input delay, both clocks at 10 ns
 =======  ============================================  =============================
 
 ``pwr_iso_en`` is left free in func so that its path to the clamps,
-``iso_hold`` and the output registers is timed.
+``iso_hold`` and the output registers is timed. In the same way ``scan_en`` is
+left free in shift, so that its nets to the SE pin of every scan flop and to
+the test enable of every clock gate are timed at the shift period together
+with the shift paths.
+
+In shift the path from ``scan_en`` through the clamp enable to ``scan_out``
+is a false path. ``scan_out`` is strobed only after ``scan_en`` has been
+steady for a whole shift cycle, and an assertion in the scan shift testbench
+checks that condition.
 
 4.4 Crossings
 -------------
@@ -619,7 +639,7 @@ domain is a full-height strip at the east edge with its own grid.
 
 Every signal from ``u_pixel`` into always-on logic passes a clamp in
 ``u_output``. That covers the pixel outputs, the six event pulses, busy and the
-16 pixel scan chain outputs. A clamp is a plain AND gate with the inverse of
+17 pixel scan chain outputs. A clamp is a plain AND gate with the inverse of
 the clamp enable::
 
     clamp_enable = pwr_iso_en | (iso_hold & ~scan_en)
@@ -762,7 +782,7 @@ Pixel output         ``pix_out_*``                                        East, 
 AXI4-Lite            ``axi_*``                                            South, inside the strip
 Power control        ``pwr_iso_en``, ``pwr_pix_rst_n``, ``pwr_pix_busy``  South, inside the strip
 Clocks and resets    ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``       South, inside the strip
-Scan                 ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``   North, inside the strip
+Scan                 ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``   North, inside the strip
 ===================  ===================================================  =============================
 
 7.6 Power grid and bumps
@@ -801,26 +821,40 @@ the points below.
   committed set, the events and the busy level cross between them as
   synchronous paths.
 - ``scan_en`` drives the test enable of the clock gates and gets a buffer tree
-  of its own.
+  of its own, which is timed in shift (section 4.3).
+- The scan chains are stitched again once the tree is built, in clock-tree
+  order (section 8).
 
 8 Scan
 ======
 
-Scan flops replace plain ones after the floorplan and are stitched by location
-after the first global placement. Chains stay within one domain and one clock,
-and no chain holds more than 500 flops. The chains are allotted as below.
+Scan flops replace plain ones after the floorplan. The chains are stitched by
+location after the first global placement, and stitched again after the clock
+tree in clock-tree order. The second stitching keeps each chain's flops and its
+last flop, and orders them by clock gate, then by leaf buffer, then by
+location, so that a flop's scan input mostly comes from a flop on the same
+clock leaf. That keeps the skew between leaves, and with it hold repair, off
+the shift paths.
 
-===========  ========  ===========  ==================================================
-Chains       Domain    Clock        Logic
-===========  ========  ===========  ==================================================
-0..15        VDD_PIX   clk (gated)  Pixel domain
-16..18       VDD       axi_clk      Register bank and committed set
-19           VDD       clk          Output stage, isolation logic, pixel reset root
-===========  ========  ===========  ==================================================
+Chains stay within one domain and one clock, and no chain holds more than 500
+flops. The placed-design check holds every chain to that limit. The chains are
+allotted as below.
+
+===========  ========  ===========  ===============================================  ============
+Chains       Domain    Clock        Logic                                            Flops each
+===========  ========  ===========  ===============================================  ============
+0..16        VDD_PIX   clk (gated)  Pixel domain                                     about 480
+17..19       VDD       axi_clk      Register bank and committed set                  about 420
+20           VDD       clk          Output stage, isolation logic, pixel reset root  about 50
+===========  ========  ===========  ===============================================  ============
+
+``scan_en`` selects the scan input of every scan flop, opens every clock gate
+through its test enable and keeps ``iso_hold`` from closing the clamps
+(section 6.2). ``pwr_iso_en`` must be low while shifting.
 
 In the RTL each ``scan_in[i]`` is wired straight to ``scan_out[i]``, and the
-pixel chains pass through ``u_pixel`` and their clamps. The layout stitches the
-chains in between. The ASAP7 scan flop has only an inverted output and no
+17 pixel chains pass through ``u_pixel`` and their clamps. The layout stitches
+the chains in between. The ASAP7 scan flop has only an inverted output and no
 asynchronous reset, so the logic uses synchronous resets and only the reset
 synchronizers' flops stay off the chains. The scan ports stand in the RTL so
 that the RTL, the netlist and the abstract agree.
@@ -848,7 +882,7 @@ area.
 
 The south edge carries 113 ports inside the 30 um strip (106 AXI4-Lite, 3 power
 control, 4 clock and reset), a pitch of about 0.27 um, which is more than five
-tracks of the vertical pin layer (48 nm pitch). The north edge carries the 41
+tracks of the vertical pin layer (48 nm pitch). The north edge carries the 43
 scan ports in the same width.
 
 9.2 Bumps
