@@ -252,3 +252,4 @@ FORCE:
 include tools/equivalence.mk
 include tests/tests.mk
 include ci.mk
+include figures.mk

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# figures.mk
+# Clock figures and timing excerpts of the final layout
+# ----------------------------------------------------------------------------
+
+.PHONY: clock-figures clock-figures-fault timing-excerpts timing-excerpts-fault
+
+FIGURES := $(BUILD)/figures
+
+# ----------------------------------------------------------------------------
+# Clock trees, macro clocks and utilization
+# ----------------------------------------------------------------------------
+
+CLOCK_DB      ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_CORNERS := slow fast
+
+# clock_session DATABASE, CORNER, OUTPUT: one corner in a session of its own
+clock_session = $(FLOW) run RUN_SCRIPT=scripts/clock_figures.tcl WORK_HOME=$(FIGURES)/flow NUM_CORES=4 \
+                RUN_LOG_NAME_STEM=clock_$(2) CLOCK_DB=$(1) CLOCK_CORNER=$(2) CLOCK_OUT=$(3)
+
+clock-figures: $(CLOCK_DB) $(MACRO_LIB)
+	@mkdir -p $(FIGURES)
+	for corner in $(CLOCK_CORNERS); do \
+	    $(call clock_session,$(CLOCK_DB),$$corner,$(FIGURES)/clock_$$corner.tsv) > $(FIGURES)/clock_$$corner.log 2>&1 \
+	        || { grep "^Clock figures\|^Error" $(FIGURES)/clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_table.py $(foreach corner,$(CLOCK_CORNERS),$(FIGURES)/clock_$(corner).tsv) \
+	    --output $(FIGURES)/clock_figures.txt
+	cat $(FIGURES)/clock_figures.txt
+
+CLOCK_FAULT := $(FIGURES)/faults/cut_clock.odb
+
+$(CLOCK_FAULT): $(CLOCK_DB) tests/faults/cut_clock_net.tcl
+	@mkdir -p $(dir $@)
+	SOURCE_DB=$< FAULT_DB=$@ $(LAYOUT_SCRIPT) tests/faults/cut_clock_net.tcl > $(FIGURES)/faults/cut_clock.log 2>&1 \
+	    || { tail -5 $(FIGURES)/faults/cut_clock.log; exit 1; }
+	grep "^Cut clock" $(FIGURES)/faults/cut_clock.log
+
+# The figures must refuse a layout whose registers lose their clock.
+clock-figures-fault: $(CLOCK_FAULT) $(MACRO_LIB)
+	rm -f $(FIGURES)/faults/clock_slow.tsv
+	! $(call clock_session,$(CLOCK_FAULT),slow,$(FIGURES)/faults/clock_slow.tsv) > $(FIGURES)/faults/clock_slow.log 2>&1
+	grep "^Clock figures: .* reach no clock" $(FIGURES)/faults/clock_slow.log
+	test ! -e $(FIGURES)/faults/clock_slow.tsv
+	@echo "clock-figures-fault: the cut clock net was refused"
+
+# ----------------------------------------------------------------------------
+# Worst paths of the sign-off timing reports
+# ----------------------------------------------------------------------------
+
+TIMING_REPORTS ?= $(BUILD)/signoff/$(TOP)/timing
+
+timing-excerpts:
+	@mkdir -p $(FIGURES)
+	python3 scripts/timing_excerpts.py $(TIMING_REPORTS) --modes $(MODES) --output $(FIGURES)/timing_excerpts.rst
+	cat $(FIGURES)/timing_excerpts.rst
+
+# One copy of the reports lacks a mode, another has a setup report cut off
+# in the middle of a path. Both must be refused.
+TIMING_FAULTS := $(FIGURES)/faults/timing
+
+timing-excerpts-fault:
+	rm -rf $(TIMING_FAULTS)
+	mkdir -p $(TIMING_FAULTS)/reports
+	cd $(TIMING_REPORTS) && for report in */*/*.rpt; do \
+	    mkdir -p $(abspath $(TIMING_FAULTS))/reports/$$(dirname $$report); \
+	    cp $$report $(abspath $(TIMING_FAULTS))/reports/$$report; \
+	done
+	cp -r $(TIMING_FAULTS)/reports $(TIMING_FAULTS)/no_mode
+	rm -r $(TIMING_FAULTS)/no_mode/shift
+	cp -r $(TIMING_FAULTS)/reports $(TIMING_FAULTS)/cut_report
+	head -c 5000 $(TIMING_REPORTS)/func/SS/setup.rpt > $(TIMING_FAULTS)/cut_report/func/SS/setup.rpt
+	! python3 scripts/timing_excerpts.py $(TIMING_FAULTS)/no_mode --output $(TIMING_FAULTS)/no_mode.rst \
+	    2> $(TIMING_FAULTS)/no_mode.log
+	grep "shift" $(TIMING_FAULTS)/no_mode.log
+	! python3 scripts/timing_excerpts.py $(TIMING_FAULTS)/cut_report --output $(TIMING_FAULTS)/cut_report.rst \
+	    2> $(TIMING_FAULTS)/cut_report.log
+	grep "func/SS/setup.rpt" $(TIMING_FAULTS)/cut_report.log
+	@echo "timing-excerpts-fault: both broken copies were refused"
