@@ -189,7 +189,7 @@ check-domains: final
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl
 
 # ----------------------------------------------------------------------------
-# Supply and picture
+# Supply
 # ----------------------------------------------------------------------------
 
 IR_DB ?= $(FLOW_RESULTS)/6_final.odb
@@ -199,9 +199,6 @@ ir: final
 	$(FLOW) run RUN_SCRIPT=flow/ir_drop.tcl IR_DB=$(IR_DB) IR_DIR=$(BUILD)/ir > $(BUILD)/ir/ir.log
 	cat $(BUILD)/ir/summary.txt
 
-picture: gds
-	klayout -zz -r flow/picture.py -rd gds=$(FINAL_GDS) -rd out=doc/layout.png -rd width=900 -rd height=600 \
-	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -253,3 +250,5 @@ include tools/equivalence.mk
 include tests/tests.mk
 include ci.mk
 include figures.mk
+include picture.mk
+include handoff.mk
