@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# handoff.mk
+# Hand-off views of the signed-off block and the integrator's check
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff-check handoff-faults
+
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_WORK    ?= $(HANDOFF)-work
+HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS     ?= $(FINAL_GDS)
+HANDOFF_IR      ?= $(BUILD)/ir
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func iso shift
+
+# Sessions run in the flow's environment, with their logs kept out of the
+# flow's own folder.
+HANDOFF_ENV = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(HANDOFF)
+
+# session NAME, SCRIPT, VARIABLES[, WORK]: one layout-tool session with its
+# own log in the work folder
+define handoff_session
+echo "handoff: $(1)"; $(HANDOFF_ENV) HANDOFF_WORK=$(or $(4),$(HANDOFF_WORK)) $(3) $(FLOW) WORK_HOME=$(or $(4),$(HANDOFF_WORK))/flow NUM_CORES=4 run RUN_SCRIPT=$(2) > $(or $(4),$(HANDOFF_WORK))/$(1).log 2>&1 || { tail -20 $(or $(4),$(HANDOFF_WORK))/$(1).log; exit 1; }; \
+! grep "^\[ERROR\|^Error" $(or $(4),$(HANDOFF_WORK))/$(1).log || exit 1
+endef
+
+$(BUILD)/ir/summary.txt: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/upf $(HANDOFF)/lef $(HANDOFF)/reports/ir $(HANDOFF_WORK)
+	date -u +%Y-%m-%dT%H:%M:%SZ > $(HANDOFF_WORK)/started
+	cp $(HANDOFF_GDS) $(HANDOFF)/gds/$(TOP).gds
+	cp upf/$(TOP).upf $(HANDOFF)/upf/$(TOP).upf
+
+	@$(call handoff_session,netlist,flow/handoff/netlist.tcl)
+	python3 flow/handoff/supplies.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF_WORK)/supplies.txt \
+	    | tee $(HANDOFF)/reports/supplies.txt
+
+	@$(call handoff_session,abstract,flow/handoff/abstract.tcl)
+	python3 flow/handoff/lef.py $(HANDOFF_WORK)/abstract.txt $(HANDOFF)/lef/$(TOP).lef
+
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_session,corner_$(corner),flow/handoff/corner.tcl,HANDOFF_CORNER=$(corner));)
+	@$(foreach mode,$(HANDOFF_MODES),\
+	    $(call handoff_session,sdc_$(mode),flow/handoff/sdc.tcl,HANDOFF_MODE=$(mode));)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_session,timing_$(mode)_$(corner),flow/handoff/timing.tcl,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner));))
+	python3 flow/handoff/timing_summary.py $(HANDOFF)/reports/timing
+
+	python3 flow/handoff/ir_report.py $(HANDOFF_IR) $(HANDOFF)/reports/ir
+	{ $(TOOL_VERSIONS); } > $(HANDOFF_WORK)/versions 2>&1
+	python3 flow/handoff/manifest.py $(HANDOFF) --database $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
+	    --ir $(HANDOFF_IR) --started $(HANDOFF_WORK)/started --versions $(HANDOFF_WORK)/versions
+
+# ----------------------------------------------------------------------------
+# Integrator's check
+# ----------------------------------------------------------------------------
+
+# A model arc may differ from the routed design's own timing by this much,
+# in ps.
+BUDGET_TOLERANCE := 1.0
+
+CHECK_LEF ?= $(HANDOFF)/lef/$(TOP).lef
+CHECK_DIR ?= $(HANDOFF)-check
+
+# integrate CORNER, LEF, FOLDER: the block's abstract and model in a test top
+integrate = $(call handoff_session,check_$(1),flow/handoff/integrate.tcl,\
+                HANDOFF_CORNER=$(1) CHECK_LEF=$(2) CHECK_TOP=$(3)/top.v CHECK_DIR=$(3),$(3)/work)
+
+handoff-check:
+	rm -rf $(CHECK_DIR)
+	mkdir -p $(CHECK_DIR)/work
+	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(CHECK_DIR)/top.v
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call integrate,$(corner),$(CHECK_LEF),$(CHECK_DIR)); grep "^Pin check" $(CHECK_DIR)/work/check_$(corner).log;)
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_session,routed_$(corner),flow/handoff/routed.tcl,\
+	        HANDOFF_CORNER=$(corner) CHECK_DIR=$(CHECK_DIR),$(CHECK_DIR)/work);)
+	python3 flow/handoff/compare_budgets.py $(CHECK_DIR) --corners $(HANDOFF_CORNERS) \
+	    --tolerance $(BUDGET_TOLERANCE)
+
+# ----------------------------------------------------------------------------
+# Broken inputs
+# ----------------------------------------------------------------------------
+
+HANDOFF_FAULTS := $(HANDOFF)-faults
+
+# Each check must reject its broken input, and for the expected reason.
+handoff-faults:
+	rm -rf $(HANDOFF_FAULTS)
+	mkdir -p $(HANDOFF_FAULTS)/work
+	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(HANDOFF_FAULTS)/top.v
+	python3 tests/faults/move_pin.py $(HANDOFF)/lef/$(TOP).lef $(HANDOFF_FAULTS)/moved_pin.lef
+	! ( $(call integrate,TT,$(HANDOFF_FAULTS)/moved_pin.lef,$(HANDOFF_FAULTS)) )
+	grep "is not on the west edge" $(HANDOFF_FAULTS)/pins_TT.txt
+	python3 tests/faults/swap_supply.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF_FAULTS)/swapped_supply.pg.v
+	! python3 flow/handoff/supplies.py $(HANDOFF_FAULTS)/swapped_supply.pg.v $(HANDOFF_WORK)/supplies.txt \
+	    > $(HANDOFF_FAULTS)/supplies.txt
+	grep "has VDD on 'VDD', expected VDD_PIX" $(HANDOFF_FAULTS)/supplies.txt
+	@echo "handoff-faults: every check rejected its broken input"
