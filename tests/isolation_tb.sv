@@ -28,6 +28,9 @@ module isolation_tb;
 
     localparam int STATUS_ISOLATED = 9;
 
+    // Forces of the switched rail and the always-on watch list
+    `include "power_domain.svh"
+
     // ------------------------------------------------------------------------
     // Clocks and ports
     // ------------------------------------------------------------------------
@@ -75,7 +78,7 @@ module isolation_tb;
     wire [31:0] axi_rdata;
     wire [1:0]  axi_rresp;
     wire        pwr_pix_busy;
-    wire [19:0] scan_out;
+    wire [SCAN_CHAINS-1:0] scan_out;
 
     binned_demosaic dut (
         .clk           (clk),
@@ -111,12 +114,9 @@ module isolation_tb;
         .pwr_pix_rst_n (pwr_pix_rst_n),
         .pwr_pix_busy  (pwr_pix_busy),
         .scan_en       (1'b0),
-        .scan_in       (20'd0),
+        .scan_in       ('0),
         .scan_out      (scan_out)
     );
-
-    // Forces of the switched rail and the always-on watch list
-    `include "power_domain.svh"
 
     // ------------------------------------------------------------------------
     // Failures
@@ -141,6 +141,16 @@ module isolation_tb;
     bit check_outputs  = 1'b0;
     bit check_always_on = 1'b0;
 
+    // Isolation counts
+    int isolated_cycles   = 0;
+    int unknown_outputs   = 0;
+    int unknown_always_on = 0;
+    int output_bits       = 0;
+
+    // Frame counts after the rail returns
+    int pixels_compared = 0;
+    int mismatches      = 0;
+
     typedef struct {
         logic [35:0] data;
         logic        sof;
@@ -149,6 +159,31 @@ module isolation_tb;
     } output_pixel_t;
 
     output_pixel_t captured [$];
+
+    `define UNKNOWN_PORT(port) if ($isunknown(port)) names = {names, " ", `"port`"};
+
+    function automatic string unknown_ports();
+        string names = "";
+        `UNKNOWN_PORT(pix_out_valid)
+        `UNKNOWN_PORT(pix_out_sof)
+        `UNKNOWN_PORT(pix_out_eol)
+        `UNKNOWN_PORT(pix_out_data)
+        `UNKNOWN_PORT(pwr_pix_busy)
+        `UNKNOWN_PORT(axi_awready)
+        `UNKNOWN_PORT(axi_wready)
+        `UNKNOWN_PORT(axi_bvalid)
+        `UNKNOWN_PORT(axi_bresp)
+        `UNKNOWN_PORT(axi_arready)
+        `UNKNOWN_PORT(axi_rvalid)
+        `UNKNOWN_PORT(axi_rdata)
+        `UNKNOWN_PORT(axi_rresp)
+        for (int chain = 0; chain < SCAN_CHAINS; chain++)
+            if ($isunknown(scan_out[chain]))
+                names = {names, $sformatf(" scan_out[%0d]", chain)};
+        return names;
+    endfunction
+
+    `undef UNKNOWN_PORT
 
     // Every output is looked at in the middle of the cycle that holds it.
     always @(negedge clk) begin
@@ -166,14 +201,24 @@ module isolation_tb;
                 captured.push_back('{pix_out_data, pix_out_sof, pix_out_eol, cycle});
         end
         if (check_always_on) begin
-            if ($isunknown({pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data, pwr_pix_busy,
-                            axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
-                            axi_rvalid, axi_rdata, axi_rresp, scan_out}))
-                fail("block output unknown during isolation");
+            automatic logic [$bits({pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data, pwr_pix_busy,
+                                    axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
+                                    axi_rvalid, axi_rdata, axi_rresp, scan_out})-1:0] outputs
+                = {pix_out_valid, pix_out_sof, pix_out_eol, pix_out_data, pwr_pix_busy,
+                   axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
+                   axi_rvalid, axi_rdata, axi_rresp, scan_out};
+            isolated_cycles++;
+            output_bits = $bits(outputs);
+            if ($isunknown(outputs)) begin
+                unknown_outputs++;
+                fail($sformatf("block output unknown during isolation:%s", unknown_ports()));
+            end
             unknown = always_on_unknown(first);
-            if (unknown != 0)
+            if (unknown != 0) begin
+                unknown_always_on++;
                 fail($sformatf("%0d always-on signals unknown during isolation, first %s",
                                unknown, first));
+            end
         end
     end
 
@@ -273,10 +318,12 @@ module isolation_tb;
     // Frames
     // ------------------------------------------------------------------------
 
-    task automatic run_frame(string what);
+    task automatic run_frame(string what, bit after_rail);
         raw_frame_t raw;
         rgb_frame_t expected;
         longint     first_input;
+        int         compared;
+        int         wrong;
 
         raw = new[WIDTH * HEIGHT];
         foreach (raw[index])
@@ -307,26 +354,40 @@ module isolation_tb;
         if (pwr_pix_busy !== 1'b0)
             fail($sformatf("%s: still busy after the frame", what));
 
-        // Compare
-        if (captured.size() != WIDTH * HEIGHT) begin
+        // Compare, a missing or extra pixel counting as a mismatch
+        compared = captured.size() < WIDTH * HEIGHT ? captured.size() : WIDTH * HEIGHT;
+        wrong    = WIDTH * HEIGHT > captured.size() ? WIDTH * HEIGHT - captured.size()
+                                                    : captured.size() - WIDTH * HEIGHT;
+        if (captured.size() != WIDTH * HEIGHT)
             fail($sformatf("%s: %0d output pixels, %0d expected", what, captured.size(), WIDTH * HEIGHT));
-            return;
-        end
-        foreach (captured[index]) begin
+        for (int index = 0; index < compared; index++) begin
             int     column = index % WIDTH;
             int     row    = index / WIDTH;
             longint due    = first_input + row * LINE + column + LATENCY;
-            if (captured[index].data !== expected[index])
+            bit     good   = 1'b1;
+            if (captured[index].data !== expected[index]) begin
+                good = 1'b0;
                 fail($sformatf("%s: pixel (%0d,%0d) is %h, model %h", what, column, row,
                                captured[index].data, expected[index]));
-            if (captured[index].sof !== (index == 0) || captured[index].eol !== (column == WIDTH - 1))
+            end
+            if (captured[index].sof !== (index == 0) || captured[index].eol !== (column == WIDTH - 1)) begin
+                good = 1'b0;
                 fail($sformatf("%s: pixel (%0d,%0d) has sof %b eol %b", what, column, row,
                                captured[index].sof, captured[index].eol));
-            if (captured[index].cycle != due)
+            end
+            if (captured[index].cycle != due) begin
+                good = 1'b0;
                 fail($sformatf("%s: pixel (%0d,%0d) at cycle %0d, due at %0d", what, column, row,
                                captured[index].cycle, due));
+            end
+            if (!good)
+                wrong++;
         end
-        $display("isolation: %s matches the model, %0d pixels", what, captured.size());
+        if (after_rail) begin
+            pixels_compared += compared;
+            mismatches      += wrong;
+        end
+        $display("isolation: %s, %0d pixels compared with the model, %0d mismatches", what, compared, wrong);
     endtask
 
     // ------------------------------------------------------------------------
@@ -349,6 +410,8 @@ module isolation_tb;
 
         // Rail off: every pixel flop and output unknown
         rail_off_force();
+        $display("isolation: %s, rail off with %0d pixel-domain outputs, %0d registers, %0d clock gates and %0d memories unknown",
+                 what, PIXEL_OUTPUTS, PIXEL_REGISTERS, PIXEL_GATES, PIXEL_MEMORIES);
         repeat (OFF_CYCLES) begin
             rail_off_hold();
             @(posedge clk);
@@ -393,13 +456,13 @@ module isolation_tb;
 
         configuration = programmed_configuration();
         program_configuration(configuration);
-        run_frame("first frame");
+        run_frame("first frame", 1'b0);
 
         power_cycle(1'b0, "isolation alone");
-        run_frame("frame after isolation");
+        run_frame("frame after isolation", 1'b1);
 
         power_cycle(1'b1, "isolation with pixel reset");
-        run_frame("frame after isolation and pixel reset");
+        run_frame("frame after isolation and pixel reset", 1'b1);
 
         // Core reset, then register bank reset
         @(negedge clk);
@@ -414,12 +477,18 @@ module isolation_tb;
         axi_read(ADDRESS_STATUS, status);
         repeat (20) @(negedge clk);
 
+        // Summary
+        if (PIXEL_OUTPUTS == 0 || isolated_cycles == 0 || pixels_compared == 0)
+            fail("nothing forced, checked or compared");
+        $display("isolation: %0d pixel-domain outputs forced unknown in each power cycle", PIXEL_OUTPUTS);
+        $display("isolation: %0d block output bits and %0d always-on signals checked in %0d isolated cycles, unknown in %0d and %0d",
+                 output_bits, WATCHED, isolated_cycles, unknown_outputs, unknown_always_on);
+        $display("isolation: %0d pixels compared with the model after the rail returned, %0d mismatches",
+                 pixels_compared, mismatches);
         if (errors != 0)
-            $error("isolation: %0d errors, %0d pixel registers, %0d always-on signals watched",
-                   errors, PIXEL_REGISTERS, WATCHED);
+            $error("isolation: %0d errors", errors);
         else
-            $display("isolation: pass, %0d pixel registers, %0d always-on signals watched",
-                     PIXEL_REGISTERS, WATCHED);
+            $display("isolation: pass");
         $finish;
     end
 

@@ -7,10 +7,9 @@
 
 module scan_shift_tb;
 
-    // Flop counts of the chain groups, read from the netlist
+    // Chain and flop counts of the chain groups, read from the netlist
     `include "chain_groups.svh"
 
-    localparam int CHAINS       = 20;
     localparam int PATTERN_BITS = 96;
     localparam real PERIOD      = 10.0;
 
@@ -18,19 +17,19 @@ module scan_shift_tb;
     // Expected lengths
     // ------------------------------------------------------------------------
 
-    // Chains 0 to 15 share the pixel flops, 16 to 18 the register flops and
-    // 19 takes the always-on clk flops, each group cut into near-equal parts.
+    // The pixel chains come first, then the register chains and the
+    // always-on clk chains, each group cut into near-equal parts.
     function automatic int part_length(int total, int parts, int part);
         return (part + 1) * total / parts - part * total / parts;
     endfunction
 
     function automatic int expected_length(int chain);
-        if (chain < 16)
-            return part_length(PIXEL_FLOPS, 16, chain);
-        else if (chain < 19)
-            return part_length(REGISTER_FLOPS, 3, chain - 16);
+        if (chain < PIXEL_CHAINS)
+            return part_length(PIXEL_FLOPS, PIXEL_CHAINS, chain);
+        else if (chain < PIXEL_CHAINS + REGISTER_CHAINS)
+            return part_length(REGISTER_FLOPS, REGISTER_CHAINS, chain - PIXEL_CHAINS);
         else
-            return CORE_FLOPS;
+            return part_length(CORE_FLOPS, CORE_CHAINS, chain - PIXEL_CHAINS - REGISTER_CHAINS);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -43,8 +42,8 @@ module scan_shift_tb;
 
     // scan_in is unknown until the pattern starts, so that no known bit is
     // shifted in ahead of it by the first clock edge.
-    logic [19:0] scan_in = 'x;
-    wire  [19:0] scan_out;
+    logic [CHAINS-1:0] scan_in = 'x;
+    wire  [CHAINS-1:0] scan_out;
 
     always #(PERIOD / 2) clk = ~clk;
     always #(PERIOD / 2) axi_clk = ~axi_clk;
@@ -105,6 +104,29 @@ module scan_shift_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Strobe protocol
+    // ------------------------------------------------------------------------
+
+    // scan_en reaches the pixel scan outputs through the clamp enable, and
+    // the shift mode leaves that path untimed. The tester must therefore
+    // strobe scan_out only once scan_en has been steady for a whole shift
+    // cycle.
+    realtime scan_en_changed = 0.0;
+    int      early_strobes   = 0;
+
+    always @(scan_en)
+        scan_en_changed = $realtime;
+
+    task automatic strobe(output logic [CHAINS-1:0] value);
+        assert ($realtime - scan_en_changed >= PERIOD)
+        else begin
+            early_strobes++;
+            $error("scan shift: scan_out strobed %0.2f ns after scan_en changed", $realtime - scan_en_changed);
+        end
+        value = scan_out;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Shift and compare
     // ------------------------------------------------------------------------
 
@@ -115,6 +137,7 @@ module scan_shift_tb;
 
     initial begin
         automatic int failures = 0;
+        logic [CHAINS-1:0] sample;
 
         longest = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -131,17 +154,28 @@ module scan_shift_tb;
             scan_in = (edge_index < PATTERN_BITS) ? {CHAINS{pattern[edge_index]}} : '0;
             @(posedge clk);
             #(PERIOD / 4);
+            strobe(sample);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 automatic int offset = edge_index - expected_length(chain) + 1;
-                if (first_known[chain] < 0 && !$isunknown(scan_out[chain])) begin
+                if (first_known[chain] < 0 && !$isunknown(sample[chain])) begin
                     first_known[chain] = edge_index;
-                    inverted[chain] = scan_out[chain] !== pattern[0];
+                    inverted[chain] = sample[chain] !== pattern[0];
                 end
                 if (offset >= 0 && offset < PATTERN_BITS
-                        && scan_out[chain] !== (pattern[offset] ^ inverted[chain]))
+                        && sample[chain] !== (pattern[offset] ^ inverted[chain]))
                     mismatches[chain]++;
             end
         end
+
+        // Back to capture, with one more strobe a whole cycle later, or at
+        // the next edge with +strobe_after_scan_en, which breaks the protocol
+        @(negedge clk);
+        scan_en = 1'b0;
+        if (!$test$plusargs("strobe_after_scan_en"))
+            @(negedge clk);
+        @(posedge clk);
+        #(PERIOD / 4);
+        strobe(sample);
 
         // Report
         $display("chain  length  seen  polarity   mismatches");
@@ -156,16 +190,18 @@ module scan_shift_tb;
                 failures++;
         end
 
+        if (early_strobes != 0)
+            $error("scan shift: strobes within a shift cycle of a scan_en change: %0d", early_strobes);
         if (failures != 0)
             $error("scan shift: %0d of %0d chains failed", failures, CHAINS);
-        else
+        else if (early_strobes == 0)
             $display("scan shift: all %0d chains pass", CHAINS);
         $finish;
     end
 
     // Watchdog
     initial begin
-        #(PERIOD * 5000);
+        #(PERIOD * (PIXEL_FLOPS + REGISTER_FLOPS + CORE_FLOPS + PATTERN_BITS + 16));
         $error("scan shift: watchdog expired");
         $finish;
     end

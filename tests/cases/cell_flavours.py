@@ -8,7 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:L|SL))\s", re.M)
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s", re.M)
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MODULE = re.compile(r"^\s*module\s+([A-Za-z0-9_]+)\s*(\(([^)]*)\))?\s*;(.*?)^\s*endmodule", re.M | re.S)
 DECLARATION = re.compile(r"^\s*(input|output)\s+([^;]+);", re.M)
 
@@ -34,8 +35,10 @@ def main():
     arguments = parser.parse_args()
 
     used = set()
+    texts = []
     for netlist in arguments.netlists:
-        used.update(CELL.findall(netlist.read_text()))
+        texts.append(netlist.read_text())
+        used.update(CELL.findall(texts[-1]))
 
     own = set()
     for path in arguments.own:
@@ -49,8 +52,28 @@ def main():
 
     lines = []
     missing = []
+    physical = 0
+    wrapped = 0
     for cell in sorted(used - own):
         base = re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", cell)
+
+        # Taps, fillers and decaps have no function, so they get an empty
+        # shell with whatever pins the netlist connects.
+        if PHYSICAL.match(cell):
+            pins = set()
+            for text in texts:
+                for body in re.findall(rf"^\s*{cell}\s+\S+\s*\((.*?)\);", text, re.M | re.S):
+                    pins.update(re.findall(r"\.(\w+)\(", body))
+            lines.append(f"module {cell} ({', '.join(sorted(pins))});")
+            lines += [f"    inout {pin};" for pin in sorted(pins)]
+            lines += ["endmodule", ""]
+            physical += 1
+            continue
+
+        # The kit's own RVT models are read as they are
+        if cell == base and base in kit:
+            continue
+
         ports = kit.get(base)
         if not ports or any(direction is None for _, direction in ports):
             missing.append(cell)
@@ -63,13 +86,14 @@ def main():
         lines.append(f"    {base} model ({connections});")
         lines.append("endmodule")
         lines.append("")
+        wrapped += 1
 
     if missing:
         sys.exit("cell_flavours: no model for " + " ".join(missing))
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text("\n".join(lines))
-    print(f"cell_flavours: {len(used - own)} wrapped, {len(used & own)} own models")
+    print(f"cell_flavours: {wrapped} wrapped, {physical} physical only, {len(used & own)} own models")
 
 
 if __name__ == "__main__":

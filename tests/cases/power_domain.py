@@ -11,6 +11,7 @@ from pathlib import Path
 MEMORIES = 10
 GATES = ["line_buffer", "vertical", "horizontal", "demosaic", "shadow"]
 MEMORY_WORDS = 2048
+PIXEL_GROUP = "PD_PIX"
 
 # Ports of the pixel domain driven from inside it
 PIXEL_OUTPUTS = ["pixel_valid", "pixel_sof", "pixel_eol", "pixel_data", "busy", "events", "scan_out"]
@@ -33,13 +34,15 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
 PORT = re.compile(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\s,]+);", re.M)
 ESCAPED = re.compile(r"\\(\S+)\s")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFER = re.compile(r"^(INV|BUF|HB|CKINV)")
+SCAN_INPUT = re.compile(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;", re.M)
 
 
 # The simulator does not follow escaped identifiers in hierarchical paths,
 # so the netlist is simulated from a copy in which every escaped name is
 # replaced by a plain one (u_pixel.u_shadow.x[3] becomes u_pixel_u_shadow_x_3_).
-def plain_names(text):
-    names = {}
+def plain_names(text, names):
     taken = set(re.findall(r"\b[A-Za-z_]\w*\b", ESCAPED.sub(" ", text)))
 
     def plain(match):
@@ -53,6 +56,29 @@ def plain_names(text):
         return names[escaped] + " "
 
     return ESCAPED.sub(plain, text)
+
+
+def scan_chains(text, source):
+    match = SCAN_INPUT.search(text)
+    if not match:
+        sys.exit(f"power_domain: no scan_in port in {source}")
+    return int(match.group(1)) + 1
+
+
+# Domain of every placed instance, from the groups of the DEF
+def def_groups(path):
+    text = path.read_text()
+    start = text.find("\nGROUPS ")
+    end = text.find("\nEND GROUPS", start)
+    if start < 0 or end < 0:
+        sys.exit(f"power_domain: no GROUPS section in {path}")
+    members = {}
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", text[start:end], re.M | re.S):
+        for instance in body.split("+")[0].split():
+            members[re.sub(r"\\(.)", r"\1", instance)] = name
+    if PIXEL_GROUP not in members.values():
+        sys.exit(f"power_domain: no group {PIXEL_GROUP} in {path}")
+    return members
 
 
 def split_bits(text):
@@ -93,11 +119,15 @@ def rtl_view(arguments):
 
     watched = [f"dut.u_registers.{port}" for port in REGISTER_INPUTS]
     watched += [f"dut.u_output.{port}" for port in OUTPUT_STAGE_PORTS]
-    return force, hold, release, watched, len(flops)
+    counts = {"registers": len(flops), "gates": len(GATES), "memories": MEMORIES, "outputs": len(PIXEL_OUTPUTS),
+              "behind": 0, "chains": scan_chains(text, arguments.reference)}
+    return force, hold, release, watched, counts
 
 
 def netlist_view(arguments):
-    text = plain_names(arguments.netlist.read_text())
+    original = arguments.netlist.read_text()
+    escaped = {}
+    text = plain_names(original, escaped)
     arguments.simulated.parent.mkdir(parents=True, exist_ok=True)
     arguments.simulated.write_text(text)
     output_ports = set()
@@ -107,16 +137,37 @@ def netlist_view(arguments):
     if not output_ports:
         sys.exit("power_domain: no output ports found")
 
+    # Cells that the flow added carry no domain in their name, so a routed
+    # netlist takes the domain of every cell from the groups of its DEF.
+    if arguments.layout:
+        groups = def_groups(arguments.layout)
+        original_name = {plain: name for name, plain in escaped.items()}
+        outside = []
+
+        def in_pixel_domain(name):
+            group = groups.get(original_name.get(name, name))
+            if group is None:
+                outside.append(name)
+            return group == PIXEL_GROUP
+    else:
+        def in_pixel_domain(name):
+            return name.startswith("u_pixel_")
+
     drivers = {}
     readers = {}
     cells = []
+    buffers = {}
     for match in INSTANCE.finditer(text):
         master, name, body = match.groups()
-        if master == "module":
+        if master == "module" or PHYSICAL.match(master):
             continue
-        pixel = name.startswith("u_pixel_")
+        pixel = in_pixel_domain(name)
         cells.append((master, name, pixel))
-        for pin, net in PIN.findall(body.strip()):
+        pins = PIN.findall(body.strip())
+        if not pixel and BUFFER.match(master):
+            connected = dict(pins)
+            buffers.setdefault(connected.get("A"), []).append(connected.get("Y"))
+        for pin, net in pins:
             for bit in split_bits(net):
                 if not bit or bit.startswith(("1'b", "0'b")) or "'" in bit:
                     continue
@@ -124,6 +175,8 @@ def netlist_view(arguments):
                     drivers[bit] = pixel
                 else:
                     readers.setdefault(bit, set()).add(pixel)
+    if arguments.layout and outside:
+        sys.exit(f"power_domain: {len(outside)} cells in no group of {arguments.layout}, first {outside[0]}")
 
     # Nets from a pixel cell to an always-on cell or a block output
     pixel_outputs = sorted(
@@ -131,27 +184,43 @@ def netlist_view(arguments):
         if pixel and (False in readers.get(net, set()) or net.split("[")[0] in output_ports)
     )
     if not pixel_outputs:
-        sys.exit("power_domain: no outputs of u_pixel found")
+        sys.exit("power_domain: no outputs of the pixel domain found")
 
     force, hold, release = [], [], []
-    flops = 0
+    counts = {"registers": 0, "gates": 0, "memories": 0, "outputs": len(pixel_outputs),
+              "chains": scan_chains(text, arguments.netlist)}
     for master, name, pixel in cells:
         if not pixel:
             continue
         if re.match(r"(SDFH|DFFHQN|DFFASRHQN)x\d", master):
             force.append(f"    force dut.{name}.state = 'x;")
             release.append(f"    release dut.{name}.state;")
-            flops += 1
+            counts["registers"] += 1
         elif master.startswith("ICG"):
             force.append(f"    force dut.{name}.enable_latched = 'x;")
             release.append(f"    release dut.{name}.enable_latched;")
+            counts["gates"] += 1
         elif master.startswith("fakeram"):
             force.append(f"    force dut.{name}.rd_out = 'x;")
             hold.append(f"    for (int word = 0; word < {MEMORY_WORDS}; word++) dut.{name}.storage[word] = 'x;")
             release.append(f"    release dut.{name}.rd_out;")
+            counts["memories"] += 1
     for net in pixel_outputs:
         force.append(f"    force dut.{net} = 'x;")
         release.append(f"    release dut.{net};")
+
+    # Flat synthesis may invert a pixel output in the always-on domain and
+    # clamp it in the gate after (an OR in place of the AND), so always-on
+    # buffers and inverters straight behind a pixel output count as part of
+    # it. An unknown that passes the clamp still shows at the gate's output.
+    behind = set()
+    nets = list(pixel_outputs)
+    while nets:
+        for output in buffers.get(nets.pop(), []):
+            if output and output not in behind:
+                behind.add(output)
+                nets.append(output)
+    counts["behind"] = len(behind)
 
     # Nets driven or read by always-on cells, but for the pixel outputs
     always_on = set()
@@ -161,8 +230,8 @@ def netlist_view(arguments):
     for net, pixels in readers.items():
         if False in pixels and drivers.get(net) is not True:
             always_on.add(net)
-    watched = [f"dut.{net}" for net in sorted(always_on)]
-    return force, hold, release, watched, flops
+    watched = [f"dut.{net}" for net in sorted(always_on - behind)]
+    return force, hold, release, watched, counts
 
 
 def main():
@@ -171,17 +240,25 @@ def main():
     view.add_argument("--reference", type=Path, help="equivalence reference of the RTL")
     view.add_argument("--netlist", type=Path, help="flat netlist")
     parser.add_argument("--simulated", type=Path, help="netlist copy with plain names")
+    parser.add_argument("--def", dest="layout", type=Path, help="DEF whose groups give each cell's domain")
     parser.add_argument("output", type=Path)
     arguments = parser.parse_args()
     if arguments.netlist and not arguments.simulated:
         parser.error("--netlist needs --simulated")
+    if arguments.layout and not arguments.netlist:
+        parser.error("--def needs --netlist")
 
     if arguments.reference:
-        force, hold, release, watched, flops = rtl_view(arguments)
+        force, hold, release, watched, counts = rtl_view(arguments)
     else:
-        force, hold, release, watched, flops = netlist_view(arguments)
+        force, hold, release, watched, counts = netlist_view(arguments)
 
-    lines = [f"localparam int PIXEL_REGISTERS = {flops};", f"localparam int WATCHED = {len(watched)};", ""]
+    lines = [f"localparam int SCAN_CHAINS     = {counts['chains']};",
+             f"localparam int PIXEL_REGISTERS = {counts['registers']};",
+             f"localparam int PIXEL_GATES     = {counts['gates']};",
+             f"localparam int PIXEL_MEMORIES  = {counts['memories']};",
+             f"localparam int PIXEL_OUTPUTS   = {counts['outputs']};",
+             f"localparam int WATCHED         = {len(watched)};", ""]
     lines += ["task automatic rail_off_force();"] + force + ["endtask", ""]
     lines += ["task automatic rail_off_hold();"] + hold + ["endtask", ""]
     lines += ["task automatic rail_off_release();"] + release + ["endtask", ""]
@@ -194,7 +271,9 @@ def main():
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text("\n".join(lines))
-    print(f"power_domain: {flops} pixel registers, {len(force)} forces, {len(watched)} always-on signals watched")
+    print(f"power_domain: {counts['outputs']} pixel outputs, {counts['registers']} registers, "
+          f"{counts['gates']} clock gates and {counts['memories']} memories forced, "
+          f"{len(watched)} always-on signals watched, {counts['behind']} always-on buffer outputs behind pixel outputs left out")
 
 
 if __name__ == "__main__":

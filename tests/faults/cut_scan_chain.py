@@ -23,7 +23,8 @@ def main():
 
     text = arguments.netlist.read_text()
 
-    # Loads and outputs by net
+    # Loads and outputs by net, with the buffers, inverters and hold
+    # buffers of the routed netlist
     scan_loads = {}
     buffer_loads = {}
     outputs = {}
@@ -35,18 +36,27 @@ def main():
             scan_loads.setdefault(pins.get("SI"), []).append(name)
             outputs[name] = pins.get("QN")
             spans[name] = match.span(3)
-        elif master.startswith("BUF"):
+        elif master.startswith(("BUF", "HB", "INV")):
             buffer_loads.setdefault(pins.get("A"), []).append(pins.get("Y"))
+
+    # The scan inputs behind a net, through its buffer and inverter trees
+    def next_flops(net):
+        found = []
+        nets = [net]
+        while nets:
+            net = nets.pop()
+            found += scan_loads.get(net, [])
+            nets += buffer_loads.get(net, [])
+        return found
 
     # Walk the chain from its scan input
     net = f"scan_in[{arguments.chain}]"
     flop = None
     for _ in range(arguments.position):
-        while net not in scan_loads and len(buffer_loads.get(net, [])) == 1:
-            net = buffer_loads[net][0]
-        if len(scan_loads.get(net, [])) != 1:
+        found = next_flops(net)
+        if len(found) != 1:
             sys.exit(f"cut_scan_chain: chain {arguments.chain} not traced past net {net}")
-        flop = scan_loads[net][0]
+        flop = found[0]
         net = outputs[flop]
 
     # Tie the scan input of that flop low
