@@ -3,7 +3,7 @@
 # Hand-off views of the signed-off block and the integrator's check
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-check handoff-faults
+.PHONY: handoff handoff-check handoff-sdc handoff-faults
 
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(HANDOFF)-work
@@ -73,7 +73,7 @@ CHECK_DIR ?= $(HANDOFF)-check
 integrate = $(call handoff_session,check_$(1),flow/handoff/integrate.tcl,\
                 HANDOFF_CORNER=$(1) CHECK_LEF=$(2) CHECK_TOP=$(3)/top.v CHECK_DIR=$(3),$(3)/work)
 
-handoff-check:
+handoff-check: handoff-sdc
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)/work
 	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(CHECK_DIR)/top.v
@@ -86,10 +86,47 @@ handoff-check:
 	    --tolerance $(BUDGET_TOLERANCE)
 
 # ----------------------------------------------------------------------------
+# Stand-alone SDC files
+# ----------------------------------------------------------------------------
+
+# Each mode's SDC is read alone with the netlist and SPEF of each corner and
+# compared with the summary of the views, which holds slack to 0.1 ps. The
+# SDC keeps one reference register for all three corners, where the mode's
+# own constraints pick one per corner, and that moves slack by up to 0.2 ps.
+# In ps.
+SDC_TOLERANCE := 0.5
+
+SDC_CHECK_DIR ?= $(HANDOFF)-sdc
+
+# check_sdc MODE, CORNER, FOLDER[, SDC]: one mode's SDC alone on the netlist
+check_sdc = $(call handoff_session,sdc_$(1)_$(2),flow/handoff/sdc_check.tcl,\
+                HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CHECK_DIR=$(3) CHECK_SDC=$(4),$(3)/work)
+
+handoff-sdc:
+	rm -rf $(SDC_CHECK_DIR)
+	mkdir -p $(SDC_CHECK_DIR)/work
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call check_sdc,$(mode),$(corner),$(SDC_CHECK_DIR));))
+	python3 flow/handoff/compare_sdc.py $(SDC_CHECK_DIR) $(HANDOFF)/reports/timing/summary.txt \
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance $(SDC_TOLERANCE)
+
+# ----------------------------------------------------------------------------
 # Broken inputs
 # ----------------------------------------------------------------------------
 
 HANDOFF_FAULTS := $(HANDOFF)-faults
+
+ARC_FAULT   := $(HANDOFF_FAULTS)/arc
+CLOCK_FAULT := $(HANDOFF_FAULTS)/clock
+PORT_FAULT  := $(HANDOFF_FAULTS)/port
+
+# A scalar output on clk, whose model arc the budget check must catch
+FAULT_ARC_PIN := pix_out_valid
+
+# integrate_model CORNER, LIBERTY, FOLDER: the integrator's session on another model
+integrate_model = $(call handoff_session,check_$(1),flow/handoff/integrate.tcl,\
+                      HANDOFF_CORNER=$(1) CHECK_LEF=$(CHECK_LEF) CHECK_LIB=$(2) \
+                      CHECK_TOP=$(HANDOFF_FAULTS)/top.v CHECK_DIR=$(3),$(3)/work)
 
 # Each check must reject its broken input, and for the expected reason.
 handoff-faults:
@@ -103,4 +140,28 @@ handoff-faults:
 	! python3 flow/handoff/supplies.py $(HANDOFF_FAULTS)/swapped_supply.pg.v $(HANDOFF_WORK)/supplies.txt \
 	    > $(HANDOFF_FAULTS)/supplies.txt
 	grep "has VDD on 'VDD', expected VDD_PIX" $(HANDOFF_FAULTS)/supplies.txt
+
+	mkdir -p $(ARC_FAULT)/work
+	python3 tests/faults/shift_arc.py $(HANDOFF)/lib/$(TOP)_tt.lib $(ARC_FAULT)/shifted_arc.lib \
+	    --pin $(FAULT_ARC_PIN) --related-pin clk --shift 10
+	@$(call integrate_model,TT,$(ARC_FAULT)/shifted_arc.lib,$(ARC_FAULT))
+	@$(call handoff_session,routed_TT,flow/handoff/routed.tcl,HANDOFF_CORNER=TT CHECK_DIR=$(ARC_FAULT),$(ARC_FAULT)/work)
+	! python3 flow/handoff/compare_budgets.py $(ARC_FAULT) --corners TT --tolerance $(BUDGET_TOLERANCE) \
+	    > $(ARC_FAULT)/budgets.out
+	grep "TT: $(FAULT_ARC_PIN) clock to output, late on clk is" $(ARC_FAULT)/budgets.out
+	! grep " ps in the model" $(ARC_FAULT)/budgets.out | grep -v "TT: $(FAULT_ARC_PIN) "
+
+	mkdir -p $(CLOCK_FAULT)/work
+	python3 tests/faults/shorten_clock.py $(HANDOFF)/sdc/func.sdc $(CLOCK_FAULT)/func.sdc --clock clk --shorten 20
+	@$(call check_sdc,func,SS,$(CLOCK_FAULT),$(CLOCK_FAULT)/func.sdc)
+	! python3 flow/handoff/compare_sdc.py $(CLOCK_FAULT) $(HANDOFF)/reports/timing/summary.txt \
+	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(CLOCK_FAULT)/sdc.out
+	grep "func at SS (.*): worst setup slack is" $(CLOCK_FAULT)/sdc.out
+
+	mkdir -p $(PORT_FAULT)/work
+	python3 tests/faults/rename_port.py $(HANDOFF)/sdc/func.sdc $(PORT_FAULT)/func.sdc --command set_load --suffix _renamed
+	@$(call check_sdc,func,SS,$(PORT_FAULT),$(PORT_FAULT)/func.sdc)
+	! python3 flow/handoff/compare_sdc.py $(PORT_FAULT) $(HANDOFF)/reports/timing/summary.txt \
+	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(PORT_FAULT)/sdc.out
+	grep "query found nothing: get_ports .*_renamed" $(PORT_FAULT)/sdc.out
 	@echo "handoff-faults: every check rejected its broken input"

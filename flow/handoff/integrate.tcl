@@ -6,7 +6,8 @@
 # Runs in the flow's environment with HANDOFF_DIR, HANDOFF_CORNER,
 # CHECK_LEF, CHECK_TOP and CHECK_DIR set. The session reads what an
 # integrator reads: the kit's LEF, the block's LEF and Liberty model, and a
-# top that holds one instance of the block.
+# top that holds one instance of the block. CHECK_LIB, when set, replaces
+# the hand-off model of the corner.
 
 source flow/handoff/libraries.tcl
 source flow/handoff/budgets.tcl
@@ -21,7 +22,11 @@ foreach path [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_lef $::env(CHECK_LEF)
 read_corner $corner
-read_liberty $::env(HANDOFF_DIR)/lib/${design}_[string tolower $corner].lib
+if {[info exists ::env(CHECK_LIB)] && $::env(CHECK_LIB) ne ""} {
+    read_liberty $::env(CHECK_LIB)
+} else {
+    read_liberty $::env(HANDOFF_DIR)/lib/${design}_[string tolower $corner].lib
+}
 read_verilog $::env(CHECK_TOP)
 link_design ${design}_top
 
