@@ -16,7 +16,7 @@ BUILD   := build
 STAMPS  := $(BUILD)/stamps
 
 .PHONY: all lib synth floorplan place cts grt route final gds views ir picture check-domains timing \
-        ci-flow check-floorplan check-floorplan-fault check-final-floorplan FORCE
+        ci-flow check-floorplan check-floorplan-fault check-final-floorplan check-domains-fault FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -187,6 +187,17 @@ views: final
 # Every cell on the supply of its region and of the logic around it
 check-domains: final
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl
+
+# The same check on a copy with one clamp on the pixel rail must fail
+DOMAIN_FAULTS := $(BUILD)/verify/faults/domains
+
+check-domains-fault: final
+	@mkdir -p $(DOMAIN_FAULTS)
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb \
+	    $(LAYOUT_SCRIPT) tests/faults/pixel_clamp.tcl > $(DOMAIN_FAULTS)/move.log 2>&1
+	! CHECK_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl \
+	    > $(DOMAIN_FAULTS)/check.log 2>&1
+	grep "is on VDD and reads .* on VDD_PIX" $(DOMAIN_FAULTS)/check.log
 
 # ----------------------------------------------------------------------------
 # Supply

@@ -9,7 +9,7 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 
 .PHONY: ci ci-bench ci-early
 
-ci: ci-bench ci-flow equiv scan-sim xprop-sim ci-early
+ci: ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
 
 # Testbench, coverage, mutants and the locked limits
 ci-bench: lib
@@ -27,7 +27,8 @@ ci-early: $(PLACED_DEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SLVT_LIMIT := 28
+SLVT_LIMIT    := 28
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff check-vt
 
@@ -37,6 +38,9 @@ check-vt: views
 	python3 tests/faults/slvt_heavy.py $(FINAL)/$(TOP).v $(BUILD)/final/slvt_heavy.v
 	! python3 scripts/check_vt_mix.py $(BUILD)/final/slvt_heavy.v $(SLVT_LIMIT)
 
-signoff: gds views check-domains ir check-vt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory scan-sim xprop-sim
+# The project's own checks of the final layout run first, so that a miss
+# there shows before the long sign-off run.
+signoff: gds views check-domains check-domains-fault check-final-floorplan ir check-vt clock-figures
+	$(MAKE) --no-print-directory scan-sim-final xprop-sim-final verify-faults-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory timing-excerpts

@@ -6,7 +6,8 @@
 # Runs with CHECK_DB set. Every cell inside the pixel region must be on
 # VDD_PIX and every other cell on VDD. Every cell driven from the pixel
 # domain must be on VDD_PIX, and every cell on VDD_PIX that an always-on
-# driver feeds may drive only pixel logic or clamps in the strip.
+# driver feeds may drive only pixel logic or clamps in the strip. No
+# always-on buffer may read a cell on VDD_PIX.
 
 source flow/domains.tcl
 read_db $::env(CHECK_DB)
@@ -27,15 +28,33 @@ foreach inst [$block getInsts] {
     if {$inside != ($supply eq "VDD_PIX")} {
         lappend faults "[$inst getName] is on $supply [expr {$inside ? {inside} : {outside}}] the pixel region"
     }
+    # A buffer on the always-on rail that reads the pixel domain passes on an
+    # unknown while the rail is off, where only a clamp may read it.
+    if {$supply eq "VDD" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set driver_power [[$other getInst] findITerm VDD]
+                if {[$other isOutputSignal] && $driver_power ne "NULL" && [$driver_power getNet] ne "NULL" &&
+                    [[$driver_power getNet] getName] eq "VDD_PIX"} {
+                    lappend faults "[$inst getName] is on VDD and reads [[$other getInst] getName] on VDD_PIX"
+                }
+            }
+        }
+    }
     if {![is_added $inst]} {
         continue
     }
     set drivers [driver_domains $inst]
     set loads   [load_domains $inst]
-    if {"PD_PIX" in $drivers && $supply ne "VDD_PIX"} {
+    set clamp [expr {"PD_PIX" in $drivers && "ALWAYS_ON" in $drivers && "ALWAYS_ON" in $loads}]
+    if {"PD_PIX" in $drivers && !$clamp && $supply ne "VDD_PIX"} {
         lappend faults "[$inst getName] is driven from the pixel domain but is on $supply"
     }
-    if {"PD_PIX" ni $drivers && "ALWAYS_ON" in $loads && $supply ne "VDD"} {
+    if {("PD_PIX" ni $drivers || $clamp) && "ALWAYS_ON" in $loads && $supply ne "VDD"} {
         lappend faults "[$inst getName] carries always-on logic but is on $supply"
     }
 }

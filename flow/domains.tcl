@@ -78,6 +78,9 @@ proc connect_supplies {} {
 # be on VDD_PIX, so that no always-on input floats while the rail is off.
 # Behind an always-on driver it must be always-on once it drives always-on
 # logic, and may stay in either domain where it drives pixel logic alone.
+# A cell with drivers in both domains that drives always-on logic has taken
+# the place of a clamp, which repair may rebuild under a new name, and stays
+# always-on.
 
 proc is_added {inst} {
     set name [$inst getName]
@@ -197,7 +200,9 @@ proc place_added_cells {} {
         set loads   [load_domains $inst]
         set box     [$inst getBBox]
         set x       [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {"PD_PIX" in $drivers} {
+        if {"PD_PIX" in $drivers && "ALWAYS_ON" in $drivers && "ALWAYS_ON" in $loads} {
+            set domain ALWAYS_ON
+        } elseif {"PD_PIX" in $drivers} {
             set domain PD_PIX
         } elseif {"ALWAYS_ON" in $loads} {
             set domain ALWAYS_ON
