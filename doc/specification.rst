@@ -750,12 +750,30 @@ mouth.
 7.3 Logic band
 --------------
 
-A logic band about 54 um high runs the full width of the pixel region below the
-macros. The input register and the write packer sit at its west end. The
-window and the vertical resampler sit in the middle of the band, under the
-third pair, so that the ten read buses converge from both sides. The
-horizontal resampler and the demosaic follow to the east, and the pixel region
-ends at the seam. The read buses converge on the window where the coefficient
+The pixel logic fills a band about 54 um high below the macros and the pocket
+of about 43 by 167 um east of the macro row, beside the seam. The data flows
+from west to east. The input data register sits at the west end under the
+first pair, next to the pixel input pins, and each read bus is registered at
+its channel's mouth. The write packer and the window sit under the boundary of
+the third and fourth pairs (x of about 155 to 215 um), the vertical resampler
+fills the band from there to the seam, and the horizontal resampler follows
+it to the east. The demosaic stands in the lower half of the pocket, and the
+configuration shadow at the seam, across from the register bank. The
+registers that drive the address, enable and write pins of the eastern
+macros, and the frame-control registers of the line buffer, stand at the top
+of the pocket, level with those pins.
+
+The plan put the window under the third pair and spread the band over the
+full width. Global placement instead packs the pixel logic to its density
+target of 62% in the east part of the band. A trial that spread the logic
+over the full band at a density of 40% placed the window under the second pair
+and gained 6 ps of setup slack, but its placement wire length was 61% longer
+(462 against 287 mm), and the clock tree's wider spread between leaves cost
+5,394 hold buffers against 2,217 and 13% more power in the flow's estimate
+(run record r06). The packed placement is therefore kept. The read buses of
+the two western pairs run up to about 150 um east to the window, and the
+pixel input's frame-control bits cross the band to the pocket, both within
+their budgets. The read buses converge on the window where the coefficient
 multiplexers of the multipliers also sit, which is the first place to expect
 congestion.
 
