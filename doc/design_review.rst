@@ -241,5 +241,109 @@ resolved as stated.
        plan's 500 flops a chain, because the 20 scan ports were fixed before
        the flop count was known.
      - Minor
-     - Open. A seventeenth pixel chain needs a port change.
-     - ``make scan-sim`` (chain lengths)
+     - A seventeenth pixel chain, with the scan ports widened to 21 bits
+       (run record r06). The pixel chains now hold 478 or 479 flops.
+     - Placed-design chain check, ``make scan-sim``
+   * - F5
+     - Hold repair after routing added about 4,800 buffers, mostly on scan
+       inputs, because stitching by location put 3,137 of 9,329 chain
+       neighbours on different clock leaves.
+     - Minor
+     - The chains are reordered after the tree by clock gate, leaf and
+       location, which leaves 505 neighbours on different leaves and 2,217
+       hold buffers (run record r06).
+     - Placed-design chain check, ``make scan-sim-final``
+   * - F6
+     - Timing repair rebuilt 14 pixel scan-output clamps under new names,
+       and the domain rule for added cells put them on VDD_PIX behind their
+       pixel drivers, so those scan outputs went unknown with the rail off.
+     - Serious
+     - An added cell with drivers in both domains that drives always-on
+       logic stays always-on. The domain check fails an always-on buffer
+       that reads a cell on VDD_PIX.
+     - ``make check-domains``, ``make xprop-sim-final``
+
+4 Surviving mutants
+===================
+
+The mutant check of the sign-off command left six mutants alive in the
+sign-off run of the frozen RTL. Each is named below by the change that the
+check applied, as its mutant report gives it, with the test that now catches
+it or the reason why no test at the ports can. A mutant in a module that has
+several instances acts on the one instance named. With the two new cases the
+check catches 27 of 30 mutants in all and 19 of 20 in control logic, against
+26 and 18 before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - ID
+     - Mutant
+     - Test, or reason for none
+     - Status
+   * - U1
+     - ``line_memory.v:42``, the write enable stuck at 1 in the load
+       condition of ``macro_data`` of ``u_memory[9]``, so the write-data
+       register also loads in every read slot.
+     - The macro samples ``wd_in`` only in a cycle in which ``ce_in`` and
+       ``we_in`` are both high, which follows exactly the cycles in which
+       ``chip_enable & write_enable`` loads ``macro_data`` in the RTL.
+       The extra loads therefore change the data pins only in cycles in which
+       the macro does not write, so neither a later read nor the read of the
+       same slot can change. ``we_in`` itself is not affected by this mutant.
+     - Survives, invisible at the ports
+   * - U2
+     - ``pixel_domain.v:314``, ``frame_active`` stuck at 0 as the condition
+       that holds ``busy_state``. An end of frame that leaves the demosaic
+       while the next frame is already active then clears busy.
+     - ``+test=power``, three frame starts in the drain of the previous
+       frame, after its last flush column has left the line buffer and
+       before its last pixel has left the demosaic (*Binned demosaic
+       interface*, section 5). Busy falls during the new frame, whose pixels
+       then leave with ``pwr_pix_busy`` low.
+     - Caught
+   * - U3
+     - ``clock_gate.v:13``, SE of ``u_gate_vertical`` stuck at 1, so the
+       vertical resampler runs on the free clock.
+     - Its inputs come from the line buffer and the shadow, which load only
+       while the gate is open, so they are held while it is closed. Its only
+       register with feedback, the column count,
+       stays at zero while ``column_valid`` is low, and all other registers
+       are pipeline stages that refill from the held inputs. Every flag it
+       passes on is qualified with valid, and no valid column reaches it
+       before its pipeline has refilled. The effect is on power alone.
+     - Survives, invisible at the ports
+   * - U4
+     - ``line_buffer_controller.v:368``, reset of ``tail_next`` lost.
+     - At the first reset edge the flag takes the tail decode of the cycle
+       before, and at the second edge zero, because the reset has cleared
+       ``read_active``. The flag is not read while the reset is asserted,
+       and every pixel reset lasts at least four cycles (*Binned demosaic
+       specification*, section 5.2), so it is zero when the reset ends. A
+       single-cycle reset, which the specification does not allow, would add
+       one shift of the channel read registers before the next row. The
+       first read of that row leaves them as in the RTL, and no column is
+       taken from them earlier.
+     - Survives, invisible at the ports
+   * - U5
+     - ``line_buffer_controller.v:181``, ``~restarted`` stuck at 0 in
+       ``over_hit & ~restarted``, so pixel W of a line never counts as one
+       too many and the line fails only at a late eol or when valid falls.
+       The earlier long-line case puts eol on pixel W, which the eol check
+       catches in the same cycle.
+     - ``+test=errors``, a line that runs on without eol for a whole line
+       period. STATUS must read LINE_LENGTH and STRAY, and busy must fall
+       within the drain after pixel W.
+     - Caught
+   * - U6
+     - ``line_buffer_controller.v:671``, ``start_delay[0]`` inverted as the
+       load condition of ``source_memory`` in slot 4, so the slot loads in
+       every cycle but the one after a read start.
+     - The row select of slot 4 (raw row r-1) depends on ``out_row`` and
+       ``out_memory`` alone, which change only at a read start. Read starts
+       are a line period apart, at least W+16 cycles, and a reset or drop
+       clears ``start_delay`` before a row's first column. The value loaded
+       up to the first column is therefore the same as in the RTL. The check's
+       proof of this ran out of time.
+     - Survives, equivalent by the reasoning given

@@ -20,6 +20,13 @@ module binned_demosaic_tb;
   localparam int     BUSY_RISE    = 3;
   localparam int     BUSY_FALL    = 3;
   localparam int     ERROR_LIMIT  = 12;
+  localparam int     SCAN_CHAINS  = 21;
+  localparam int     PIXEL_CHAINS = 17;
+
+  // Frame starts in the drain of the previous frame, in cycles past W + 5L
+  // after its last row. The window runs from 12, where the last flush column
+  // has left the line buffer, to 27, where the last pixel leaves the demosaic.
+  localparam int     DRAIN_GAPS [3] = '{14, 20, 26};
 
   localparam logic [11:0] ADDRESS_CONTROL  = 12'h000;
   localparam logic [11:0] ADDRESS_COMMIT   = 12'h004;
@@ -77,8 +84,8 @@ module binned_demosaic_tb;
   logic        pwr_pix_rst_n;
   wire         pwr_pix_busy;
   logic        scan_en;
-  logic [19:0] scan_in;
-  wire  [19:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   binned_demosaic dut (
     .clk           (clk),
@@ -716,7 +723,7 @@ module binned_demosaic_tb;
         fail("pixel output not clamped during isolation");
       if (pwr_pix_busy !== 1'b0)
         fail("pwr_pix_busy not clamped during isolation");
-      if (scan_out[15:0] !== 16'h0)
+      if (scan_out[PIXEL_CHAINS-1:0] !== '0)
         fail("pixel scan outputs not clamped during isolation");
       return;
     end
@@ -1389,7 +1396,7 @@ module binned_demosaic_tb;
     pwr_iso_en    = 1'b0;
     pwr_pix_rst_n = 1'b1;
     scan_en       = 1'b0;
-    scan_in       = 20'h0;
+    scan_in       = '0;
     pix_in_valid  = 1'b0;
     pix_in_sof    = 1'b0;
     pix_in_eol    = 1'b0;
@@ -1980,6 +1987,23 @@ module binned_demosaic_tb;
     clear_status();
     good_frame(width, height, period);
 
+    // LINE_LENGTH: a line running on without eol
+    // The frame is dropped at pixel W, so the pixels after it are stray and
+    // busy falls well before the late eol.
+    first = append_frame(noise_frame(width, height), width, height, period, TAPS + 3);
+    truncate_stream(first + row * period + width);
+    beat     = stream[first + row * period + width - 1];
+    beat.eol = 1'b0;
+    stream[first + row * period + width - 1] = beat;
+    append_stray(period - width);
+    mark_beat(first + row * period + width);
+    append_idle(3 * period);
+    play_stream();
+    wait_drained();
+    expect_status(LINE_LENGTH | STRAY, 5'b0, "line running on");
+    clear_status();
+    good_frame(width, height, period);
+
     // LINE_LENGTH: a gap inside the line
     first = append_frame(noise_frame(width, height), width, height, period, TAPS + 3);
     truncate_stream(first + row * period + width + 1);
@@ -2341,6 +2365,19 @@ module binned_demosaic_tb;
     configuration     = phase_configuration(width, height, 3, 3, 3, vertical_offset, horizontal_offset);
     program_configuration(configuration);
     run_frame(noise_frame(width, height), width, height, period, TAPS + 3);
+
+    // Frame start during the drain of the previous frame
+    // Each start falls after the last flush column has left the line buffer
+    // but before the previous frame's last pixel has left the demosaic, so
+    // that end of frame arrives while the new frame is active.
+    foreach (DRAIN_GAPS[i]) begin
+      void'(append_frame(noise_frame(width, height), width, height, period, LINE_DELAY));
+      append_idle(width + DRAIN_GAPS[i]);
+    end
+    void'(append_frame(noise_frame(width, height), width, height, period, TAPS + 3));
+    play_stream();
+    wait_drained();
+    expect_status(5'b0, 5'b0, "frame starts during the drain");
 
     for (int order = 0; order < 4; order++) begin
 
