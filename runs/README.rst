@@ -13,6 +13,7 @@ r02    Detailed placement       -528       -18,164   +14      0 [2]_    -     no
 r03    Controller synthesis     -2.6 [1]_  -4.6      -        -         -     not recorded
 r04    Final (flow extraction)  +46        0         +17.5    0         0     8,668 um2
 r05    Sign-off, SIGNOFF PASS   +51.7      0         +17.3    0         0     8,668 um2
+r06    Sign-off, SIGNOFF PASS   +29.0      0         +21.6    0         0     8,165 um2
 =====  =======================  =========  ========  =======  ========  ====  ===========
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.
