@@ -1,0 +1,492 @@
+===========================
+Binned demosaic integration
+===========================
+
+1 Block
+=======
+
+1.1 Overview
+------------
+
+``binned_demosaic`` is a flat hard block in ASAP7. The pixel datapath and its
+ten ``fakeram7_2048x39`` line-buffer macros are on the switched supply
+VDD_PIX, and the register bank, the isolation clamps, the output stage and the
+reset logic are on the always-on supply VDD, in a strip along the east edge.
+The function, the ports and the registers are specified in the *Binned
+demosaic specification* and the *Binned demosaic interface*.
+
+Figures measured on a layout are quoted with the run that produced them. Run
+r06 is the last whole sign-off, and the hand-off is built from its layout.
+
+1.2 Hand-off files
+------------------
+
+``make handoff`` writes the files below under ``build/handoff``, from the
+final layout.
+
+=======================================  =====================================================
+File                                     Contents
+=======================================  =====================================================
+``gds/binned_demosaic.gds``              Merged GDS of the block, cells and macros included
+``netlist/binned_demosaic.v``            Scan-inserted netlist of the final layout
+``netlist/binned_demosaic.pg.v``         The same netlist with the VDD, VDD_PIX and VSS
+                                         connection of every cell
+``upf/binned_demosaic.upf``              Power intent
+``lef/binned_demosaic.lef``              Outline, signal pins on their edge and layer,
+                                         obstructions over M1 to M7, supply pins on M9 where
+                                         the bumps land
+``lib/binned_demosaic_ss.lib``,          Timing model of the func mode at SS, TT and FF
+``_tt.lib``, ``_ff.lib``
+``spef/binned_demosaic_ss.spef``,        Parasitics of the routed design at SS, TT and FF
+``_tt.spef``, ``_ff.spef``
+``sdc/func.sdc``, ``iso.sdc``,           Constraints of each mode, each file self-contained
+``shift.sdc``
+``reports/timing/``                      Slack summary of each mode and corner, worst paths
+``reports/ir/``                          Static drop of each rail, worst instances, drop map
+``MANIFEST.txt``                         Every file with its sha256, the commit and the run
+=======================================  =====================================================
+
+The timing models are written from the routed design with its own
+parasitics, one corner per session. With several corners loaded in one
+session the fast model takes the slow clock-to-output, which would hide hold
+at the top. No input driving cell, output load, clock uncertainty or derate is
+in their arcs, so the top applies its own, and ``scan_en`` is held at 0. The
+models cover the func mode only. The iso and shift modes are timed on the
+netlist with the SPEF and the SDC of the mode.
+
+The kit has one set of extraction rules, so the corners differ in their cells
+and not in their wires. In run r06 the sign-off extraction gave 49.4 pF of
+wire capacitance at every corner.
+
+``make handoff-check`` reads the LEF and the Liberty models into a fresh
+session with the hand-off netlist and compares their pins and the port
+budgets. It fails on any difference.
+
+``make handoff-sdc`` reads the stand-alone SDC of each mode back with the
+hand-off netlist and the SPEF of every corner. It fails on a query that finds
+nothing, or on a worst slack more than 0.5 ps off the timing summary of the
+hand-off, and ``make handoff-check`` runs it first. ``make handoff-faults``
+gives these checks and the supply check of ``make handoff`` a broken input
+each (a pin moved off its edge, a swapped supply, a shifted model arc, a
+shortened clock and a renamed port), and fails unless every check rejects its
+input for the expected reason.
+
+2 Physical view
+===============
+
+2.1 Outline and layers
+----------------------
+
+The main facts of the abstract are listed below, with the sizes of the run r06
+layout. The outline follows from the synthesized area by the rule of the
+*Binned demosaic specification*, section 9.1, and the LEF of the hand-off
+gives the exact figures.
+
+=====================  ===========================================================
+Item                   Value
+=====================  ===========================================================
+Die                    347.895 x 231.930 um (80,687 um2), origin at the south-west
+                       corner
+Core                   About 2.7 um inside the die on every side
+Macro row              Ten macros of 20.33 x 166.6 um along the north edge
+Always-on strip        East 30 um of the die, full height
+Signal layers          M1 to M7
+Supply layers          M8 and M9, supply mesh only
+Supply pins            M9 straps of VDD, VDD_PIX and VSS, running north and south,
+                       1.6 um wide at a 5.4 um pitch
+=====================  ===========================================================
+
+The supply mesh covers the whole block on M8 and M9. The top therefore routes
+no signal over the block on any layer and connects to its supplies only
+through the bump landings of section 3.2.
+
+2.2 Pins
+--------
+
+The signal pins are placed on the die edge by interface, on routing tracks, as
+below. Each pin is a 24 by 84 nm rectangle. The positions are those of the
+run r06 layout.
+
+=====================  ===============================================  =====  =====  ===========================
+Interface              Ports                                            Edge   Layer  Span (run r06)
+=====================  ===============================================  =====  =====  ===========================
+Pixel input            ``pix_in_*`` (15)                                West   M4     y = 6.5 to 58.8 um
+Pixel output           ``pix_out_*`` (39)                               East   M4     y = 5.4 to 59.9 um
+AXI4-Lite              ``axi_*`` (106)                                  South  M5     South span
+Power control          ``pwr_iso_en``, ``pwr_pix_rst_n``,               South  M5     South span
+                       ``pwr_pix_busy``
+Clocks and resets      ``rst_n``, ``axi_rst_n``, ``clk``, ``axi_clk``   South  M5     South span
+Scan                   ``scan_en``, ``scan_in[20:0]``,                  North  M5     x = 319.2 to 346.6 um
+                       ``scan_out[20:0]`` (43)
+=====================  ===============================================  =====  =====  ===========================
+
+The pixel pins lie level with the logic band below the macro row. The south
+and north pins lie inside the always-on strip. The south span runs from
+x = 319.0 to 346.8 um and holds its 113 pins in the order of the table, so the
+clock pins are at its east end.
+
+3 Supplies
+==========
+
+3.1 Rails
+---------
+
+The block has the three supply ports below. The power figures are those of
+run r06 on the workload at TT.
+
+=========  =================  =======  =======  ===================================  ======================
+Net        Domain             Voltage  States   Supplies                             Power (run r06)
+=========  =================  =======  =======  ===================================  ======================
+VDD        PD_TOP             0.70 V   ON       Register bank, committed set,        1.73 mW
+                                                clamps, output stage, reset and
+                                                isolation logic
+VDD_PIX    PD_PIX             0.70 V   ON, OFF  Pixel datapath, line-buffer          47.5 mW, of which
+                                                macros, pixel clock gates, clock     15.1 mW in the macros
+                                                and repair buffers in the pixel
+                                                region
+VSS        Both               0 V      ON       Every cell and macro                 49.2 mW in all
+=========  =================  =======  =======  ===================================  ======================
+
+VDD_PIX is switched off the die by the power management IC, so the block
+holds no power switch. The power intent has two states, ``pixel_on`` with
+every rail on and ``pixel_off`` with VDD_PIX off, and VDD_PIX must not be on
+while VDD is off. The clamps are in the RTL, so the power intent asks for no
+isolation cells, and both rails run at the same voltage, so it needs no level
+shifters. The top loads the power intent in the scope of the block's instance
+and connects the three supply ports to its always-on supply, its switched
+pixel supply and its ground.
+
+3.2 Bump map
+------------
+
+The package places a bump array at a 50 um pitch over the block, with 16 um
+pads. One column is centred on the always-on strip, 15 um inside the east
+edge, and carries VDD only. The other columns step west every 50 um while a
+pad still fits, in rows 25 um and 75 um either side of the die's centre line.
+West of the strip the bumps alternate VDD_PIX and VSS as a checkerboard, with
+VDD_PIX where the column number (0 at the strip) and the row number (0 at the
+south) add up to an even number. The map of the run r06 die is below. Rows
+are headed by the y and columns by the x of the bump centres, in um from the
+south-west corner.
+
+=======  ========  ========  ========  ========  ========  ========  ========
+y        32.895    82.895    132.895   182.895   232.895   282.895   332.895
+=======  ========  ========  ========  ========  ========  ========  ========
+190.965  VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VDD
+140.965  VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD
+90.965   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VDD
+40.965   VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD
+=======  ========  ========  ========  ========  ========  ========  ========
+
+This gives 4 VDD, 12 VDD_PIX and 12 VSS bumps. A bump feeds its net on every
+M9 strap of that net under its pad, and the supply pins of the abstract are
+exactly those pieces of strap. The drop analysis feeds each net at points 4 um apart along these
+pieces, which the sign-off configuration lists as its power sources (48 for
+VDD, 152 for VDD_PIX and 160 for VSS in run r06).
+
+3.3 Static drop
+---------------
+
+Each rail is fed only from its own bumps. The VSS straps on M8 cross the seam
+between the domains, so the ground of the strip is fed from the VSS bumps of
+the pixel region, while the VDD and VDD_PIX straps stop at the seam. The drop
+of run r06 on the workload at TT is below. The specification allows 2.4% at
+the peak workload, which is 3% at 1.25 times peak.
+
+=========  ===============  ===========================================================================
+Rail       Drop             Worst instance (location in um)
+=========  ===============  ===========================================================================
+VDD        0.29%, 2.02 mV   ``_6446_`` (341.4, 5.1)
+VDD_PIX    1.15%, 8.04 mV   ``clkbuf_3_7__f_u_pixel_u_gate_vertical_gated_clock`` (275.6, 64.5)
+VSS        1.07%, 7.51 mV   ``clkbuf_leaf_44_u_pixel_u_gate_vertical_gated_clock`` (232.0, 17.3)
+=========  ===============  ===========================================================================
+
+These figures hold only with the bump map of section 3.2. A top that feeds a
+rail from fewer bumps, or through other layers, must analyse the drop again.
+
+4 Power sequencing
+==================
+
+4.1 Power-down
+--------------
+
+The power controller turns the pixel domain off in the steps below.
+
+1. It waits until ``pwr_pix_busy`` is low and no frame start is due, which
+   means that the camera is idle or ENABLE is 0.
+2. It raises ``pwr_iso_en``, synchronous to clk. The clamps close in the same
+   cycle. ``pix_out_*`` and ``pwr_pix_busy`` are 0 from the next edge, at
+   which ``iso_hold`` is set.
+3. It switches VDD_PIX off once at least one clk edge has sampled
+   ``pwr_iso_en`` high.
+
+Note that ``iso_hold`` is set only at a clk edge. If clk were stopped while
+``pwr_iso_en`` is high and ``pwr_iso_en`` then fell before any edge, the
+clamps would open on a domain that had not been reset.
+
+4.2 Power-up
+------------
+
+The power controller turns the pixel domain on in the steps below.
+
+1. With ``pwr_iso_en`` still high, it switches VDD_PIX on and waits until the
+   rail is within its operating range. The block has no power-good input, so
+   this wait is the controller's own.
+2. It lowers ``pwr_iso_en`` with clk running.
+3. The sequencer resets the pixel domain for 8 clk cycles from the first edge
+   that samples ``pwr_iso_en`` low. It opens the clamps at the 13th edge,
+   4 cycles after that reset is released, and STATUS.ISOLATED reads 0 one
+   cycle later.
+4. Frames may start once the clamps are open. ``pwr_pix_busy`` stays low
+   throughout, so the controller waits at least 13 clk cycles, or software
+   polls ISOLATED.
+
+Events and frame starts that arrive before the clamps open are lost. The next
+accepted frame start loads the configuration from the committed set, so no
+software reload is needed. ``pwr_pix_rst_n`` is not required at power-up. If
+it is held low across the release of ``pwr_iso_en``, the clamps open about
+5 cycles after it rises, and every other order is given in the *Binned demosaic
+specification*, section 6.5.
+
+4.3 Conditions of the power controller
+--------------------------------------
+
+Each action of the power controller and the condition that must hold before it
+are listed below.
+
+===============================  ===============================================================
+Action                           Condition
+===============================  ===============================================================
+Raise ``pwr_iso_en``             ``pwr_pix_busy`` low and no frame start due
+Switch VDD_PIX off               At least one clk edge has sampled ``pwr_iso_en`` high
+Switch VDD_PIX on                VDD on and ``pwr_iso_en`` high
+Lower ``pwr_iso_en``             VDD_PIX within its operating range, clk running
+Start a frame                    13 clk edges have sampled ``pwr_iso_en`` low, or ISOLATED
+                                 reads 0
+===============================  ===============================================================
+
+Raising ``pwr_iso_en`` while a frame is in flight is not allowed. The output is
+then cut to zero at once, and the pipe is reset at the release.
+
+4.4 Chip power-on
+-----------------
+
+At chip power-on VDD comes up before VDD_PIX or with it, and ``rst_n`` is held
+low with clk running (section 6). ``iso_hold`` resets to 1, so the clamps stay
+closed. Once ``rst_n`` is released with ``pwr_iso_en`` low, the sequence of
+section 4.2 runs by itself and the clamps open at the 17th clk edge after the
+release, or the 18th if the release meets the synchronizer's sampling window.
+If ``pwr_iso_en`` is high at the release, the clamps stay closed until it
+falls, and the sequence then runs as in section 4.2.
+
+5 Clocks
+========
+
+5.1 Clock ports
+---------------
+
+The block has the two clock ports below, both at the east end of the south
+edge.
+
+===========  =====================================  ====================================
+Port         Period                                 Logic
+===========  =====================================  ====================================
+``clk``      889 ps (1.125 GHz), 10 ns in shift     Pixel datapath, output stage,
+                                                    isolation, core reset
+``axi_clk``  1778 ps, ``clk`` divided by 2 and in   Register bank and committed set
+             phase, 10 ns in shift
+===========  =====================================  ====================================
+
+Every rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``.
+The committed set, the events and the busy level cross between the two clocks
+as synchronous paths, without synchronizers, and they are timed inside the
+block with 27 ps of setup and 8 ps of hold uncertainty. In the shift mode both
+clocks run at 10 ns, in phase.
+
+5.2 Insertion delay
+-------------------
+
+The mean clock arrival at the block's registers, counted from the clock port,
+is given below for run r06. It was measured by the sign-off timing, on its own
+extraction with propagated clocks.
+
+===========  ========  ========  ========
+Clock        SS        TT        FF
+===========  ========  ========  ========
+``clk``      351.5 ps  258.0 ps  206.8 ps
+``axi_clk``  325.0 ps  241.1 ps  192.0 ps
+===========  ========  ========  ========
+
+In the same run the skew inside the block was 32.5 ps, the registers on port
+paths were clocked within 16.5 ps of the mean (the specification allows
+30 ps), and the clock-pin slew at TT was 28.8 ps. The two trees differ in mean
+arrival by 26.5 ps at SS, 16.9 ps at TT and 14.8 ps at FF.
+
+5.3 Balance at the top
+----------------------
+
+The top's clock tree treats each clock port of the block as a sink with the
+insertion delay of section 5.2 at the corner, so that the block's registers
+are clocked together with the top's registers that exchange data with them.
+The port budgets of section 7 rest on this, because they count from the mean
+arrival inside the block. The Liberty models carry the insertion delay in
+their arcs, so a top timed with them puts no further latency on the block's
+clock pins.
+
+The two ports must be reached in phase. Any difference between the arrivals at
+``clk`` and ``axi_clk`` adds to the skew of the crossings between the two
+clocks inside the block.
+
+6 Resets
+========
+
+The resets and what the top must provide for each are listed below. The
+minimum lengths are derived in the *Binned demosaic specification*, section
+5.2.
+
+=================  =================================  ==================  ============================
+Reset              Timing at the port                 Minimum low         Clears
+=================  =================================  ==================  ============================
+``rst_n``          Asynchronous assertion, released   8 clk cycles        Always-on clk logic, and the
+                   through a synchronizer                                 pixel domain through its
+                                                                          root
+``axi_rst_n``      Asynchronous assertion, released   4 axi_clk cycles    Register bank, committed
+                   through a synchronizer                                 set, AXI handshake
+``pwr_pix_rst_n``  Synchronous to clk, 445 ps         4 clk cycles        Pixel domain
+                   budget
+=================  =================================  ==================  ============================
+
+Every flop takes its reset synchronously, so the clock of a reset must run
+while the reset is held low. ``rst_n`` and ``axi_rst_n`` may be asserted at
+any time and in any order, and have no input delay. The register bank leaves
+reset four axi_clk edges after ``axi_rst_n`` rises, or five if the release
+meets the synchronizer's sampling window. The effect of a reset of one domain
+alone is given in the same document, section 5.3.
+
+7 Port budgets
+==============
+
+7.1 Functional modes
+--------------------
+
+The block was closed in func and iso with the budgets below. Each budget
+counts from the mean clock arrival at the block's registers (section 5.2), not
+from the clock port. An input delay is the time after that edge by which the
+top delivers the data at the port, and an output delay is the time that the
+top needs from the port to its own capturing edge.
+
+=======================================  ========  ============  ============
+Ports                                    Clock     Input delay   Output delay
+=======================================  ========  ============  ============
+``pix_in_*``                             clk       355 ps
+``pix_out_*``                            clk                     400 ps
+``axi_*``                                axi_clk   980 ps        980 ps
+``pwr_iso_en``, ``pwr_pix_rst_n``        clk       445 ps
+``pwr_pix_busy``                         clk                     400 ps
+``scan_in``, ``scan_out``, chains 0..16  clk       445 ps        400 ps
+and 20
+``scan_in``, ``scan_out``, chains        axi_clk   445 ps        400 ps
+17..19
+``scan_en``                              none      held at 0
+``rst_n``, ``axi_rst_n``                 none      asynchronous
+=======================================  ========  ============  ============
+
+The minimum delays are 0. An input must therefore hold its value until the
+block's clock edge, and an output is only guaranteed not to change before that
+edge, so the top provides the hold time of its own capturing registers.
+
+Every input, the clock ports included, is assumed to be driven by
+``BUFx2_ASAP7_75t_R``. Every output is assumed to see 4 fF, and the AXI
+outputs 10 fF. A stronger driver or a lighter load only helps, while a weaker
+driver or a heavier load must be timed again with the Liberty models.
+
+7.2 Shift mode
+--------------
+
+In shift both clocks run at 10 ns and every port, ``scan_en`` included, has
+half of the period, 5,000 ps of input or output delay from the mean arrival
+with a minimum of 0. ``pwr_iso_en`` is held at 0. ``scan_en`` is free in this
+mode, so its nets to every scan flop and to the test enable of every clock gate
+are timed with the shift paths. The path from ``scan_en`` through the clamp
+enable to ``scan_out`` is a false path, so the top must strobe ``scan_out``
+only after ``scan_en`` has been steady for a whole shift cycle.
+
+8 Scan
+======
+
+8.1 Chains
+----------
+
+The block has 21 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, as
+below. Each chain stays within one domain and on one clock, and none holds
+more than 500 flops.
+
+===========  ========  ===================  ===============================================
+Chains       Domain    Clock                Logic
+===========  ========  ===================  ===============================================
+0..16        VDD_PIX   clk, through the     Pixel domain
+                       pixel clock gates
+17..19       VDD       axi_clk              Register bank and committed set
+20           VDD       clk                  Output stage, isolation logic, pixel reset root
+===========  ========  ===================  ===============================================
+
+The netlist of run r06 holds 8,132 scan flops in the pixel domain, 1,259 in
+the register bank and 52 in the always-on clk logic. Each pixel chain holds
+478 or 479 flops, each register bank chain 419 or 420, and chain 20 holds the
+52 always-on clk flops. The ASAP7 scan flop has only an inverted output, so
+a chain may return its pattern inverted, and the polarity of each chain also
+follows from the netlist. The scan shift simulation of the project reports
+both. The reset synchronizers' flops are on no chain.
+
+8.2 Scan enable
+---------------
+
+``scan_en`` is an always-on input with a buffer tree of its own. While it is
+high, every scan flop takes its scan input, the five pixel clock gates are
+open through their test enable, and ``iso_hold`` no longer closes the clamps,
+so the pixel chains reach ``scan_out`` after a reset. ``pwr_iso_en`` still
+closes the clamps. In func and iso ``scan_en`` is held at 0, as the Liberty
+models assume, and the top must hold it low outside scan test.
+
+8.3 Shift conditions
+--------------------
+
+The shift mode of the sign-off and the scan shift simulation of the project
+assume the conditions below.
+
+- ``clk`` and ``axi_clk`` at 10 ns, in phase.
+- VDD_PIX on and ``pwr_iso_en`` low.
+- ``rst_n``, ``axi_rst_n`` and ``pwr_pix_rst_n`` high.
+- ``scan_in`` changed at the falling clock edge.
+- ``scan_out`` strobed only after ``scan_en`` has been steady for a whole
+  shift cycle.
+
+Capture with ``scan_en`` low has the timing of the func mode.
+
+9 Estimates, limits and open items
+==================================
+
+The figures below are estimates.
+
+- The line-buffer macro has a typical-only timing view, which every corner
+  uses with a 10% derate. Every path through a macro is an estimate at SS and
+  FF.
+- The macro has no power model, and each is counted at 1.5 mW (15.1 mW of the
+  49.2 mW at TT in run r06). The power of VDD_PIX and the drop figures rest on
+  this estimate.
+
+The points below are known limits of the hand-off and open items.
+
+- The timing models cover the func mode only (section 1.2).
+- The hold slack of run r06 was +6.9 ps at FF, so the top should also time
+  hold on the netlist and the SPEF, not with the models alone.
+- The drop figures hold only with each rail fed from its own bumps as in
+  section 3.2. Scaled to 1.25 times peak, the worst rail comes to about 1.4%
+  against the limit of 3%.
+- The DRC deck of the sign-off ran on a sample of 168 of the die's 840 windows
+  in run r06.
+- The kit has no antenna rules, so antenna effects on the nets at the block's
+  pins were not checked.
+- Four mutants of the sign-off draws survive the testbench in run r06, which
+  caught 27 of 30 in all and 19 of 20 in control logic. The *Binned demosaic
+  design review*, section 4, gives the reason for each.
