@@ -70,9 +70,10 @@ if {[um [$box xMax]] > $strip_x0} {
     fault "domains: the pixel region reaches into the always-on strip"
 }
 
-# Fill and decap cells of a routed database belong to no domain's group.
+# Fill and decap cells of a routed database belong to no domain's group and
+# take no part in the starting utilization, which counts the taps.
 proc physical_only {master} {
-    return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP)} [$master getName]]}]
+    return [expr {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]}]
 }
 
 # Starting utilization, before the flow adds its buffers
