@@ -178,7 +178,9 @@ The bank is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and
 ----------------
 
 The registers are listed below. The configuration registers are those at
-0x00C to 0x2FF. INFO is read-only and is not part of the configuration.
+0x00C to 0x2FF. INFO and FRAMES are read-only and are not part of the
+configuration. Release 1.0 (VERSION 0x0001) has no FRAMES register, and 0x01C
+reads 0 there.
 
 ==============================  =================  ======  ===========  ==========================================
 Address                         Name               Access  Reset        Description
@@ -189,7 +191,8 @@ Address                         Name               Access  Reset        Descript
 0x00C                           GEOMETRY           RW      0x08700F00   Frame width and height
 0x010                           CFA                RW      0x00000000   Bayer phase
 0x014                           STEER              RW      0x00000404   Steering shifts
-0x018                           INFO               R       0x00010A04   Build parameters
+0x018                           INFO               R       0x00020A04   Build parameters
+0x01C                           FRAMES             R       0x00000000   Accepted and dropped frame counts
 0x020 + 4p                      OFFSET_p           RW      0x00000000   Plane offsets, p = 0 R, 1 Gr, 2 Gb, 3 B
 0x100 + 0x20*(2p+s) + 4i        VKERNEL_p_s_i      RW      See 3.3      Vertical coefficient, s = 0 up, 1 down,
                                                                         i = 0..TAPS-1
@@ -229,7 +232,10 @@ STEER       3:0      V_SHIFT        RW      4        Steering shift SV of the ve
 STEER       11:8     H_SHIFT        RW      4        Steering shift SH of the horizontal resampler
 INFO        3:0      TAPS           R       4        Resampler taps in each direction
 INFO        11:8     LINE_MEMORIES  R       10       Line buffer macros
-INFO        31:16    VERSION        R       0x0001   Design version
+INFO        31:16    VERSION        R       0x0002   Design version
+FRAMES      15:0     ACCEPTED       R       0        Frame starts accepted, section 3.5
+FRAMES      31:16    DROPPED        R       0        Accepted frames dropped by a stream error,
+                                                     section 3.5
 OFFSET_p    7:0      VERTICAL       RW      0        FV[p], signed, 1/256 of the same-colour pitch
 OFFSET_p    15:8     HORIZONTAL     RW      0        FH[p], signed, 1/256 of the same-colour pitch
 VKERNEL     9:0      COEFFICIENT    RW      256, 0   KV[p][s][i], signed, read back without sign
@@ -255,6 +261,42 @@ taken its configuration. A COMMIT while PENDING is set replaces the committed
 set, and the next accepted frame takes the latest one. The committed set keeps
 its contents through ``rst_n`` and a power-down, and is reset to the register
 defaults by ``axi_rst_n``.
+
+3.5 Frame counters
+------------------
+
+ACCEPTED counts the frame starts that were accepted, and DROPPED the accepted
+frames that were then dropped by SOF_EARLY, LINE_LENGTH or LINE_PERIOD
+(section 2.2). Both count modulo 65536 and are reset to 0 by ``axi_rst_n``
+alone. They keep their values through ``rst_n``, a pixel-domain reset and a
+power-down, as the configuration does. One read returns both from the same
+edge. Writes to FRAMES are ignored.
+
+Each count moves at the axi_clk edge at which the matching event is taken, as
+listed below. E is the clk edge that samples the accepted ``pix_in_sof``, and
+S the clk edge that samples the pixel, or the missing pixel, that raises the
+error.
+
+================================  ===========  ===========================================================
+Event                             Count        Edge at which the count has moved
+================================  ===========  ===========================================================
+Frame start accepted              ACCEPTED +1  F, the first axi_clk edge at least one clk cycle after E,
+                                               the edge that clears PENDING
+SOF_EARLY                         DROPPED +1   The first axi_clk edge at least two clk cycles after E
+LINE_LENGTH, LINE_PERIOD          DROPPED +1   The first axi_clk edge at least two clk cycles after S
+================================  ===========  ===========================================================
+
+The STATUS bit of each error is set at the same edge. A read whose handshake
+falls at that edge returns the count before it moved. The counts are exact
+while frame starts are at least two clk cycles apart. Frame starts on two or
+more consecutive pixels break the frame rules, and a run of k such events of
+one kind then counts (k+1)/2 times, rounded up or down with the phase of
+axi_clk.
+
+A frame that is cut short by ``rst_n``, ``pwr_pix_rst_n`` or a power-down
+raises no stream error, so it stays counted as accepted and is not counted as
+dropped. After a bank reset in mid-frame, a drop of a frame accepted before
+the reset still counts, so DROPPED can run ahead of ACCEPTED.
 
 4 Power control
 ===============
@@ -319,7 +361,20 @@ same edge
 STATUS read at the edge of a write-1-to-clear       The read returns the bits before the clear.
 ``pix_in_sof`` with ENABLE 0 during a frame         Ignored without an error, and the frame completes.
 ``pix_in_sof`` during a frame with illegal          SOF_EARLY and CONFIG are set, and the open frame is dropped.
-committed geometry
+committed geometry                                  DROPPED adds 1, ACCEPTED does not move.
+``pix_in_sof`` with illegal committed geometry      CONFIG is set. Neither count moves.
+outside a frame
+``pix_in_sof`` during a frame with legal geometry   The open frame is dropped and the new one accepted in one
+(SOF_EARLY)                                         cycle. ACCEPTED adds 1 at F, and DROPPED adds 1 at F or at
+                                                    the next axi_clk edge.
+``pix_in_sof`` with ``pix_in_eol``, accepted        The frame is accepted and never opens (LINE_LENGTH).
+                                                    ACCEPTED and DROPPED add 1 each, and DROPPED adds 2 if a frame
+                                                    was open.
+FRAMES read at the edge at which a count moves      The read returns the count before it moved.
+``rst_n``, ``pwr_pix_rst_n`` or a power-down in     FRAMES keeps its value. The cut frame is not counted as
+mid-frame                                           dropped.
+``axi_rst_n`` in mid-frame                          FRAMES reads 0 once the bank leaves reset, and counts the
+                                                    events after that. The frame goes on.
 Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high.
 frame
 ``axi_rst_n`` during an AXI transfer                The transfer is lost without a response and must be issued
@@ -327,7 +382,8 @@ frame
 AXI request in the first cycle after ``axi_rst_n``  The bank leaves reset four axi_clk edges after the release
 rises                                               (five if the release meets the synchronizer's sampling
                                                     window). The request waits for its READY and is then taken as
-                                                    usual.
+                                                    usual. FRAMES then reads 0 plus the events since the bank
+                                                    left reset.
 Pixels in the first cycles after ``pwr_pix_rst_n``  Pixels sampled before the pixel domain leaves reset, three clk
 rises                                               edges after the release, are ignored without an error. Later
                                                     pixels of an interrupted frame set STRAY.

@@ -41,7 +41,8 @@ Instance                               Module                      Domain   Cloc
 ``u_pixel.u_demosaic``                 ``edge_demosaic``           VDD_PIX  clk      Green, then red and blue
 ``u_pixel.u_shadow``                   ``configuration_shadow``    VDD_PIX  clk      Frame-start copy of the configuration
 ``u_pixel.u_gate_*``                   ``clock_gate``              VDD_PIX  clk      One clock gate for each pixel unit
-``u_registers``                        ``register_bank``           VDD      axi_clk  AXI4-Lite slave, registers, committed set
+``u_registers``                        ``register_bank``           VDD      axi_clk  AXI4-Lite slave, registers, committed set,
+                                                                                     frame counters
 ``u_output``                           ``output_stage``            VDD      clk      Clamps, output registers, isolation logic
 ``u_reset_core``, ``u_reset_axi``      ``reset_synchronizer``      VDD      both     Reset entry for clk and axi_clk
 =====================================  ==========================  =======  =======  ==========================================
@@ -85,6 +86,18 @@ from 20 to 21 bits for a seventeenth pixel scan chain, because the placed-design
 check reported the 16 pixel chains at 508 and 509 flops against the limit of
 500 (section 8). The change and its reason are given in run record r06,
 *Seventeenth pixel scan chain and clock-tree stitching*.
+
+1.5 Releases
+------------
+
+Release 1.0 (design version 0x0001) is the layout built from the frozen RTL.
+Release 1.1 (design version 0x0002) adds the frame counters of section 3.7,
+read in the FRAMES register, and nothing else. It is made as a functional ECO
+on the routed database of release 1.0. The RTL change is a patch to
+``register_bank`` alone, and the layout keeps every cell, wire and pin of 1.0
+outside the new counters, the changed read path and the scan stitching of the
+new flops. Release 1.0 has no FRAMES register, and the address reads 0 there.
+This document describes release 1.1.
 
 2 Algorithm
 ===========
@@ -426,7 +439,8 @@ other stream errors and their handling are given in the *Binned demosaic
 interface*, section 2.2.
 
 Each error and the frame start leave ``u_pixel`` as a pulse two clk cycles
-long, so exactly one axi_clk edge samples it.
+long, so exactly one axi_clk edge samples it. The sticky STATUS bits, PENDING
+and the frame counters (section 3.7) all take these pulses.
 
 3.6 Configuration
 -----------------
@@ -461,6 +475,41 @@ Bits                Field                Packing
 100 +: 80*TAPS      Vertical kernels     KV[p][s][i] at ((p*2+s)*TAPS+i)*10 +: 10
 420 +: 40*TAPS      Horizontal kernels   KH[p][i] at (p*TAPS+i)*10 +: 10
 ==================  ===================  ==========================================
+
+3.7 Frame counters
+------------------
+
+The FRAMES register holds two 16-bit counters in ``u_registers``, on axi_clk
+and reset by ``axi_rst_n`` alone. ACCEPTED adds one at every axi_clk edge at
+which the frame-start event is high. DROPPED adds the number of the events
+SOF_EARLY, LINE_LENGTH and LINE_PERIOD that are high at the same edge.
+Both wrap from 0xFFFF to 0. The counters are built from the event signals that
+already cross the seam for STATUS and PENDING, behind the same clamps, so the
+pixel domain, the seam and the clamps are those of release 1.0.
+
+Only an accepted frame can be dropped, and each drop raises exactly one of
+those three errors in the cycle in which the frame is dropped. SOF_EARLY drops
+an open frame for a new frame start, LINE_LENGTH a frame with a bad line or
+one whose first pixel carries ``pix_in_eol`` (accepted, it never opens), and
+LINE_PERIOD a frame whose line starts early or late. The faults behind them
+exclude each other in one cycle, with one exception: a frame start with
+``pix_in_eol`` during an open frame raises SOF_EARLY for the open frame and
+LINE_LENGTH for the new one, and DROPPED then adds 2. STRAY and CONFIG never
+drop a frame and are not counted.
+
+Two events of one kind in consecutive clk cycles overlap at the seam, because
+each is stretched to two cycles. A run of k such events is then high for k+1
+clk cycles and is seen at (k+1)/2 axi_clk edges, rounded up or down with the
+phase of axi_clk. This needs frame starts on consecutive pixels, a stream
+that breaks the frame rules, and no legal stream or single error reaches it.
+The stretch is part of ``u_pixel`` and stays as in release 1.0, so the
+interface gives the counts as exact only for frame starts at least two clk
+cycles apart.
+
+A pixel-domain reset, ``rst_n`` or a power-down in mid-frame ends the frame
+without a stream error, so the frame is counted as accepted and not as
+dropped. Events that occur while the clamps are closed are lost, as for
+STATUS, and none occurs while ``axi_rst_n`` holds the counters at 0.
 
 4 Clocks and modes
 ==================
@@ -862,7 +911,7 @@ allotted as below.
 Chains       Domain    Clock        Logic                                            Flops each
 ===========  ========  ===========  ===============================================  ============
 0..16        VDD_PIX   clk (gated)  Pixel domain                                     about 480
-17..19       VDD       axi_clk      Register bank and committed set                  about 420
+17..19       VDD       axi_clk      Register bank, committed set, frame counters     about 430
 20           VDD       clk          Output stage, isolation logic, pixel reset root  about 50
 ===========  ========  ===========  ===============================================  ============
 
