@@ -272,22 +272,25 @@ alone. They keep their values through ``rst_n``, a pixel-domain reset and a
 power-down, as the configuration does. One read returns both from the same
 edge. Writes to FRAMES are ignored.
 
-Each count moves at the axi_clk edge at which the matching event is taken, as
-listed below. E is the clk edge that samples the accepted ``pix_in_sof``, and
-S the clk edge that samples the pixel, or the missing pixel, that raises the
-error.
+Each event is taken at one axi_clk edge, where it also sets its STATUS bit or
+clears PENDING, and the count moves at the next axi_clk edge, as listed below.
+E is the clk edge that samples the accepted ``pix_in_sof``, and S the clk edge
+that samples the pixel, or the missing pixel, that raises the error.
 
-================================  ===========  ===========================================================
-Event                             Count        Edge at which the count has moved
-================================  ===========  ===========================================================
-Frame start accepted              ACCEPTED +1  F, the first axi_clk edge at least one clk cycle after E,
-                                               the edge that clears PENDING
-SOF_EARLY                         DROPPED +1   The first axi_clk edge at least two clk cycles after E
-LINE_LENGTH, LINE_PERIOD          DROPPED +1   The first axi_clk edge at least two clk cycles after S
-================================  ===========  ===========================================================
+================================  ===========  ============================================  ==================
+Event                             Count        Edge at which the event is taken              Count moves at
+================================  ===========  ============================================  ==================
+Frame start accepted              ACCEPTED +1  F, the first axi_clk edge at least one clk    F + 1
+                                               cycle after E (PENDING clears)
+SOF_EARLY                         DROPPED +1   G, the first axi_clk edge at least two clk    G + 1
+                                               cycles after E (STATUS bit set)
+LINE_LENGTH, LINE_PERIOD          DROPPED +1   G, the first axi_clk edge at least two clk    G + 1
+                                               cycles after S (STATUS bit set)
+================================  ===========  ============================================  ==================
 
-The STATUS bit of each error is set at the same edge. A read whose handshake
-falls at that edge returns the count before it moved. The counts are exact
+F + 1 and G + 1 denote the axi_clk edge after F and after G. A read whose
+handshake falls at the edge at which a count moves returns the count before
+it moved. The counts are exact
 while frame starts are at least two clk cycles apart. Frame starts on two or
 more consecutive pixels break the frame rules, and a run of k such events of
 one kind then counts (k+1)/2 times, rounded up or down with the phase of
@@ -365,8 +368,8 @@ committed geometry                                  DROPPED adds 1, ACCEPTED doe
 ``pix_in_sof`` with illegal committed geometry      CONFIG is set. Neither count moves.
 outside a frame
 ``pix_in_sof`` during a frame with legal geometry   The open frame is dropped and the new one accepted in one
-(SOF_EARLY)                                         cycle. ACCEPTED adds 1 at F, and DROPPED adds 1 at F or at
-                                                    the next axi_clk edge.
+(SOF_EARLY)                                         cycle. ACCEPTED adds 1 at F + 1, and DROPPED adds 1 at F + 1
+                                                    or at the axi_clk edge after it.
 ``pix_in_sof`` with ``pix_in_eol``, accepted        The frame is accepted and never opens (LINE_LENGTH).
                                                     ACCEPTED and DROPPED add 1 each, and DROPPED adds 2 if a frame
                                                     was open.
@@ -374,7 +377,8 @@ FRAMES read at the edge at which a count moves      The read returns the count b
 ``rst_n``, ``pwr_pix_rst_n`` or a power-down in     FRAMES keeps its value. The cut frame is not counted as
 mid-frame                                           dropped.
 ``axi_rst_n`` in mid-frame                          FRAMES reads 0 once the bank leaves reset, and counts the
-                                                    events after that. The frame goes on.
+                                                    events taken from the edge at which it leaves reset on.
+                                                    The frame goes on.
 Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high.
 frame
 ``axi_rst_n`` during an AXI transfer                The transfer is lost without a response and must be issued

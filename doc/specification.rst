@@ -480,9 +480,12 @@ Bits                Field                Packing
 ------------------
 
 The FRAMES register holds two 16-bit counters in ``u_registers``, on axi_clk
-and reset by ``axi_rst_n`` alone. ACCEPTED adds one at every axi_clk edge at
-which the frame-start event is high. DROPPED adds the number of the events
-SOF_EARLY, LINE_LENGTH and LINE_PERIOD that are high at the same edge.
+and reset by ``axi_rst_n`` alone. At every axi_clk edge the bank registers
+the frame-start event and the number of the events SOF_EARLY, LINE_LENGTH and
+LINE_PERIOD that are high, and at the next edge ACCEPTED adds the first and
+DROPPED the second. The events come from clk flops through the clamps one clk
+cycle before the edge, with the isolation enable among them, so they end at a
+flop as the STATUS bits do, and the 16-bit sums get a whole axi_clk cycle.
 Both wrap from 0xFFFF to 0. The counters are built from the event signals that
 already cross the seam for STATUS and PENDING, behind the same clamps, so the
 pixel domain, the seam and the clamps are those of release 1.0.
