@@ -347,3 +347,128 @@ check catches 27 of 30 mutants in all and 19 of 20 in control logic, against
        up to the first column is therefore the same as in the RTL. The check's
        proof of this ran out of time.
      - Survives, equivalent by the reasoning given
+
+5 Review of release 1.1
+=======================
+
+The frame counters of release 1.1 were reviewed in the specification and the
+interface before the RTL patch, by working the cases of the change through
+them: an accept and a drop in one cycle, SOF_EARLY, a power-down in mid-frame,
+each reset alone in mid-traffic with an access in the first cycle after it,
+the wrap, and reads at the edge of an increment. Several findings were
+ambiguities of release 1.0 text that the counts made visible. The table below
+keeps the findings and the trial layout's one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A line ends with LINE_LENGTH and the next cycle carries an accepted
+       frame start with ``pix_in_eol``. The two LINE_LENGTH pulses overlap
+       and count once in one phase of axi_clk, although the frame starts are
+       far apart, against the stated exactness rule.
+     - High
+     - The rule is stated on events of one kind in consecutive cycles, and
+       both streams that reach it are named.
+     - ``+test=frames``
+   * - V2
+     - One pixel looks like two errors for one frame (an early line start
+       with ``pix_in_eol``, a ``pix_in_sof`` past pixel W). The documents
+       claimed the errors exclude each other without giving the priority.
+     - High
+     - The priority of the controller is written into the interface: a
+       ``pix_in_sof`` with ENABLE 1 is only a frame start, a mistimed line
+       start raises LINE_PERIOD alone.
+     - ``+test=frames``, ``+test=errors``
+   * - V3
+     - A ``pix_in_sof`` with ENABLE 0 in the gap between two rows of an open
+       frame is a mistimed line start and drops the frame, while the release
+       1.0 text said it is ignored and the frame completes.
+     - High
+     - The text now says that the flag is ignored and the pixel is an
+       ordinary pixel of the open frame. The RTL is unchanged.
+     - ``+test=frames``
+   * - V4
+     - A frame accepted within three clk edges of ``rst_n``, of ``pwr_iso_en``
+       or of a pixel reset is lost to the counters, while the text said that
+       a frame cut short stays counted as accepted.
+     - High
+     - The interface states when an event is taken and lost, and that a
+       frame start counts as due for ``pwr_iso_en`` until
+       ``pwr_pix_busy`` is high.
+     - ``+test=frames``, ``+test=power``
+   * - V5
+     - A COMMIT two clk cycles before E read as missing the frame in one
+       sentence and as taken in another.
+     - High
+     - Acceptance reads the committed geometry in the clk cycle after E,
+       which the specification and the interface now both say.
+     - ``+test=config``
+   * - V6
+     - E was defined for accepted frame starts only, so the edge of
+       SOF_EARLY with illegal committed geometry was not given.
+     - Medium
+     - E covers every ``pix_in_sof`` with ``pix_in_valid`` and ENABLE high.
+     - ``+test=frames``
+   * - V7
+     - The count of overlapping events was given as rounded up or down
+       with the phase, and "consecutive pixels" could be cycles apart.
+     - Medium
+     - The count of a run is given for each phase, in clk cycles.
+     - ``+test=frames``
+   * - V8
+     - The first event taken after ``axi_rst_n`` and the edges of the pixel
+       reset were off by one between the text and the reset structure.
+     - Medium
+     - The edges are given from the reset synchronizer (fifth axi_clk edge
+       after the release, fourth clk edge after ``pwr_pix_rst_n``).
+     - ``+test=frames``
+   * - V9
+     - The end of the flush, up to which ``pix_in_sof`` raises SOF_EARLY, was
+       not given at clk precision.
+     - Medium
+     - The flush is defined by the last column of the last flush line
+       leaving the line buffer. No constant is given, and no test
+       depends on the boundary cycle.
+     - Not tested at the boundary cycle
+   * - V10
+     - The specification said that no event occurs during a bank reset.
+     - Low
+     - Events during a bank reset are lost, as one rule in the interface.
+     - ``+test=frames``
+   * - V11
+     - "DROPPED adds 2 if a frame was open" read as a total of 3.
+     - Low
+     - Reworded as a total of 2.
+     - ``+test=frames``
+   * - V12
+     - The edge of a line error was named S, which is also the start
+       offset of the column stream.
+     - Low
+     - Renamed X.
+     - None needed
+   * - V13
+     - Counter rules were given in up to three places, in diverging words.
+     - Low
+     - The rules stand once, in the interface, section 3.5. The
+       specification keeps the implementation.
+     - None needed
+   * - V14
+     - The RTL freeze section did not mention the 1.1 patch.
+     - Low
+     - Added, with its run record.
+     - None needed
+   * - V15
+     - The first layout of the change missed setup by 256 ps at SS: the
+       16-bit sums sat behind the clamp enable, which ``pwr_iso_en`` drives
+       with half the clk period as input delay.
+     - High
+     - The events are registered in the bank before they are counted, so
+       the counts move one axi_clk edge after STATUS and PENDING.
+     - ECO layout, sign-off slack

@@ -86,8 +86,12 @@ Vertical blanking        Next ``pix_in_sof`` at least 7L after the first pixel
 =======================  ==========================================================
 
 A frame start is accepted when ENABLE is 1 and the committed geometry is legal.
-A ``pix_in_sof`` while ENABLE is 0 is ignored without an error, and a frame in
-progress, flush included, still completes.
+The check reads the committed geometry in the clk cycle after the edge that
+samples ``pix_in_sof``. While ENABLE is 0 the ``pix_in_sof`` flag is ignored
+and the pixel is taken as an ordinary pixel. Outside a frame and in the flush
+it is then ignored without an error, so a frame in its flush still completes.
+While rows are still due it is checked against the line rules of the open
+frame, and can drop that frame with LINE_LENGTH or LINE_PERIOD.
 
 2.2 Stream errors
 -----------------
@@ -113,6 +117,13 @@ Bit  Name             Condition                                               Ac
                       geometry is illegal (W odd, W < 16, W > 4096,
                       H < 11 or H > 4096)
 ===  ===============  ======================================================  ==============================================
+
+A pixel raises at most one of SOF_EARLY, LINE_LENGTH and LINE_PERIOD for one
+frame. A ``pix_in_sof`` with ENABLE 1 is checked only as a frame start, never
+against the line rules of the open frame, and a line that starts at a time
+other than L raises LINE_PERIOD alone, even with ``pix_in_eol``. A frame is in
+its flush until the last column of its last flush line has left the line
+buffer (*Binned demosaic specification*, section 3.5).
 
 L is measured between the first pixels of rows 0 and 1. No frame is open for
 input while the block is idle, after row H-1, after a frame has been dropped
@@ -270,36 +281,51 @@ frames that were then dropped by SOF_EARLY, LINE_LENGTH or LINE_PERIOD
 (section 2.2). Both count modulo 65536 and are reset to 0 by ``axi_rst_n``
 alone. They keep their values through ``rst_n``, a pixel-domain reset and a
 power-down, as the configuration does. One read returns both from the same
-edge. Writes to FRAMES are ignored.
+edge.
 
-Each event is taken at one axi_clk edge, where it also sets its STATUS bit or
-clears PENDING, and the count moves at the next axi_clk edge, as listed below.
-E is the clk edge that samples the accepted ``pix_in_sof``, and S the clk edge
-that samples the pixel, or the missing pixel, that raises the error.
+Each event reaches the bank as a pulse that is high at two consecutive clk
+edges, and is taken at the one of them that is an axi_clk edge, where it also
+clears PENDING or sets its STATUS bit. The count moves at the next axi_clk
+edge. The edges are listed below, where E is the clk edge that samples a
+``pix_in_sof`` with ``pix_in_valid`` and ENABLE high, accepted or not, and X the
+clk edge that samples the pixel, or the missing pixel, that raises a line
+error.
 
-================================  ===========  ============================================  ==================
-Event                             Count        Edge at which the event is taken              Count moves at
-================================  ===========  ============================================  ==================
-Frame start accepted              ACCEPTED +1  F, the first axi_clk edge at least one clk    F + 1
-                                               cycle after E (PENDING clears)
-SOF_EARLY                         DROPPED +1   G, the first axi_clk edge at least two clk    G + 1
-                                               cycles after E (STATUS bit set)
-LINE_LENGTH, LINE_PERIOD          DROPPED +1   G, the first axi_clk edge at least two clk    G + 1
-                                               cycles after S (STATUS bit set)
-================================  ===========  ============================================  ==================
+================================  ============  ===================  ==============================
+Event                             Count         Pulse high at        Count moves at
+================================  ============  ===================  ==============================
+Frame start accepted              ACCEPTED +1   E+1, E+2             The axi_clk edge after F
+SOF_EARLY                         DROPPED +1    E+2, E+3             The axi_clk edge after G
+LINE_LENGTH, LINE_PERIOD          DROPPED +1    X+2, X+3             The axi_clk edge after G
+================================  ============  ===================  ==============================
 
-F + 1 and G + 1 denote the axi_clk edge after F and after G. A read whose
-handshake falls at the edge at which a count moves returns the count before
-it moved. The counts are exact
-while frame starts are at least two clk cycles apart. Frame starts on two or
-more consecutive pixels break the frame rules, and a run of k such events of
-one kind then counts (k+1)/2 times, rounded up or down with the phase of
-axi_clk.
+F and G are the axi_clk edges among the two at which the pulse is high. A read
+whose handshake falls at the edge at which a count moves returns the count
+before it moved. The one pixel that drops two frames is an accepted
+``pix_in_sof`` with ``pix_in_eol`` during an open frame: the open frame ends
+with SOF_EARLY and the new one, which never opens, with LINE_LENGTH, and
+DROPPED moves by 2 in total.
 
-A frame that is cut short by ``rst_n``, ``pwr_pix_rst_n`` or a power-down
-raises no stream error, so it stays counted as accepted and is not counted as
-dropped. After a bank reset in mid-frame, a drop of a frame accepted before
-the reset still counts, so DROPPED can run ahead of ACCEPTED.
+The counts are exact while no two events of one kind fall in consecutive clk
+cycles. Only a stream that breaks the frame rules does that, with frame starts
+in consecutive cycles, or with a LINE_LENGTH error followed in the next cycle
+by a frame start that carries ``pix_in_eol``. The pulses then overlap, and a
+run of k such events is high at k+1 consecutive clk edges. It counts
+(k+2)/2, rounded down, if the first of those edges is an axi_clk edge, and
+(k+1)/2, rounded down, otherwise.
+
+An event is taken only where its pulse is high at an axi_clk edge at which the
+clamps are open and the bank is out of reset, and is lost otherwise. The
+clamps close for the bank in every clk cycle in which ``pwr_iso_en`` is high,
+and from the fourth clk edge after ``rst_n`` is asserted. A pixel reset clears
+the pulses from the fourth clk edge after ``pwr_pix_rst_n`` is first sampled
+low. A frame accepted within three clk edges of such a point can therefore go
+uncounted, in part depending on the phase of axi_clk. A frame that a reset or
+a power-down cuts short raises no stream error, so DROPPED does not move for
+it. The first event that the bank takes after ``axi_rst_n`` rises is one taken
+at the fifth axi_clk edge after the release (the sixth if the release meets
+the synchronizer's sampling window). A drop of a frame accepted before a bank
+reset still counts, so DROPPED can run ahead of ACCEPTED.
 
 4 Power control
 ===============
@@ -312,7 +338,8 @@ The power controller drives ``pwr_iso_en`` and ``pwr_pix_rst_n`` and watches
   within 3 cycles after the frame's last pixel was on ``pix_out``. It reads 0
   while the clamps are closed.
 - ``pwr_iso_en`` may rise only while ``pwr_pix_busy`` is low and no frame start
-  is due. It closes the clamps in the same cycle, so ``pix_out_*`` and
+  is due. A frame start counts as due from the clk edge that samples it until
+  ``pwr_pix_busy`` is high. It closes the clamps in the same cycle, so ``pix_out_*`` and
   ``pwr_pix_busy`` are 0 from the next edge.
 - When ``pwr_iso_en`` falls, the block resets the pixel domain itself and opens
   the clamps about 12 cycles later, or about 5 cycles after ``pwr_pix_rst_n``
@@ -330,7 +357,7 @@ in the *Binned demosaic specification*, section 6.5.
 ====================
 
 Where two requests meet on one address or resource, the outcome is as listed
-below. E denotes the clk edge that samples an accepted ``pix_in_sof``.
+below. E and F are defined in section 3.5.
 
 ==================================================  ================================================================
 Case                                                Outcome
@@ -362,23 +389,14 @@ Partial write (WSTRB)                               Only the strobed bytes chang
 STATUS write-1-to-clear and a new event at the      The new event wins and the bit stays set.
 same edge
 STATUS read at the edge of a write-1-to-clear       The read returns the bits before the clear.
-``pix_in_sof`` with ENABLE 0 during a frame         Ignored without an error, and the frame completes.
+``pix_in_sof`` with ENABLE 0 during a frame         Taken as an ordinary pixel of the frame (section 2.1).
 ``pix_in_sof`` during a frame with illegal          SOF_EARLY and CONFIG are set, and the open frame is dropped.
-committed geometry                                  DROPPED adds 1, ACCEPTED does not move.
+committed geometry                                  DROPPED moves and ACCEPTED does not.
 ``pix_in_sof`` with illegal committed geometry      CONFIG is set. Neither count moves.
 outside a frame
 ``pix_in_sof`` during a frame with legal geometry   The open frame is dropped and the new one accepted in one
-(SOF_EARLY)                                         cycle. ACCEPTED adds 1 at F + 1, and DROPPED adds 1 at F + 1
-                                                    or at the axi_clk edge after it.
-``pix_in_sof`` with ``pix_in_eol``, accepted        The frame is accepted and never opens (LINE_LENGTH).
-                                                    ACCEPTED and DROPPED add 1 each, and DROPPED adds 2 if a frame
-                                                    was open.
-FRAMES read at the edge at which a count moves      The read returns the count before it moved.
-``rst_n``, ``pwr_pix_rst_n`` or a power-down in     FRAMES keeps its value. The cut frame is not counted as
-mid-frame                                           dropped.
-``axi_rst_n`` in mid-frame                          FRAMES reads 0 once the bank leaves reset, and counts the
-                                                    events taken from the edge at which it leaves reset on.
-                                                    The frame goes on.
+(SOF_EARLY)                                         cycle. ACCEPTED moves at the axi_clk edge after F, and
+                                                    DROPPED at that edge or at the next one.
 Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high.
 frame
 ``axi_rst_n`` during an AXI transfer                The transfer is lost without a response and must be issued
@@ -386,8 +404,7 @@ frame
 AXI request in the first cycle after ``axi_rst_n``  The bank leaves reset four axi_clk edges after the release
 rises                                               (five if the release meets the synchronizer's sampling
                                                     window). The request waits for its READY and is then taken as
-                                                    usual. FRAMES then reads 0 plus the events since the bank
-                                                    left reset.
+                                                    usual.
 Pixels in the first cycles after ``pwr_pix_rst_n``  Pixels sampled before the pixel domain leaves reset, three clk
 rises                                               edges after the release, are ignored without an error. Later
                                                     pixels of an interrupted frame set STRAY.

@@ -87,6 +87,11 @@ check reported the 16 pixel chains at 508 and 509 flops against the limit of
 500 (section 8). The change and its reason are given in run record r06,
 *Seventeenth pixel scan chain and clock-tree stitching*.
 
+Release 1.1 changes ``register_bank`` by a patch that the build applies to a
+copy of the frozen RTL, which stays unchanged (section 1.5). The reason is a
+new function, the FRAMES register, and the change, its layout ECO and its
+sign-off are given in run record r08, *Frame counters as a functional ECO*.
+
 1.5 Releases
 ------------
 
@@ -418,7 +423,7 @@ module name, ports and timing.
 -----------------
 
 The controller accepts a ``pix_in_sof`` when ENABLE is 1 and the committed
-geometry is legal at that clk edge. ENABLE is sampled directly at every
+geometry is legal in the clk cycle after that edge. ENABLE is sampled directly at every
 ``pix_in_sof``, without a commit, so a reset of the register bank alone stops
 the pipe after the current frame. A frame start while ENABLE is 0 is ignored,
 and the frame in progress, flush included, still completes.
@@ -455,7 +460,8 @@ set rather than unknown values before the first frame. Because the shadow
 loads from the committed set alone, a frame after a pixel reset or a power-up
 runs with the last committed configuration and never with registers that were
 written but not committed. Frame acceptance
-uses the committed geometry in the cycle of ``pix_in_sof``, and the shadow's
+uses the committed geometry in the clk cycle after the edge that samples
+``pix_in_sof``, and the shadow's
 outputs are valid from the cycle after ``frame_start``.
 
 The committed set and the shadow share the layout of the bus
@@ -480,39 +486,21 @@ Bits                Field                Packing
 ------------------
 
 The FRAMES register holds two 16-bit counters in ``u_registers``, on axi_clk
-and reset by ``axi_rst_n`` alone. At every axi_clk edge the bank registers
-the frame-start event and the number of the events SOF_EARLY, LINE_LENGTH and
+and reset by ``axi_rst_n`` alone. At every axi_clk edge the bank registers the
+frame-start event and the number of the events SOF_EARLY, LINE_LENGTH and
 LINE_PERIOD that are high, and at the next edge ACCEPTED adds the first and
 DROPPED the second. The events come from clk flops through the clamps one clk
 cycle before the edge, with the isolation enable among them, so they end at a
 flop as the STATUS bits do, and the 16-bit sums get a whole axi_clk cycle.
-Both wrap from 0xFFFF to 0. The counters are built from the event signals that
-already cross the seam for STATUS and PENDING, behind the same clamps, so the
-pixel domain, the seam and the clamps are those of release 1.0.
 
-Only an accepted frame can be dropped, and each drop raises exactly one of
-those three errors in the cycle in which the frame is dropped. SOF_EARLY drops
-an open frame for a new frame start, LINE_LENGTH a frame with a bad line or
-one whose first pixel carries ``pix_in_eol`` (accepted, it never opens), and
-LINE_PERIOD a frame whose line starts early or late. The faults behind them
-exclude each other in one cycle, with one exception: a frame start with
-``pix_in_eol`` during an open frame raises SOF_EARLY for the open frame and
-LINE_LENGTH for the new one, and DROPPED then adds 2. STRAY and CONFIG never
-drop a frame and are not counted.
-
-Two events of one kind in consecutive clk cycles overlap at the seam, because
-each is stretched to two cycles. A run of k such events is then high for k+1
-clk cycles and is seen at (k+1)/2 axi_clk edges, rounded up or down with the
-phase of axi_clk. This needs frame starts on consecutive pixels, a stream
-that breaks the frame rules, and no legal stream or single error reaches it.
-The stretch is part of ``u_pixel`` and stays as in release 1.0, so the
-interface gives the counts as exact only for frame starts at least two clk
-cycles apart.
-
-A pixel-domain reset, ``rst_n`` or a power-down in mid-frame ends the frame
-without a stream error, so the frame is counted as accepted and not as
-dropped. Events that occur while the clamps are closed are lost, as for
-STATUS, and none occurs while ``axi_rst_n`` holds the counters at 0.
+The counters read the event signals that already cross the seam for STATUS and
+PENDING, behind the same clamp enable, so the pixel domain, the seam and the
+clamps of release 1.0 stay as they are. Each drop raises exactly one of the
+three errors, by the priority given in the *Binned demosaic interface*,
+section 2.2, so the sum counts frames. The stretch of every event to two clk
+cycles belongs to ``u_pixel`` and is kept, which is why two events of one kind
+in consecutive clk cycles can count once. The counting rules at the ports are
+given in the *Binned demosaic interface*, section 3.5.
 
 4 Clocks and modes
 ==================
