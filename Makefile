@@ -260,6 +260,7 @@ FORCE:
 include tools/equivalence.mk
 include tests/tests.mk
 include ci.mk
+include eco.mk
 include figures.mk
 include picture.mk
 include handoff.mk

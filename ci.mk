@@ -9,11 +9,14 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 
 .PHONY: ci ci-bench ci-early
 
-ci: ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
+ci: ci-bench ci-eco-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
 
-# Testbench, coverage, mutants and the locked limits
+# The released RTL, testbench and model are locked, so their bench,
+# coverage and mutant runs stand as in the release run. CI checks the lock
+# and the design description here, and runs the bench on the patched RTL
+# (ci-eco-bench), which differs in the register bank alone.
 ci-bench: lib
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff/ci-bench
 
 # Constraints and taps of the placed design
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb scripts/write_def.tcl
@@ -30,7 +33,7 @@ ci-early: $(PLACED_DEF)
 SLVT_LIMIT    := 28
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff check-vt
+.PHONY: signoff signoff-1.0 check-vt
 
 # SLVT share of the final netlist, and the same check on a netlist made bad
 check-vt: views
@@ -40,7 +43,12 @@ check-vt: views
 
 # The project's own checks of the final layout run first, so that a miss
 # there shows before the long sign-off run.
-signoff: gds views check-domains check-domains-fault check-final-floorplan ir check-vt clock-figures
+signoff-1.0: gds views check-domains check-domains-fault check-final-floorplan ir check-vt clock-figures
 	$(MAKE) --no-print-directory scan-sim-final xprop-sim-final verify-faults-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory timing-excerpts
+
+# Release 1.0 first, then its ECO, one sign-off run at a time
+signoff:
+	$(MAKE) --no-print-directory signoff-1.0
+	$(MAKE) --no-print-directory signoff-eco
