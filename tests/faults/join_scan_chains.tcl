@@ -9,16 +9,20 @@
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-proc next_scan_input {net} {
+# Routed chains also pass hold buffers and inverters between flops
+proc next_scan_input {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
             return $iterm
         }
     }
+    if {$depth >= 8} {
+        return NULL
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            set found [next_scan_input [[$inst findITerm Y] getNet]]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set found [next_scan_input [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
             if {$found ne "NULL"} {
                 return $found
             }
