@@ -117,7 +117,7 @@ handoff-sdc:
 HANDOFF_FAULTS := $(HANDOFF)-faults
 
 ARC_FAULT   := $(HANDOFF_FAULTS)/arc
-CLOCK_FAULT := $(HANDOFF_FAULTS)/clock
+HANDOFF_CLOCK_FAULT := $(HANDOFF_FAULTS)/clock
 PORT_FAULT  := $(HANDOFF_FAULTS)/port
 
 # A scalar output on clk, whose model arc the budget check must catch
@@ -151,12 +151,12 @@ handoff-faults:
 	grep "TT: $(FAULT_ARC_PIN) clock to output, late on clk is" $(ARC_FAULT)/budgets.out
 	! grep " ps in the model" $(ARC_FAULT)/budgets.out | grep -v "TT: $(FAULT_ARC_PIN) "
 
-	mkdir -p $(CLOCK_FAULT)/work
-	python3 tests/faults/shorten_clock.py $(HANDOFF)/sdc/func.sdc $(CLOCK_FAULT)/func.sdc --clock clk --shorten 20
-	@$(call check_sdc,func,SS,$(CLOCK_FAULT),$(CLOCK_FAULT)/func.sdc)
-	! python3 flow/handoff/compare_sdc.py $(CLOCK_FAULT) $(HANDOFF)/reports/timing/summary.txt \
-	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(CLOCK_FAULT)/sdc.out
-	grep "func at SS (.*): worst setup slack is" $(CLOCK_FAULT)/sdc.out
+	mkdir -p $(HANDOFF_CLOCK_FAULT)/work
+	python3 tests/faults/shorten_clock.py $(HANDOFF)/sdc/func.sdc $(HANDOFF_CLOCK_FAULT)/func.sdc --clock clk --shorten 20
+	@$(call check_sdc,func,SS,$(HANDOFF_CLOCK_FAULT),$(HANDOFF_CLOCK_FAULT)/func.sdc)
+	! python3 flow/handoff/compare_sdc.py $(HANDOFF_CLOCK_FAULT) $(HANDOFF)/reports/timing/summary.txt \
+	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(HANDOFF_CLOCK_FAULT)/sdc.out
+	grep "func at SS (.*): worst setup slack is" $(HANDOFF_CLOCK_FAULT)/sdc.out
 
 	mkdir -p $(PORT_FAULT)/work
 	python3 tests/faults/rename_port.py $(HANDOFF)/sdc/func.sdc $(PORT_FAULT)/func.sdc --command set_load --suffix _renamed
