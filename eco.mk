@@ -59,7 +59,8 @@ eco-synth: $(ECO_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The patch changes the read data registers' cones and adds the counters.
-# Every other register must keep its function, which the script checks.
+# Every other register must keep its function, which the script checks, and
+# only the scan outputs, which the layout stitched, may differ.
 ECO_EDITS   := $(ECO)/edits.tsv
 ECO_CHANGED := u_registers.axi_rdata*
 KIT         := $(FLOW_HOME)/platforms/asap7
@@ -69,9 +70,11 @@ KIT_LOGIC   := $(addprefix $(KIT)/lib/NLDM/,asap7sc7p5t_AO_LVT_SS_nldm_211120.li
                    asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
                    asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz)
 
-$(ECO_EDITS): $(NETLIST) $(ECO_NETLIST) flow/eco/cone_patch.py
+# The released side is the routed netlist, whose gates are the database's.
+$(ECO_EDITS): $(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) flow/eco/cone_patch.py
 	python3 flow/eco/cone_patch.py $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --liberty ,$(KIT_LOGIC)) \
-	    --released $(NETLIST) --patched $(ECO_NETLIST) --changed '$(ECO_CHANGED)' --edits $@
+	    --released $(FLOW_RESULTS)/6_final.v --released-def $(FLOW_RESULTS)/6_final.def \
+	    --patched $(ECO_NETLIST) --changed '$(ECO_CHANGED)' --inserted 'scan_out*' --edits $@
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -111,6 +114,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(FLOW) FLOW_VARIANT=eco do-gds > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_FINAL)
+	cp $< $@
 
 eco-views: eco
 	@mkdir -p $(ECO_FINAL)

@@ -7,9 +7,12 @@
 
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(HANDOFF)-work
-HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS     ?= $(FINAL_GDS)
-HANDOFF_IR      ?= $(BUILD)/ir
+# The views are those of release 1.1, the ECO layout. Release 1.0's come
+# from HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_GDS)
+# HANDOFF_IR=$(BUILD)/ir.
+HANDOFF_DB      ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS     ?= $(ECO_FINAL)/$(TOP).gds
+HANDOFF_IR      ?= $(ECO)/ir
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func iso shift
 

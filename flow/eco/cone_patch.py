@@ -11,7 +11,9 @@ structure of their cones down to registers (by name), ports and constants,
 looking through buffers and ignoring drive strength and threshold flavour. An
 equal structure is an equal function. A net whose cone reads at most eleven
 registers, ports and seam nets is also matched by its whole truth table, which
-is exact too. The one inexact match is the seam: the pixel domain's outputs are matched
+is exact too. The released side is the routed netlist, whose names are those of
+the database, and whose pixel domain is the DEF's group. The one inexact
+match is the seam: the pixel domain's outputs are matched
 by function, from a bit-parallel random simulation with equal register and
 port values in both netlists, and each must match exactly one released
 output. The cones of new registers and of the registers named as changed are
@@ -30,10 +32,10 @@ from collections import defaultdict
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 
-CELL_FAMILY = re.compile(r"^(.*?)x\d+(?:p\d+)?f?_ASAP7_75t_(?:L|R|SL)$")
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
-PIN = re.compile(r"^\s*\.(\w+)\((.*?)\),?\s*$")
-PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);$")
+CELL_FAMILY = re.compile(r"^(.*?)x\d*(?:p\d+)?f?_ASAP7_75t_(?:L|R|SL)$")
+BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
+INSTANCE = re.compile(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(((?:[^()])*)\)")
 REGISTER_FAMILIES = ("DFF", "SDF", "ICG", "fakeram", "DHL", "DLL")
 
 
@@ -163,7 +165,9 @@ def read_functions(liberty_files):
 # ----------------------------------------------------------------------------
 
 class Netlist:
-    def __init__(self, path, directions):
+    """A flat netlist, either as synthesis writes it or as the layout does."""
+
+    def __init__(self, path, directions, pixel_cells=None):
         self.cells = {}
         self.pins = {}
         self.ins = {}
@@ -172,31 +176,34 @@ class Netlist:
         self.outputs = set()
         self.driver = {}
         self.loads = defaultdict(list)
-        current = None
+        self.pixel_cells = pixel_cells
         with open(path) as netlist:
-            for line in netlist:
-                port = PORT.match(line)
-                if port:
-                    self._add_port(port)
-                    continue
-                instance = INSTANCE.match(line)
-                if instance and instance.group(1) != "module":
-                    current = unescape(instance.group(2))
-                    self.cells[current] = instance.group(1)
-                    self.pins[current] = {}
-                    continue
-                pin = PIN.match(line)
-                if pin and current:
-                    text = pin.group(2).strip()
-                    if text.startswith("{"):
-                        bits = [bit.strip() for bit in text.strip("{}").split(",")]
-                        for index, bit in enumerate(reversed(bits)):
-                            self.pins[current][f"{pin.group(1)}[{index}]"] = self._net(bit)
-                    else:
-                        self.pins[current][pin.group(1)] = self._net(text)
-                    continue
-                if line.strip() == ");":
-                    current = None
+            text = netlist.read()
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] in ("input", "output", "inout"):
+                self._add_port(words)
+                continue
+            if words[0] in ("wire", "assign"):
+                continue
+            instance = INSTANCE.match(statement.strip())
+            if not instance:
+                sys.exit(f"cone_patch: cannot read {statement.strip()[:80]!r}")
+            cell, name, connections = instance.groups()
+            name = unescape(name)
+            self.cells[name] = cell
+            self.pins[name] = {}
+            for pin in PIN.finditer(connections):
+                value = pin.group(2).strip()
+                if value.startswith("{"):
+                    bits = [bit.strip() for bit in value.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        self.pins[name][f"{pin.group(1)}[{index}]"] = self._net(bit)
+                else:
+                    self.pins[name][pin.group(1)] = self._net(value)
         for name, cell in self.cells.items():
             self.ins[name] = []
             self.outs[name] = []
@@ -213,10 +220,16 @@ class Netlist:
                     if net is not None:
                         self.loads[net].append((name, pin))
 
-    def _add_port(self, match):
-        kind, high, low, name = match.groups()
-        names = [name] if high is None else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
-        (self.inputs if kind == "input" else self.outputs).update(names)
+    def _add_port(self, words):
+        bus = re.match(r"\[(\d+):(\d+)\]", words[1]) if len(words) > 2 else None
+        for name in (words[2:] if bus else words[1:]):
+            name = name.strip(",")
+            if bus:
+                high, low = int(bus.group(1)), int(bus.group(2))
+                (self.inputs if words[0] == "input" else self.outputs).update(
+                    f"{name}[{i}]" for i in range(min(low, high), max(low, high) + 1))
+            else:
+                (self.inputs if words[0] == "input" else self.outputs).add(name)
 
     @staticmethod
     def _net(text):
@@ -227,7 +240,34 @@ class Netlist:
         return unescape(text)
 
     def pixel(self, name):
+        if self.pixel_cells is not None:
+            return name in self.pixel_cells
         return name.startswith("u_pixel.")
+
+
+def read_groups(def_path, group):
+    """Members of one group of a DEF, by unescaped instance name."""
+    members = set()
+    inside = False
+    with open(def_path) as design:
+        for line in design:
+            if line.startswith("GROUPS"):
+                inside = True
+                continue
+            if line.startswith("END GROUPS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                current = words[1]
+                words = words[2:]
+            for word in words:
+                if word in ("+", ";") or word.startswith("REGION"):
+                    break
+                if current == group:
+                    members.add(word.replace("\\", ""))
+    return members
 
 
 def signatures(netlist, functions):
@@ -394,7 +434,7 @@ class Keys:
                         if pending:
                             stack.extend(pending)
                             continue
-                        if cell == "BUF":
+                        if cell in BUFFERS:
                             keys[net] = keys[inputs[0][1]]
                         else:
                             keys[net] = self.intern(("gate", cell, pin, tuple((p, keys.get(n)) for p, n in inputs)))
@@ -411,8 +451,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--released", required=True)
+    parser.add_argument("--released-def", required=True,
+                        help="the released layout's DEF, for the pixel domain's group")
     parser.add_argument("--patched", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--inserted", action="append", default=[],
+                        help="outputs that the layout rewired, such as scan outputs, as glob patterns")
     parser.add_argument("--changed", action="append", default=[],
                         help="registers that the patch changes, as glob patterns")
     parser.add_argument("--edits", required=True)
@@ -420,7 +464,7 @@ def main():
 
     directions = read_directions(args.lef)
     functions = read_functions(args.liberty)
-    old = Netlist(args.released, directions)
+    old = Netlist(args.released, directions, read_groups(args.released_def, "PD_PIX"))
     new = Netlist(args.patched, directions)
     old_values = signatures(old, functions)
     new_values = signatures(new, functions)
@@ -435,7 +479,7 @@ def main():
     # Released always-on nets by structure, unbuffered drivers first
     def rank(net):
         name, _ = old.driver[net]
-        return (family(old.cells[name]) == "BUF", net)
+        return (family(old.cells[name]) in BUFFERS, net)
 
     released = {}
     for net in sorted(old.driver, key=rank):
@@ -444,17 +488,18 @@ def main():
             released.setdefault(old_keys[net], net)
 
     # Pixel-domain outputs by function, one to one
-    seam = {}
+    # Pixel outputs that no copied cone reads, such as the scan outputs that
+    # the layout restitched, need no match.
     old_seam = defaultdict(list)
     for net in old.driver:
         if crossing(old, net):
             old_seam[old_values[net]].append(net)
+    seam = {}
     for net in new.driver:
         if crossing(new, net):
             matches = old_seam.get(new_values[net], [])
-            if len(matches) != 1:
-                sys.exit(f"cone_patch: pixel output {net} matches {len(matches)} released outputs")
-            seam[net] = matches[0]
+            if len(matches) == 1:
+                seam[net] = matches[0]
 
     # Released always-on nets with a small support, by truth table
     old_seam_nets = {net for nets in old_seam.values() for net in nets}
@@ -488,7 +533,8 @@ def main():
             changed[name] = [pin for pin in new.ins[name] if new.pins[name][pin] is not None
                              and new_keys.get(new.pins[name][pin]) != old_keys.get(old.pins[name].get(pin))]
     dropped = sorted(name for name, cell in old.cells.items() if is_register(cell) and name not in new.cells)
-    outputs = sorted(port for port in new.outputs if new_values.get(port) != old_values.get(port))
+    outputs = sorted(port for port in new.outputs if new_values.get(port) != old_values.get(port)
+                     and not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.inserted))
     if dropped or outputs:
         sys.exit(f"cone_patch: removed registers {dropped[:5]} or changed outputs {outputs[:5]} "
                  "need edits that this script does not make")
@@ -513,6 +559,8 @@ def main():
             return f"new:{nets.setdefault(net, f'{args.prefix}_net_{len(nets)}')}"
         if new.pixel(name):
             match = seam.get(net)
+            if match is None:
+                sys.exit(f"cone_patch: pixel output {net} has no single match among the released outputs")
         else:
             match = released.get(new_keys[net])
             if match is None:

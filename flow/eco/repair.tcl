@@ -52,9 +52,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair may size and buffer the held-free logic only. It moves no cell,
+# Slew, capacitance and timing are repaired on the changed logic only. It moves no cell,
 # rebuilds no cone and places nothing again, so the released placement
 # stands.
+repair_design
+
 if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
     repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -skip_cell_moves -skip_placing_again -skip_remap -skip_buffer_removal -skip_pin_swap
