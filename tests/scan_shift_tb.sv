@@ -17,19 +17,9 @@ module scan_shift_tb;
     // Expected lengths
     // ------------------------------------------------------------------------
 
-    // The pixel chains come first, then the register chains and the
-    // always-on clk chains, each group cut into near-equal parts.
-    function automatic int part_length(int total, int parts, int part);
-        return (part + 1) * total / parts - part * total / parts;
-    endfunction
-
+    // Each chain is as long as the netlist's trace from its scan input
     function automatic int expected_length(int chain);
-        if (chain < PIXEL_CHAINS)
-            return part_length(PIXEL_FLOPS, PIXEL_CHAINS, chain);
-        else if (chain < PIXEL_CHAINS + REGISTER_CHAINS)
-            return part_length(REGISTER_FLOPS, REGISTER_CHAINS, chain - PIXEL_CHAINS);
-        else
-            return part_length(CORE_FLOPS, CORE_CHAINS, chain - PIXEL_CHAINS - REGISTER_CHAINS);
+        return CHAIN_LENGTH[chain];
     endfunction
 
     // ------------------------------------------------------------------------
