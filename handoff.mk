@@ -50,8 +50,8 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_session,corner_$(corner),flow/handoff/corner.tcl,HANDOFF_CORNER=$(corner));)
-	@$(foreach mode,$(HANDOFF_MODES),\
-	    $(call handoff_session,sdc_$(mode),flow/handoff/sdc.tcl,HANDOFF_MODE=$(mode));)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_session,sdc_$(mode)_$(corner),flow/handoff/sdc.tcl,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner));))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_session,timing_$(mode)_$(corner),flow/handoff/timing.tcl,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner));))
 	python3 flow/handoff/timing_summary.py $(HANDOFF)/reports/timing
@@ -92,11 +92,9 @@ handoff-check: handoff-sdc
 # Stand-alone SDC files
 # ----------------------------------------------------------------------------
 
-# Each mode's SDC is read alone with the netlist and SPEF of each corner and
-# compared with the summary of the views, which holds slack to 0.1 ps. The
-# SDC keeps one reference register for all three corners, where the mode's
-# own constraints pick one per corner, and that moves slack by up to 0.2 ps.
-# In ps.
+# Each mode's SDC of each corner is read alone with that corner's netlist
+# and SPEF and compared with the summary of the views, which holds slack to
+# 0.1 ps. In ps.
 SDC_TOLERANCE := 0.5
 
 SDC_CHECK_DIR ?= $(HANDOFF)-sdc
@@ -155,14 +153,14 @@ handoff-faults:
 	! grep " ps in the model" $(ARC_FAULT)/budgets.out | grep -v "TT: $(FAULT_ARC_PIN) "
 
 	mkdir -p $(HANDOFF_CLOCK_FAULT)/work
-	python3 tests/faults/shorten_clock.py $(HANDOFF)/sdc/func.sdc $(HANDOFF_CLOCK_FAULT)/func.sdc --clock clk --shorten 20
+	python3 tests/faults/shorten_clock.py $(HANDOFF)/sdc/func_SS.sdc $(HANDOFF_CLOCK_FAULT)/func.sdc --clock clk --shorten 20
 	@$(call check_sdc,func,SS,$(HANDOFF_CLOCK_FAULT),$(HANDOFF_CLOCK_FAULT)/func.sdc)
 	! python3 flow/handoff/compare_sdc.py $(HANDOFF_CLOCK_FAULT) $(HANDOFF)/reports/timing/summary.txt \
 	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(HANDOFF_CLOCK_FAULT)/sdc.out
 	grep "func at SS (.*): worst setup slack is" $(HANDOFF_CLOCK_FAULT)/sdc.out
 
 	mkdir -p $(PORT_FAULT)/work
-	python3 tests/faults/rename_port.py $(HANDOFF)/sdc/func.sdc $(PORT_FAULT)/func.sdc --command set_load --suffix _renamed
+	python3 tests/faults/rename_port.py $(HANDOFF)/sdc/func_SS.sdc $(PORT_FAULT)/func.sdc --command set_load --suffix _renamed
 	@$(call check_sdc,func,SS,$(PORT_FAULT),$(PORT_FAULT)/func.sdc)
 	! python3 flow/handoff/compare_sdc.py $(PORT_FAULT) $(HANDOFF)/reports/timing/summary.txt \
 	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(PORT_FAULT)/sdc.out

@@ -18,7 +18,7 @@ set top    $::env(DESIGN_NAME)
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     set sdc $::env(CHECK_SDC)
 } else {
-    set sdc $::env(HANDOFF_DIR)/sdc/$mode.sdc
+    set sdc $::env(HANDOFF_DIR)/sdc/${mode}_$::env(HANDOFF_CORNER).sdc
 }
 
 read_corner $corner
