@@ -15,14 +15,16 @@ reset logic are on the always-on supply VDD, in a strip along the east edge.
 The function, the ports and the registers are specified in the *Binned
 demosaic specification* and the *Binned demosaic interface*.
 
-Figures measured on a layout are quoted with the run that produced them. Run
-r06 is the last whole sign-off, and the hand-off is built from its layout.
+Figures measured on a layout are quoted with the run that produced them.
+Release 1.0 was signed off in run r06 and rebuilt in run r07. Release 1.1 is
+an ECO on that layout (run r08), and the hand-off is built from the ECO
+layout. Section 1.3 lists what changed.
 
 1.2 Hand-off files
 ------------------
 
 ``make handoff`` writes the files below under ``build/handoff``, from the
-final layout.
+layout of release 1.1.
 
 =======================================  =====================================================
 File                                     Contents
@@ -39,8 +41,8 @@ File                                     Contents
 ``_tt.lib``, ``_ff.lib``
 ``spef/binned_demosaic_ss.spef``,        Parasitics of the routed design at SS, TT and FF
 ``_tt.spef``, ``_ff.spef``
-``sdc/func.sdc``, ``iso.sdc``,           Constraints of each mode, each file self-contained
-``shift.sdc``
+``sdc/func_SS.sdc`` and the other         Constraints of each mode at each corner, each file
+modes and corners                        self-contained
 ``reports/timing/``                      Slack summary of each mode and corner, worst paths
 ``reports/ir/``                          Static drop of each rail, worst instances, drop map
 ``MANIFEST.txt``                         Every file with its sha256, the commit and the run
@@ -62,14 +64,45 @@ wire capacitance at every corner.
 session with the hand-off netlist and compares their pins and the port
 budgets. It fails on any difference.
 
-``make handoff-sdc`` reads the stand-alone SDC of each mode back with the
-hand-off netlist and the SPEF of every corner. It fails on a query that finds
+``make handoff-sdc`` reads the stand-alone SDC of each mode and corner back
+with the hand-off netlist and the SPEF of that corner. Each corner has its own
+file because the port budgets count from the register clocked nearest the
+mean arrival, which differs between corners. It fails on a query that finds
 nothing, or on a worst slack more than 0.5 ps off the timing summary of the
 hand-off, and ``make handoff-check`` runs it first. ``make handoff-faults``
 gives these checks and the supply check of ``make handoff`` a broken input
 each (a pin moved off its edge, a swapped supply, a shifted model arc, a
 shortened clock and a renamed port), and fails unless every check rejects its
 input for the expected reason.
+
+1.3 Release 1.1
+---------------
+
+Release 1.1 adds one register and changes no port, pin, supply or mode. The
+differences from release 1.0 are listed below.
+
+==========================  ================================================================
+Item                        Release 1.1
+==========================  ================================================================
+FRAMES, 0x01C               Read-only. ACCEPTED (15:0) counts accepted frame starts, DROPPED
+                            (31:16) the accepted frames dropped by a stream error. Reset by
+                            ``axi_rst_n`` alone, *Binned demosaic interface*, section 3.5
+INFO.VERSION                0x0002 (INFO reads 0x00020A04). Release 1.0 reads 0x0001, and 0
+                            at 0x01C
+Logic                       35 flops and 452 gates added in the always-on strip, 311 gates
+                            of the old read data path removed (run r08)
+Layout                      No released cell moved or resized, ports, pins, outline, grid
+                            and clock tree as in 1.0 apart from the 35 new clock sinks.
+                            1,750 nets rerouted
+Scan                        Register chains 17 to 19 hold 419, 437 and 438 flops (were 419,
+                            420 and 420)
+Worst setup, func SS        +20.4 ps (was +29.0), from ``pwr_iso_en`` to the new drop count
+Hold, clocks                Hold unchanged (+6.9 ps at FF), clock arrivals within 0.7 ps
+Static drop, estimates      ``make ir`` on the ECO layout: VDD 0.63% (was 0.61%), VDD_PIX
+                            1.49% (1.49%), VSS 1.27% (1.21%)
+==========================  ================================================================
+
+Software should read INFO.VERSION before it uses FRAMES.
 
 2 Physical view
 ===============
