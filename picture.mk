@@ -3,7 +3,7 @@
 # Layout picture with cells coloured by unit
 # ----------------------------------------------------------------------------
 
-PICTURE_DB    ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_DB    ?= $(ECO_RESULTS)/6_final.odb
 PICTURE_DIR   ?= $(BUILD)/picture
 PICTURE       ?= doc/layout.png
 PICTURE_BOXES := $(PICTURE_DIR)/unit_boxes.txt

@@ -18,7 +18,8 @@ units = [
     ("shadow",      "Configuration shadow", 0x8a4fc8),
     ("pixel",       "Other pixel logic",    0x14b8c8),
     ("always_on",   "Always-on logic",      0xd4b000),
-    ("buffer",      "Clock and repair buffers", 0xa0a0a0),
+    ("eco",         "Release 1.1 ECO cells", 0x101010),
+    ("buffer",      "Added buffers", 0xa0a0a0),
 ]
 unit_names = [unit for unit, _, _ in units]
 
@@ -162,7 +163,8 @@ add_box("die", die_x0, die_y0, die_x1, die_y1)
 die_width = die_x1 - die_x0
 text_size = 0.018 * die_width
 legend = [(unit, title) for unit, title, _ in units[:7]] + [
-    ("macro", "Line-buffer SRAM"), units[7][:2], ("strip", "Always-on strip"), ("seam", "Seam")]
+    ("macro", "Line-buffer SRAM")] + [unit[:2] for unit in units[7:]] + [
+    ("strip", "Always-on strip"), ("seam", "Seam")]
 columns = 3
 for index, (name, title) in enumerate(legend):
     x = die_x0 + (index % columns) * die_width / columns

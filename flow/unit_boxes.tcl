@@ -45,6 +45,9 @@ set pixel_units {
 }
 
 proc named_unit {name} {
+    if {[regexp {^\\?(eco_|u_registers\.frame)} $name]} {
+        return eco
+    }
     if {[regexp {^\\?u_pixel\.u_([a-z]+(?:_[a-z]+)?)[.\[]} $name -> unit]} {
         if {[dict exists $::pixel_units $unit]} {
             return [dict get $::pixel_units $unit]
@@ -64,7 +67,7 @@ proc named_unit {name} {
 }
 
 proc is_added {name} {
-    return [expr {![regexp {^\\?(u_|_[0-9]+_$)} $name]}]
+    return [expr {![regexp {^\\?(u_|_[0-9]+_$|eco_)} $name]}]
 }
 
 proc is_buffer {master} {
