@@ -402,7 +402,9 @@ keeps the findings and the trial layout's one.
      - The interface states when an event is taken and lost, and that a
        frame start counts as due for ``pwr_iso_en`` until
        ``pwr_pix_busy`` is high.
-     - ``+test=frames``, ``+test=power``
+     - ``+test=frames`` (events inside the windows are lost, counts
+       hold through a power-down). The boundary edges themselves are not
+       tested.
    * - V5
      - A COMMIT two clk cycles before E read as missing the frame in one
        sentence and as taken in another.
@@ -428,7 +430,9 @@ keeps the findings and the trial layout's one.
      - Medium
      - The edges are given from the reset synchronizer (fifth axi_clk edge
        after the release, fourth clk edge after ``pwr_pix_rst_n``).
-     - ``+test=frames``
+     - ``+test=frames`` for ``axi_rst_n`` (an event taken at the fourth
+       edge is lost, at the fifth it counts). The sixth-edge case and the
+       pixel reset's edges are not tested.
    * - V9
      - The end of the flush, up to which ``pix_in_sof`` raises SOF_EARLY, was
        not given at clk precision.
