@@ -7,9 +7,24 @@ SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PLACED_DEF     := $(BUILD)/place/$(TOP).def
 
-.PHONY: ci ci-bench ci-early
+.PHONY: ci ci-bench ci-early ci-1.0
 
-ci: ci-bench ci-eco-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
+# The bench of the patched RTL (about as long as all the rest) runs beside
+# the flow checks of release 1.0. Its inputs are made first, and it is
+# started as the sign-off command alone, not as a second make, so that the
+# two never write the same stamp. Its log is shown when both have ended.
+CI_ECO_BENCH_LOG := $(BUILD)/ci-eco-bench.log
+
+ci: lib eco-source
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci-eco-bench > $(CI_ECO_BENCH_LOG) 2>&1 & bench=$$!; \
+	flow=0; $(MAKE) --no-print-directory ci-1.0 || flow=$$?; \
+	rc=0; wait $$bench || rc=$$?; \
+	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
+	test $$flow -eq 0 && test $$rc -eq 0
+
+ci-1.0: ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
 
 # The released RTL, testbench and model are locked, so their bench,
 # coverage and mutant runs stand as in the release run. CI checks the lock

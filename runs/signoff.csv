@@ -14,3 +14,18 @@ binned_demosaic,setup_slack_ns,0.029025
 binned_demosaic,synth_cells,47780
 binned_demosaic,timed_endpoints,67478
 binned_demosaic,wire_length_um,360055
+binned_demosaic_eco,bench_latency_extra_cycles,31
+binned_demosaic_eco,bench_pixels_per_cycle,1
+binned_demosaic_eco,cell_area_um2,8190.69
+binned_demosaic_eco,core_area_um2,77579.3
+binned_demosaic_eco,die_area_um2,80687.3
+binned_demosaic_eco,excepted_endpoints,58
+binned_demosaic_eco,exceptions,8
+binned_demosaic_eco,hold_slack_ns,0.006896
+binned_demosaic_eco,max_delays_ns,0.889
+binned_demosaic_eco,period_ns,0.889
+binned_demosaic_eco,power_mw,49.267
+binned_demosaic_eco,setup_slack_ns,0.020426
+binned_demosaic_eco,synth_cells,48114
+binned_demosaic_eco,timed_endpoints,67720
+binned_demosaic_eco,wire_length_um,364277
