@@ -15,6 +15,7 @@ r04    Final (flow extraction)  +46        0         +17.5    0         0     8,
 r05    Sign-off, SIGNOFF PASS   +51.7      0         +17.3    0         0     8,668 um2
 r06    Sign-off, SIGNOFF PASS   +29.0      0         +21.6    0         0     8,165 um2
 r07    Release 1.0, clean       +29.0      0         +21.6    0         0     8,165 um2
+r08    ECO, SIGNOFF PASS        +20.4      0         +21.6    0         0     8,191 um2
 =====  =======================  =========  ========  =======  ========  ====  ===========
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.
