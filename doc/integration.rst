@@ -17,8 +17,8 @@ demosaic specification* and the *Binned demosaic interface*.
 
 Figures measured on a layout are quoted with the run that produced them.
 Release 1.0 was signed off in run r06 and rebuilt in run r07. Release 1.1 is
-an ECO on that layout (run r08), and the hand-off is built from the ECO
-layout. Section 1.3 lists what changed.
+an ECO on that layout (run r08), rebuilt from a clean checkout in run r09,
+and the hand-off is built from the ECO layout. Section 1.3 lists what changed.
 
 1.2 Hand-off files
 ------------------

@@ -16,6 +16,7 @@ r05    Sign-off, SIGNOFF PASS   +51.7      0         +17.3    0         0     8,
 r06    Sign-off, SIGNOFF PASS   +29.0      0         +21.6    0         0     8,165 um2
 r07    Release 1.0, clean       +29.0      0         +21.6    0         0     8,165 um2
 r08    ECO, SIGNOFF PASS        +20.4      0         +21.6    0         0     8,191 um2
+r09    Release 1.1, clean       +20.4      0         +21.6    0         0     8,191 um2
 =====  =======================  =========  ========  =======  ========  ====  ===========
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.

@@ -87,10 +87,13 @@ is given below for the release 1.0 run r07 and for the ECO.
 Mode   Corner  Setup 1.0  Setup 1.1  Hold 1.0   Hold 1.1
 =====  ======  =========  =========  =========  =========
 func   SS      +29.0      +20.4      +21.6      +21.6
+func   TT      +147.0     +133.2     +11.2      +11.2
 func   FF      +200.2     +189.4     +6.9       +6.9
 iso    SS      +29.0      +29.0      +21.6      +21.6
+iso    TT      +203.3     +203.0     +11.2      +11.2
 iso    FF      +252.2     +251.7     +6.9       +6.9
 shift  SS      +872.3     +872.4     +21.6      +21.6
+shift  TT      +878.3     +878.4     +11.2      +11.2
 shift  FF      +881.1     +881.1     +6.9       +6.9
 =====  ======  =========  =========  =========  =========
 
