@@ -24,7 +24,18 @@ ci: lib eco-source
 	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
 	test $$flow -eq 0 && test $$rc -eq 0
 
-ci-1.0: ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
+ci-1.0: check-docs ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
+
+# Every reStructuredText file of the repository parses without an error, and
+# a file with a malformed table fails the same check.
+DOCS := $(shell find . -path ./build -prune -o -name '*.rst' -print | sort)
+
+.PHONY: check-docs
+check-docs:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_docs.py $(DOCS)
+	! python3 scripts/check_docs.py tests/cases/malformed_table.txt > $(BUILD)/check-docs-fault.log 2>&1
+	grep -q "malformed_table.txt:11: (ERROR/3) Malformed table" $(BUILD)/check-docs-fault.log
 
 # The released RTL, testbench and model are locked, so their bench,
 # coverage and mutant runs stand as in the release run. CI checks the lock

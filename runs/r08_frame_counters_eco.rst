@@ -121,22 +121,22 @@ registers), the scan shift simulation of all 21 chains and the four-state
 isolation simulation of the routed netlist (no unknown output, 352 pixels
 equal to the model).
 
-===============================  ================  ==================
-Figure                           Release 1.0, r07  ECO, this run
-===============================  ================  ==================
-Synthesized cells                47,780            48,114
-Placed cells                     53,459            53,636
-Cell area                        8,165 um2         8,191 um2
-Wire length                      360,055 um        364,277 um
-Setup, func SS                   +29.0 ps          +20.4 ps
-Hold, func FF                    +6.9 ps           +6.9 ps
-Port registers from mean arrival 16.5 ps           16.4 ps
-Clock-pin slew at TT             28.8 ps           29.0 ps
-Power at TT on the workload      49.24 mW          49.27 mW (estimate)
-Static drop, worst rail          1.15%             1.15% (estimate)
-Lines, branches covered          100%, 99.7%       100%, 99.7%
-Mutants caught, all and control  27/30, 19/20      27/30, 19/20
-===============================  ================  ==================
+=================================  ================  ==================
+Figure                             Release 1.0, r07  ECO, this run
+=================================  ================  ==================
+Synthesized cells                  47,780            48,114
+Placed cells                       53,459            53,636
+Cell area                          8,165 um2         8,191 um2
+Wire length                        360,055 um        364,277 um
+Setup, func SS                     +29.0 ps          +20.4 ps
+Hold, func FF                      +6.9 ps           +6.9 ps
+Port registers from mean arrival   16.5 ps           16.4 ps
+Clock-pin slew at TT               28.8 ps           29.0 ps
+Power at TT on the workload        49.24 mW          49.27 mW (estimate)
+Static drop, worst rail            1.15%             1.15% (estimate)
+Lines, branches covered            100%, 99.7%       100%, 99.7%
+Mutants caught, all and control    27/30, 19/20      27/30, 19/20
+=================================  ================  ==================
 
 The 1.0 column is that of the sign-off report of run r07; 53,459 placed
 cells less the 311 removed and plus the 488 added give the ECO's 53,636.
