@@ -11,8 +11,26 @@ FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
 TOP     := binned_demosaic
-RTL_DIR ?= rtl
-BUILD   := build
+
+# Releases 1.0 and 1.1 run the core clock at 889 ps. A speed grade of the
+# release 1.1 function (make g1250-TARGET, grade.mk) sets GRADE: its settings
+# in flow/grade_GRADE.mk, its own build folder, and the patched RTL, which the
+# ECO's patches make in a copy under that folder.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+BUILD     := build/grade_$(GRADE)
+RTL_DIR   := $(BUILD)/eco/src/rtl
+RTL_READY := $(BUILD)/eco/src/applied
+else
+CORE_PERIOD_PS := 889
+BUILD     := build
+RTL_DIR   ?= rtl
+RTL_READY :=
+endif
+# The constraints read the core period from here (constraints/period.sdc).
+export CORE_PERIOD_PS
+
 STAMPS  := $(BUILD)/stamps
 
 .PHONY: all lib synth floorplan place cts grt route final gds views ir picture check-domains timing \
@@ -57,7 +75,7 @@ SYNTH_INPUTS  = $(sort $(wildcard $(RTL_DIR)/*.v)) $(CONSTRAINTS) tools/synth.tc
 
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sha: $(MACRO_LIB) FORCE
+$(STAMPS)/synth.sha: $(MACRO_LIB) $(RTL_READY) FORCE
 	$(call content_stamp,synth,$(SYNTH_INPUTS))
 
 $(NETLIST): $(STAMPS)/synth.sha
@@ -73,8 +91,8 @@ $(NETLIST): $(STAMPS)/synth.sha
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) $(FLOW_TOOL_VARS)
-FLOW_COMMON  := flow/config.mk tools/tools.mk
+                DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) BLOCK_BUILD=$(BUILD) $(FLOW_TOOL_VARS)
+FLOW_COMMON  := flow/config.mk tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).mk)
 
 # flow_stage RESULT, INPUTS, FLOW TARGETS: the stage reruns when the content
 # of its inputs, the earlier stage's database among them, changes.
@@ -264,3 +282,4 @@ include eco.mk
 include figures.mk
 include picture.mk
 include handoff.mk
+include grade.mk

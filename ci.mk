@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF        := signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(if $(GRADE),_$(GRADE)).toml
 PLACED_DEF     := $(BUILD)/place/$(TOP).def
 
 .PHONY: ci ci-bench ci-early ci-1.0
@@ -69,12 +69,12 @@ check-vt: views
 
 # The project's own checks of the final layout run first, so that a miss
 # there shows before the long sign-off run.
-signoff-1.0: gds views check-domains check-domains-fault check-final-floorplan ir check-vt clock-figures
-	$(MAKE) --no-print-directory scan-sim-final xprop-sim-final verify-faults-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory timing-excerpts
+# (signoff-block, in grade.mk, serves the grades too.)
+signoff-1.0: signoff-block
 
-# Release 1.0 first, then its ECO, one sign-off run at a time
+# Release 1.0 first, then its ECO, then each speed grade, one sign-off run at
+# a time
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-grades

@@ -10,9 +10,17 @@ HANDOFF_WORK    ?= $(HANDOFF)-work
 # The views are those of release 1.1, the ECO layout. Release 1.0's come
 # from HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_GDS)
 # HANDOFF_IR=$(BUILD)/ir.
+# A speed grade (GRADE set) hands off its own routed layout, in its own
+# build folder.
+ifneq ($(GRADE),)
+HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS     ?= $(FINAL_GDS)
+HANDOFF_IR      ?= $(BUILD)/ir
+else
 HANDOFF_DB      ?= $(ECO_RESULTS)/6_final.odb
 HANDOFF_GDS     ?= $(ECO_FINAL)/$(TOP).gds
 HANDOFF_IR      ?= $(ECO)/ir
+endif
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func iso shift
 

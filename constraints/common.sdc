@@ -44,8 +44,8 @@ set_load 10 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
 # rst_n and axi_rst_n assert asynchronously and are released through the
 # reset synchronizers, so they get no input delay. A bound of one core period
-# keeps their nets to the synchronizers short.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# keeps their nets to the synchronizers short (constraints/period.sdc).
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 
 # Removal at the synchronizers' first stages is settled by the synchronizer,
 # which holds the reset for two edges after release.

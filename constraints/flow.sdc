@@ -3,9 +3,7 @@
 # Layout constraints covering functional and shift paths
 # ----------------------------------------------------------------------------
 
-set core_period     889
-set register_period 1778
-
+source constraints/period.sdc
 source constraints/common.sdc
 
 # ----------------------------------------------------------------------------

@@ -3,9 +3,7 @@
 # Functional mode with the pixel domain on
 # ----------------------------------------------------------------------------
 
-set core_period     889
-set register_period 1778
-
+source constraints/period.sdc
 source constraints/common.sdc
 
 # ----------------------------------------------------------------------------

@@ -8,8 +8,10 @@
 # with its own, so none of them is set here. A driving cell on the ports
 # would be counted into every arc of the model.
 
-create_clock -name clk     -period 889  [get_ports clk]
-create_clock -name axi_clk -period 1778 [get_ports axi_clk]
+source constraints/period.sdc
+
+create_clock -name clk     -period $core_period     [get_ports clk]
+create_clock -name axi_clk -period $register_period [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 
 # Scan shift is off.

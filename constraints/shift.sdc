@@ -3,6 +3,9 @@
 # Scan shift at 100 MHz on both clock ports
 # ----------------------------------------------------------------------------
 
+# The grade's periods set the reset ports' bound, as in the functional
+# modes; both clocks then shift at 10 ns.
+source constraints/period.sdc
 set core_period     10000
 set register_period 10000
 

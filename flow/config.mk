@@ -11,14 +11,20 @@ export PLATFORM        = asap7
 # Design and libraries
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES    = build/synth/binned_demosaic.v
+# The block's build folder and core period come from the project's make:
+# releases 1.0 and 1.1 in build/ at 889 ps, a speed grade in its own folder
+# with its settings (flow/grade_GRADE.mk, read at the end of this file).
+BLOCK_BUILD    ?= build
+CORE_PERIOD_PS ?= 889
+
+export SYNTH_NETLIST_FILES    = $(BLOCK_BUILD)/synth/binned_demosaic.v
 export SDC_FILE               = constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # LVT comes first, so flops and clock buffers are LVT.
 export ASAP7_USE_VT = LVT SLVT
 
-export MACRO_LIB      = build/lib/fakeram7_2048x39.lib
+export MACRO_LIB      = $(BLOCK_BUILD)/lib/fakeram7_2048x39.lib
 export DRIVER_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
@@ -100,3 +106,11 @@ export PRE_FINAL_REPORT_TCL   = flow/pre_final_report.tcl
 # Static drop is analyzed from the package bumps by its own step.
 export PWR_NETS_VOLTAGES      =
 export GND_NETS_VOLTAGES      =
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif

@@ -6,10 +6,15 @@
 # Runs in the flow's environment with IR_DB and IR_DIR set. Power is that
 # of the typical corner, as sign-off counts it, at the core period with the
 # activity of the peak workload, and every line-buffer macro draws the
-# 1.5 mW that its view lacks.
+# 1.5 mW that its view lacks at 1.125 GHz. A speed grade sets the macro's
+# power at its own clock in MACRO_POWER_MW.
 
 set supply_volts 0.70
-set macro_watts  1.5e-3
+if {[info exists ::env(MACRO_POWER_MW)] && $::env(MACRO_POWER_MW) ne ""} {
+    set macro_watts [expr {1e-3 * $::env(MACRO_POWER_MW)}]
+} else {
+    set macro_watts 1.5e-3
+}
 
 # Random pixels toggle every data bit with a probability of one half, and
 # the taps carry that activity through the datapath.
@@ -93,5 +98,5 @@ foreach {name volts} [list VDD $supply_volts VDD_PIX $supply_volts VSS 0.0] {
     puts $summary [format "%-8s %6d %10.4f %10.2f %8.2f" $name [llength [dict get $feeds $name]] \
                        $worst [expr {1000.0 * $drop}] [expr {100.0 * $drop / $supply_volts}]]
 }
-puts $summary [format "Power at the typical corner, %d macros at %.1f mW each: see power.txt" $macros [expr {1000 * $macro_watts}]]
+puts $summary [format "Power at the typical corner, %d macros at %.2f mW each: see power.txt" $macros [expr {1000 * $macro_watts}]]
 close $summary

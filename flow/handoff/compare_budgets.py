@@ -8,7 +8,12 @@ import argparse
 import pathlib
 import sys
 
-PERIODS = {"clk": 889.0, "axi_clk": 1778.0}
+import os
+
+# The core period of the release (889 ps) or of the grade built, as the
+# constraints read it (constraints/period.sdc); axi_clk is its division by two.
+CORE_PERIOD = float(os.environ.get("CORE_PERIOD_PS") or 889.0)
+PERIODS = {"clk": CORE_PERIOD, "axi_clk": 2.0 * CORE_PERIOD}
 
 # Budget of an arc from the worst slack at zero external delay
 ARCS = {

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# grade_1250.mk
+# Settings of the 1.25 GHz speed grade of the release 1.1 function
+# ----------------------------------------------------------------------------
+
+# Read by the project's make and by flow/config.mk when GRADE = 1250. What is
+# not set here is the release's setting (specification, section 9).
+
+# Core clock of 800 ps; the register clock is its division by two, 1600 ps.
+CORE_PERIOD_PS := 800
+
+# The line-buffer macro has no power model. The specification counts 1.5 mW a
+# macro at full rate at 1.125 GHz, so 1.5 * 1.25 / 1.125 = 1.67 mW at the
+# grade's clock for the grade's own drop run (make ir). Sign-off keeps the
+# locked 1.5 mW.
+export MACRO_POWER_MW := 1.67
