@@ -15,14 +15,30 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 # two never write the same stamp. Its log is shown when both have ended.
 CI_ECO_BENCH_LOG := $(BUILD)/ci-eco-bench.log
 
+# The speed grades' placement checks run beside them too, each grade in its
+# own build folder.
+CI_GRADES_LOG := $(BUILD)/ci-grades.log
+
 ci: lib eco-source
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci-eco-bench > $(CI_ECO_BENCH_LOG) 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-grades > $(CI_GRADES_LOG) 2>&1 & grades=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-1.0 || flow=$$?; \
 	rc=0; wait $$bench || rc=$$?; \
+	graded=0; wait $$grades || graded=$$?; \
 	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
-	test $$flow -eq 0 && test $$rc -eq 0
+	echo "== speed grades (ci-grades)"; cat $(CI_GRADES_LOG); \
+	test $$flow -eq 0 && test $$rc -eq 0 && test $$graded -eq 0
+
+# A grade's flow through placement with its floorplan and scan checks, the
+# scan shift simulation and the equivalence of its placed netlist with the
+# patched RTL, and the sign-off command's early checks on its placed design
+.PHONY: ci-grade ci-grades
+ci-grade: ci-flow scan-sim equiv ci-early
+
+ci-grades:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) ci-grade;)
 
 ci-1.0: check-docs ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
 

@@ -11,7 +11,8 @@ HANDOFF_WORK    ?= $(HANDOFF)-work
 # from HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_GDS)
 # HANDOFF_IR=$(BUILD)/ir.
 # A speed grade (GRADE set) hands off its own routed layout, in its own
-# build folder.
+# build folder. Without GRADE, handoff, handoff-check and handoff-faults do
+# release 1.1 first and then every grade.
 ifneq ($(GRADE),)
 HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS     ?= $(FINAL_GDS)
@@ -68,6 +69,9 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 	{ $(TOOL_VERSIONS); } > $(HANDOFF_WORK)/versions 2>&1
 	python3 flow/handoff/manifest.py $(HANDOFF) --database $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
 	    --ir $(HANDOFF_IR) --started $(HANDOFF_WORK)/started --versions $(HANDOFF_WORK)/versions
+ifeq ($(GRADE),)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff;)
+endif
 
 # ----------------------------------------------------------------------------
 # Integrator's check
@@ -95,6 +99,9 @@ handoff-check: handoff-sdc
 	        HANDOFF_CORNER=$(corner) CHECK_DIR=$(CHECK_DIR),$(CHECK_DIR)/work);)
 	python3 flow/handoff/compare_budgets.py $(CHECK_DIR) --corners $(HANDOFF_CORNERS) \
 	    --tolerance $(BUDGET_TOLERANCE)
+ifeq ($(GRADE),)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check;)
+endif
 
 # ----------------------------------------------------------------------------
 # Stand-alone SDC files
@@ -174,3 +181,6 @@ handoff-faults:
 	    --modes func --corners SS --tolerance $(SDC_TOLERANCE) > $(PORT_FAULT)/sdc.out
 	grep "query found nothing: get_ports .*_renamed" $(PORT_FAULT)/sdc.out
 	@echo "handoff-faults: every check rejected its broken input"
+ifeq ($(GRADE),)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-faults;)
+endif

@@ -1039,3 +1039,167 @@ The testbench reports the throughput as ``FIGURE pixels_per_cycle``, the
 smallest over the workload's output lines of a line's pixels divided by the
 cycles from its first to its last pixel, both counted
 (``t_last - t_first + 1``). It must be 1.
+
+10 Speed grade 1250
+===================
+
+Release 1.2 adds a faster grade of the release 1.1 function: the same RTL,
+laid out afresh for a 1.25 GHz core clock, in the same outline. The sections
+before this one describe the releases at 1.125 GHz and hold for the grade
+except where this section says otherwise.
+
+10.1 Clocks
+-----------
+
+=========  ======================  =================  ==========
+Clock      Functional period       Relation           Scan shift
+=========  ======================  =================  ==========
+clk        800 ps (1.25 GHz)                          10 ns
+axi_clk    1600 ps (625 MHz)       clk divided by 2,  10 ns
+                                   in phase
+=========  ======================  =================  ==========
+
+Setup is met at SS (0.63 V, 100 C) with 5% on-chip variation on cells and
+wires (10% on the macro), hold at SS, TT and FF. The uncertainty stays 27 ps
+for setup and 8 ps for hold. The mode constraints are the releases' files;
+the core period comes from ``CORE_PERIOD_PS`` (``constraints/period.sdc``),
+the register clock is twice it, and the bound on the asynchronous reset ports
+is one core period, 800 ps, in every mode.
+
+10.2 Port budgets
+-----------------
+
+The neighbours of the block and the AXI fabric do not change with its grade,
+so the port budgets stay the same in absolute terms: pixel input 355 ps,
+pixel output 400 ps, AXI4-Lite 980 ps in and out, ``pwr_iso_en`` and
+``pwr_pix_rst_n`` 445 ps in, ``pwr_pix_busy`` 400 ps out, the scan ports of
+func and iso 445 and 400 ps (section 4.2). What remains inside the block
+shrinks by the 89 ps of the period:
+
+=======================================================  ==============  ==============
+Path                                                     Release, 889    Grade, 800
+=======================================================  ==============  ==============
+clk path (period less 27 ps)                             862 ps          773 ps
+``pix_in_*`` to the input register                       507 ps          418 ps
+Output register to ``pix_out_*``                         462 ps          373 ps
+``pwr_iso_en`` to the clamps, ``iso_hold``, the output   417 ps          328 ps
+registers and the frame counters' event flops
+``pwr_pix_rst_n`` to its entry flop                      417 ps          328 ps
+Last chain flop to ``scan_out`` (func, iso)              462 ps          373 ps
+AXI inputs to the first register, last register to the   771 ps          593 ps
+AXI outputs (axi_clk less 27 ps, less 980 ps)
+clk to axi_clk and axi_clk to clk (one clk period,       862 ps          773 ps
+every axi_clk edge is a clk edge)
+Macro clock to read data to the channel register, less   622 ps          533 ps
+the macro's 240 ps (estimate)
+=======================================================  ==============  ==============
+
+10.3 Where the period goes
+--------------------------
+
+Sign-off of the release 1.0 layout at 889 ps (run r07) had 10 setup
+endpoints under 30 ps of slack, 321 under 60 ps and 672 under 90 ps, out of
+19,263. Held at 800 ps unchanged, every endpoint under 89 ps would fail, so
+the grade needs about 90 ps on some 700 paths and less on the rest. Those
+paths are the multiply-accumulate and adder trees of the resamplers and the
+demosaic: a chain of 15 to 20 full adders and majority gates behind a
+multiplier register, about 640 ps of logic after 60 to 80 ps of clock to
+output at SS. They are won in this order:
+
+1. Synthesis for 800 ps. It maps the adder trees for the shorter period:
+   its own estimate (ideal clocks, wires by fan-out) moved from -140 ps at
+   889 ps to -121 ps at 800 ps for 3% more cells (49,278 against 47,790).
+2. Repair by slack after the tree, with SLVT spent only on paths that miss:
+   SLVT replaces LVT in the full adders and gates of the failing cones.
+3. A placement that keeps the data flow short (section 10.5).
+4. The clock tree of the releases, whose skew bound of 40 ps holds the
+   launch-capture skew on the adder paths to a few picoseconds.
+
+Only if the worst paths still missed after placement with all of that would
+the RTL change: a re-pipelining of the limiting path inside the 36-cycle
+latency bound, as a patch for the grade with the locked testbench passing on
+it. The first layout met 800 ps at sign-off with +22.5 ps (run record r10),
+so no RTL change is made.
+
+10.4 Vt budget
+--------------
+
+At most 28% of cells are SLVT, as in the releases. The flops and clock
+buffers stay LVT (the first flavour), and SLVT is spent by slack only, on
+paths that miss in repair. The plan allows about 22%, six points under the
+limit, because the hold repair at FF and any later ECO need room. Release 1.0
+used 10.1%, the grade's first layout 21.4% and its packed placement 18.7%.
+
+10.5 Floorplan and placement
+----------------------------
+
+The outline, pins and layers, the macro row, the power grid and its bumps,
+the always-on strip and the pixel region are those of the releases
+(section 7), so the grade hands off the same abstract. The placement differs
+in one setting: the placer's routability mode is off. In the first layout of
+the grade it inflated the logic of the band and spread it over the die, to a
+placed wire length of 582 mm against 338 mm in release 1.0, while global
+routing of the packed placement overflows nowhere and uses 7% of the routing
+resources. With the mode off (run record r11) the grade placed with 339 mm
+of wire, 1% more than release 1.0, and gained against the spread placement
+(run record r10) 6.7 ps of setup slack at SS (+29.2 against +22.5 ps), 1,652
+fewer cells, 2.7 points of SLVT (18.7% against 21.4%) and 436 fewer hold
+buffers.
+
+10.6 Clock tree and hold
+------------------------
+
+The tree is the releases': skew within 40 ps and sink slew within 75 ps at
+SS, the macro clock pins moved to the register tree after the tree is built,
+the pixel clock gates inside the region, and chains stitched again in
+clock-tree order. A shorter period does not change the hold windows, but the
+faster SLVT cells in the data paths shorten the short paths too, so the plan
+expects hold buffers of the order of the release's (2,217), not fewer, and
+keeps the 5 ps hold margin of the flow. Clock power rises with the clock, by
+about 11% of the release's 5.9 mW.
+
+10.7 Power and drop
+-------------------
+
+Power at TT on the workload scales with the clock: the release's 49.3 mW
+(15.1 mW of it the ten macros, estimate) becomes about 34.2 x 1.11 = 38 mW of
+logic, plus the macros. Sign-off counts the locked 1.5 mW a macro; at
+1.25 GHz the specification's rule gives 1.5 x 1.25 / 1.125 = 1.67 mW, 16.7 mW
+for the ten, so the grade's own drop run (``make g1250-ir``) counts 1.67 mW a
+macro, and its figure is the one of record for the drop, next to sign-off's.
+The release dropped 1.15% at the peak; the grade is expected near 1.3%,
+against the limit of 2.4% at the peak workload. Both figures rest on the
+typical-only macro model and are estimates.
+
+10.8 Throughput and latency
+---------------------------
+
+One pixel a cycle is 1.25 Gpixel/s. The latency beyond TAPS+1 line periods
+stays 31 cycles (the same RTL), 24.8 ns at 800 ps. For 3840 x 2160 at 120
+frames/s the clock gives 10,416,667 cycles a frame, which allows line periods
+up to 10,416,667 / 2166 = 4,809 cycles against the minimum of 3,856
+(section 9.6).
+
+10.9 Open findings of the release 1.0 review
+--------------------------------------------
+
+================================  ==================================================
+Finding                           In the grade
+================================  ==================================================
+Macro clock pins 48 to 128 ps     Kept. The macro clock script of the releases is
+ahead of their launching          unchanged; the macro read paths keep over 500 ps
+registers, against a 40 ps aim    of the 533 ps budget, and the lead costs only hold
+                                  buffers on the channel buses, which are counted.
+2,217 hold buffers, 944 of them   Counted again in the grade's record. A tree that
+on data inputs between leaves     removes them would change the releases' shared
+and gates; 5.9 mW of clock        clock scripts; the grade keeps them and says how
+power                             many it took.
+Skew between a clock gate's       Checked on the grade's worst paths: the capture
+leaves and its neighbours' on     registers of the worst paths sit on the same gate
+the worst path (55.6 ps)          as their launch registers, within a few ps.
+Empty west half of the band       Kept packed: a spread band cost wire, hold buffers
+                                  and power for 6 ps in release 1.0, and the
+                                  grade's first layout, spread by the placer's
+                                  routability mode, lost 6.7 ps against the
+                                  packed one (section 10.5).
+================================  ==================================================

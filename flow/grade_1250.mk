@@ -14,3 +14,9 @@ CORE_PERIOD_PS := 800
 # grade's clock for the grade's own drop run (make ir). Sign-off keeps the
 # locked 1.5 mW.
 export MACRO_POWER_MW := 1.67
+
+# The placer's routability mode inflated the band's logic and spread it over
+# the die (582 mm of placed wire against 338 mm in release 1.0), while global
+# routing of the packed placement overflows nowhere: the grade places without
+# it (specification, section 10.5; run records r10 and r11).
+export GPL_ROUTABILITY_DRIVEN = 0
