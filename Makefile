@@ -146,9 +146,9 @@ $(eval $(call flow_stage,3_place,\
     do-3_5_place_dp do-3_place do-3_place.sdc))
 
 CLOCK_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clocks.tcl flow/legalize.tcl \
-                 flow/scan_order.tcl \
+                 flow/scan_order.tcl flow/clamps.tcl \
                  flow/domains.tcl flow/constraints.tcl flow/ports.tcl
-ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalize.tcl flow/domains.tcl \
+ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalize.tcl flow/domains.tcl flow/clamps.tcl \
                  flow/constraints.tcl flow/ports.tcl
 
 $(eval $(call flow_stage,4_cts,\
@@ -160,7 +160,8 @@ $(eval $(call flow_stage,5_1_grt,\
     do-5_1_grt))
 
 $(eval $(call flow_stage,5_2_route,\
-    $(FLOW_RESULTS)/5_1_grt.odb flow/constraints.tcl flow/route_repair.tcl flow/legalize.tcl flow/domains.tcl,\
+    $(FLOW_RESULTS)/5_1_grt.odb flow/constraints.tcl flow/route_repair.tcl flow/legalize.tcl flow/domains.tcl \
+    flow/clamps.tcl,\
     do-5_2_route))
 
 $(eval $(call flow_stage,5_route,\

@@ -80,8 +80,14 @@ set least_width  [expr {$row_width + $strip_width + $margin + 20.0}]
 set least_height [expr {$macro_height + 40.0 + 2.0 * $margin}]
 set die_height   [expr {max($die_height, $least_width / $aspect, $least_height)}]
 
-# Snap the core to whole rows and sites, and keep the die exactly 3:2.
-set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
+# Snap the core to whole rows and sites, and keep the die exactly 3:2. A
+# speed grade keeps the release's outline, given as its count of core rows.
+if {[info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne ""} {
+    set core_rows $::env(FLOORPLAN_CORE_ROWS)
+} else {
+    set core_rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+}
+set core_height [expr {$row_height * $core_rows}]
 set die_height  [expr {0.002 * ceil(($core_height + 2.0 * $margin) / 0.002)}]
 set die_width   [expr {$aspect * $die_height}]
 set core_width  [expr {$site_width * floor(($die_width - 2.0 * $margin) / $site_width)}]

@@ -20,3 +20,14 @@ export MACRO_POWER_MW := 1.67
 # routing of the packed placement overflows nowhere: the grade places without
 # it (specification, section 10.5; run records r10 and r11).
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# The grade keeps the outline of releases 1.0 and 1.1 (347.895 x 231.930 um,
+# 839 core rows), though its synthesized area would give a die 0.4 um larger.
+# Pins, macros, grid and bumps then stand where they stand in the releases.
+export FLOORPLAN_CORE_ROWS = 839
+
+# Repair of the grade's first packed layout rebuilt the clamp of the output
+# registers' enable behind an always-on AND of the reset and a pixel signal,
+# which the isolation simulation of the routed netlist caught. The clamps
+# are kept out of repair (flow/clamps.tcl).
+export KEEP_CLAMPS = 1

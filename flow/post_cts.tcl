@@ -13,7 +13,15 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
+set keep [expr {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)}]
+if {$keep} {
+    source flow/clamps.tcl
+    keep_clamps
+}
 repair_timing_helper
+if {$keep} {
+    release_clamps
+}
 source flow/ports.tcl
 buffer_bare_ports
 detailed_placement

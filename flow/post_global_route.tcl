@@ -3,6 +3,10 @@
 # Port buffers restored after the routing repairs
 # ----------------------------------------------------------------------------
 
+if {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)} {
+    release_clamps
+}
+
 source flow/ports.tcl
 
 global_route -start_incremental

@@ -11,3 +11,10 @@ source flow/constraints.tcl
 # and along the south band over capacity. M6 keeps no reserve, because the
 # stacked vias of the grid already take its blocked tracks out.
 set_global_routing_layer_adjustment M6 0.0
+
+# The flow repairs timing on the global routes before the next hook, and the
+# grade keeps its clamps out of that repair (flow/clamps.tcl).
+if {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)} {
+    source flow/clamps.tcl
+    keep_clamps
+}

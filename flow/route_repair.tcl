@@ -17,7 +17,15 @@ read_spef $spef
 report_worst_slack -min
 
 global_route -start_incremental
+set keep [expr {[info exists ::env(KEEP_CLAMPS)] && $::env(KEEP_CLAMPS)}]
+if {$keep} {
+    source flow/clamps.tcl
+    keep_clamps
+}
 repair_timing_helper -hold
+if {$keep} {
+    release_clamps
+}
 detailed_placement
 global_route -end_incremental
 
