@@ -3,9 +3,15 @@
 # Layout picture with cells coloured by unit
 # ----------------------------------------------------------------------------
 
+# Release 1.1's layout, or a grade's own (make g1250-picture)
+ifneq ($(GRADE),)
+PICTURE_DB    ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE       ?= doc/layout_$(GRADE).png
+else
 PICTURE_DB    ?= $(ECO_RESULTS)/6_final.odb
-PICTURE_DIR   ?= $(BUILD)/picture
 PICTURE       ?= doc/layout.png
+endif
+PICTURE_DIR   ?= $(BUILD)/picture
 PICTURE_BOXES := $(PICTURE_DIR)/unit_boxes.txt
 
 .PHONY: picture

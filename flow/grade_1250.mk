@@ -31,3 +31,9 @@ export FLOORPLAN_CORE_ROWS = 839
 # which the isolation simulation of the routed netlist caught. The clamps
 # are kept out of repair (flow/clamps.tcl).
 export KEEP_CLAMPS = 1
+
+# Sign-off read the isolation-enable path to the output registers 11 ps
+# worse than the flow's final timing (-0.6 against +10.4 ps), because it
+# counts the port budget from its own reference register. Repair aims 20 ps
+# above zero in the grade.
+export SETUP_SLACK_MARGIN = 20

@@ -14,6 +14,21 @@ binned_demosaic,setup_slack_ns,0.029025
 binned_demosaic,synth_cells,47780
 binned_demosaic,timed_endpoints,67478
 binned_demosaic,wire_length_um,360055
+binned_demosaic_1250,bench_latency_extra_cycles,31
+binned_demosaic_1250,bench_pixels_per_cycle,1
+binned_demosaic_1250,cell_area_um2,8486.96
+binned_demosaic_1250,core_area_um2,77579.3
+binned_demosaic_1250,die_area_um2,80687.3
+binned_demosaic_1250,excepted_endpoints,58
+binned_demosaic_1250,exceptions,8
+binned_demosaic_1250,hold_slack_ns,0.005178
+binned_demosaic_1250,max_delays_ns,0.8
+binned_demosaic_1250,period_ns,0.8
+binned_demosaic_1250,power_mw,56.0611
+binned_demosaic_1250,setup_slack_ns,0.032544
+binned_demosaic_1250,synth_cells,49268
+binned_demosaic_1250,timed_endpoints,67720
+binned_demosaic_1250,wire_length_um,358240
 binned_demosaic_eco,bench_latency_extra_cycles,31
 binned_demosaic_eco,bench_pixels_per_cycle,1
 binned_demosaic_eco,cell_area_um2,8190.69
