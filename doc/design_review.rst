@@ -476,3 +476,126 @@ keeps the findings and the trial layout's one.
      - The events are registered in the bank before they are counted, so
        the counts move one axi_clk edge after STATUS and PENDING.
      - ECO layout, sign-off slack
+
+6 Review of the speed grade 1250
+================================
+
+The plan of the 1.25 GHz grade (specification, section 10) was reviewed
+before its layout was settled, by working concrete paths through it at
+800 ps against the sign-off timing of the grade's first two layouts (run
+records r10 and r11): the adder trees, ``pwr_iso_en`` to the always-on
+registers, the pixel and scan ports, the macro paths, the crossings between
+clk and axi_clk, hold at FF and the drop. The review found no path that
+fails. Its findings are in the table below, with two that the layouts
+themselves showed (G10, G11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The worst setup path of the packed layout is ``pwr_iso_en`` through
+       the clamp enable to the output registers (+29.2 ps in r11), not an
+       adder tree. A port path keeps its 445 ps outside the block, so it
+       loses the 89 ps from its inside share of 417 ps.
+     - Medium
+     - Section 10.3 names the isolation-enable paths as the grade's limit,
+       with their budget as the sign-off counts it. The flow repairs with
+       20 ps of setup margin in the grade (G12).
+     - Sign-off slack, func at SS (r13)
+   * - G2
+     - Section 10.2 gave each port path the period less uncertainty and
+       input delay. Sign-off counts the input delay from the late arrival
+       of its reference register and captures at the early arrival, with no
+       reconvergence credit, which takes 30 to 60 ps more, also on the
+       crossings between clk and axi_clk, which enter on separate ports.
+     - Medium
+     - Section 10.2 states the rule and gives the usable budgets measured
+       in the grade's layout.
+     - Sign-off slack, ``make g1250-clock-figures``
+   * - G3
+     - The macro clock pins no longer lead their launching registers by 48
+       to 128 ps, as section 10.9 assumed, and at FF the address input's
+       hold was +6.9 ps in r11 against the typical-only view's 50 ps.
+       The read path was described as keeping over 500 ps, while the
+       reports show 469 ps at TT.
+     - Medium
+     - Section 10.9 gives the measured macro clock against its launching
+       registers, and the read and hold margins of the grade's layout.
+       The write-side hold margins rest on the typical-only view.
+     - Sign-off hold at FF, macro rows of the clock figures
+   * - G4
+     - Hold at FF was +3.3 ps in r11 on the AXI inputs, under the flow's
+       5 ps, because the capture register is clocked 21 ps after the
+       reference register of the input budget.
+     - Low
+     - The specification gives the sign-off hold of the grade as measured.
+       The final layout holds +7.7 ps (r13).
+     - Sign-off hold, every mode at FF
+   * - G5
+     - Section 10 cited run records that were not yet written.
+     - Medium
+     - Run records r10 to r14 and the grade's rows in the run table.
+     - Record check of the grade
+   * - G6
+     - The worst adder path of r11 has 105.7 ps of clock to output and
+       10.8 ps of net skew, not the 60 to 80 ps and "a few" ps of the plan.
+     - Low
+     - Reworded with the measured figures.
+     - None needed
+   * - G7
+     - The AXI row of section 10.2 shrinks by 178 ps, not 89. The release's
+       cell count and the wire-length measures were mixed up, and ten
+       macros at 1.5 mW are 15.0 mW. The interface still gave only 889 ps,
+       and the grade's INFO.VERSION was not stated.
+     - Low
+     - Corrected. Section 10.5 names the placed half-perimeter wire length.
+       The interface gives both clocks, and the grade reads version 0x0002
+       like release 1.1, since it is the same RTL.
+     - None needed
+   * - G8
+     - The drop estimate of section 10.7 had no run behind it.
+     - Low
+     - The grade's own drop run at 1.67 mW a macro and sign-off's at
+       1.5 mW are both recorded (r13).
+     - ``make g1250-ir``, sign-off ir
+   * - G9
+     - ``scan_in[16]`` reaches its first flop with the layout's worst slew,
+       249.5 of 320 ps, through a long route from the north pins into the
+       pocket.
+     - Low
+     - None. It passes in func and shift, and its slack is +57.6 ps.
+     - Sign-off electrical
+   * - G10
+     - The first full run of the packed layout failed the isolation
+       simulation of the routed netlist: repair on the global routes split
+       the clamp of the output registers' enable (an AND3 of the reset, a
+       pixel valid flag and the clamp enable) into an always-on AND of the
+       reset and the pixel signal ahead of the enable, whose input floats
+       while VDD_PIX is off. The domain check passed it, because it takes a
+       cell with drivers in both domains for a clamp.
+     - High
+     - The 64 always-on cells that read the pixel domain are dont_touch
+       during every repair of the grade (``KEEP_CLAMPS``). The releases'
+       layouts pass the same simulation and keep their flow.
+     - ``xprop-sim-final`` of the grade
+   * - G11
+     - The grade's larger synthesized area gave a die of 348.3 x 232.2 um,
+       not the releases' outline.
+     - Medium
+     - The grade takes the releases' 839 core rows
+       (``FLOORPLAN_CORE_ROWS``), so outline, pins, macros, grid and bumps
+       are the releases'.
+     - Sign-off goals and placement (die area 80,687 um2)
+   * - G12
+     - With the clamps kept, sign-off read ``pwr_iso_en`` to
+       ``pix_out_data[10]`` at -0.6 ps, while the flow's final timing had
+       +10.4 ps (r12).
+     - High
+     - Repair aims 20 ps above zero in the grade (``SETUP_SLACK_MARGIN``).
+     - Sign-off slack (r13)

@@ -12,7 +12,7 @@ returns one 36-bit RGB pixel a cycle, and is configured over AXI4-Lite on
 ===================  ===  =====  ========  ===============================  ===============================================
 Name                 Dir  Width  Clock     Reset value or behaviour         Description
 ===================  ===  =====  ========  ===============================  ===============================================
-``clk``              in   1                                                 Core clock, 889 ps
+``clk``              in   1                                                 Core clock, 889 ps, 800 ps in the 1250 grade
 ``axi_clk``          in   1                                                 Register clock, ``clk`` divided by 2, in phase
 ``rst_n``            in   1      async     Active low                       Core reset (always-on clk logic and pixel
                                                                             domain)
@@ -191,7 +191,8 @@ The bank is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and
 The registers are listed below. The configuration registers are those at
 0x00C to 0x2FF. INFO and FRAMES are read-only and are not part of the
 configuration. Release 1.0 (VERSION 0x0001) has no FRAMES register, and 0x01C
-reads 0 there.
+reads 0 there. The 1250 grade of release 1.2 is a layout of the release 1.1
+RTL and reads VERSION 0x0002 like release 1.1.
 
 ==============================  =================  ======  ===========  ==========================================
 Address                         Name               Access  Reset        Description

@@ -102,7 +102,9 @@ on the routed database of release 1.0. The RTL change is a patch to
 ``register_bank`` alone, and the layout keeps every cell, wire and pin of 1.0
 outside the new counters, the changed read path and the scan stitching of the
 new flops. Release 1.0 has no FRAMES register, and the address reads 0 there.
-This document describes release 1.1.
+Release 1.2 adds a 1.25 GHz grade of the release 1.1 RTL, laid out afresh in
+the same outline (section 10), beside the 1.125 GHz layout of release 1.1.
+This document describes release 1.1 and, in section 10, the grade.
 
 2 Algorithm
 ===========
@@ -1046,10 +1048,13 @@ cycles from its first to its last pixel, both counted
 Release 1.2 adds a faster grade of the release 1.1 function: the same RTL,
 laid out afresh for a 1.25 GHz core clock, in the same outline. The sections
 before this one describe the releases at 1.125 GHz and hold for the grade
-except where this section says otherwise.
+except where this section says otherwise. The grade reads INFO.VERSION
+0x0002, like release 1.1, because its RTL is that of release 1.1.
 
 10.1 Clocks
 -----------
+
+The clocks of the grade are listed below.
 
 =========  ======================  =================  ==========
 Clock      Functional period       Relation           Scan shift
@@ -1073,78 +1078,108 @@ The neighbours of the block and the AXI fabric do not change with its grade,
 so the port budgets stay the same in absolute terms: pixel input 355 ps,
 pixel output 400 ps, AXI4-Lite 980 ps in and out, ``pwr_iso_en`` and
 ``pwr_pix_rst_n`` 445 ps in, ``pwr_pix_busy`` 400 ps out, the scan ports of
-func and iso 445 and 400 ps (section 4.2). What remains inside the block
-shrinks by the 89 ps of the period:
+func and iso 445 and 400 ps (section 4.2). The share left inside the block
+shrinks by the 89 ps of the period on clk and by 178 ps on axi_clk, as the
+table below gives, nominally.
 
-=======================================================  ==============  ==============
-Path                                                     Release, 889    Grade, 800
-=======================================================  ==============  ==============
-clk path (period less 27 ps)                             862 ps          773 ps
-``pix_in_*`` to the input register                       507 ps          418 ps
-Output register to ``pix_out_*``                         462 ps          373 ps
-``pwr_iso_en`` to the clamps, ``iso_hold``, the output   417 ps          328 ps
-registers and the frame counters' event flops
-``pwr_pix_rst_n`` to its entry flop                      417 ps          328 ps
-Last chain flop to ``scan_out`` (func, iso)              462 ps          373 ps
-AXI inputs to the first register, last register to the   771 ps          593 ps
+=======================================================  ==============  ==============  ===============
+Path                                                     Release, 889    Grade, 800      Grade, slack
+                                                                                         (r13, SS)
+=======================================================  ==============  ==============  ===============
+clk path (period less 27 ps)                             862 ps          773 ps          +32.5 ps
+``pix_in_*`` to the input register                       507 ps          418 ps          +111.1 ps
+Output register to ``pix_out_*``                         462 ps          373 ps          +226.0 ps
+``pwr_iso_en`` to the clamps and the output registers    417 ps          328 ps          +54.6 ps
+``pwr_iso_en`` to the frame counters' event flops        417 ps          328 ps          +77.8 ps
+(axi_clk)
+``pwr_pix_rst_n`` to its entry flop                      417 ps          328 ps          +133.0 ps
+``scan_in`` to the first chain flop (func, iso)          417 ps          328 ps          +60.8 ps
+Last chain flop to ``scan_out`` (func, iso)              462 ps          373 ps          +103.2 ps
+AXI inputs to the first register, last register to the   771 ps          593 ps          +416.2 ps
 AXI outputs (axi_clk less 27 ps, less 980 ps)
-clk to axi_clk and axi_clk to clk (one clk period,       862 ps          773 ps
-every axi_clk edge is a clk edge)
-Macro clock to read data to the channel register, less   622 ps          533 ps
+Committed set to the shadow (axi_clk to clk)             862 ps          773 ps          +115.0 ps
+Macro clock to read data to the channel register, less   622 ps          533 ps          +482.5 ps (TT)
 the macro's 240 ps (estimate)
-=======================================================  ==============  ==============
+=======================================================  ==============  ==============  ===============
+
+The nominal shares overstate what a port path can use. Sign-off counts an
+input delay from the late clock arrival at the reference register of its
+clock, which is the register clocked nearest the mean, and captures at the
+early arrival of the capturing register, without reconvergence credit,
+because the two paths meet only at the clock port. That takes 30 to 60 ps
+from each port path at SS, and the same holds for the crossings between clk
+and axi_clk, which enter on separate ports. Every such path is therefore
+judged by its sign-off slack, which the last column gives for the grade's
+layout. The macro read slack is given at TT, because at SS each channel
+register's worst path comes from ``read_returned`` (+340.8 ps or more).
 
 10.3 Where the period goes
 --------------------------
 
 Sign-off of the release 1.0 layout at 889 ps (run r07) had 10 setup
 endpoints under 30 ps of slack, 321 under 60 ps and 672 under 90 ps, out of
-19,263. Held at 800 ps unchanged, every endpoint under 89 ps would fail, so
-the grade needs about 90 ps on some 700 paths and less on the rest. Those
-paths are the multiply-accumulate and adder trees of the resamplers and the
-demosaic: a chain of 15 to 20 full adders and majority gates behind a
-multiplier register, about 640 ps of logic after 60 to 80 ps of clock to
-output at SS. They are won in this order:
+19,263. Held at 800 ps unchanged, every endpoint under 89 ps would fail.
+Two kinds of path limit the grade:
+
+- The adder trees of the resamplers and the demosaic, chains of 15 to 22
+  full adders and majority gates behind a pipeline register, about 600 to
+  640 ps of logic after 60 to 110 ps of clock to output at SS. The worst of
+  the grade (r13) runs from ``u_vertical.g_row[1].stage3_programmed[2]``
+  to ``stage4_excess[16]``: 68 ps of clock to output, 630 ps in 21 cells,
+  and 18 ps lost to the skew between two leaves of the vertical resampler's
+  gate, for +32.5 ps.
+- The port paths from ``pwr_iso_en`` through the clamp enable to the output
+  registers, the status and pending flags and the frame counters' event
+  flops. Their 445 ps of input delay stays outside the block, so they lose
+  the whole 89 ps from an inside share of 417 ps, and the reference rule of
+  section 10.2 takes about 50 ps more. Release 1.1's worst path was of this
+  kind (+20.4 ps at 889 ps), and it was the worst of the grade's packed
+  layout until repair was given a margin (runs r11 and r12).
+
+They are won in this order:
 
 1. Synthesis for 800 ps. It maps the adder trees for the shorter period:
    its own estimate (ideal clocks, wires by fan-out) moved from -140 ps at
-   889 ps to -121 ps at 800 ps for 3% more cells (49,278 against 47,790).
-2. Repair by slack after the tree, with SLVT spent only on paths that miss:
-   SLVT replaces LVT in the full adders and gates of the failing cones.
+   889 ps to -121 ps at 800 ps, for 49,268 cells against release 1.1's
+   48,114 (sign-off's count).
+2. Repair by slack after the tree, with SLVT spent only on paths that miss
+   and 20 ps of setup margin on the flow's own timing, which read the
+   isolation-enable paths 11 ps better than sign-off (run r12).
 3. A placement that keeps the data flow short (section 10.5).
 4. The clock tree of the releases, whose skew bound of 40 ps holds the
-   launch-capture skew on the adder paths to a few picoseconds.
+   launch-capture skew on the adder paths under 20 ps.
 
 Only if the worst paths still missed after placement with all of that would
 the RTL change: a re-pipelining of the limiting path inside the 36-cycle
 latency bound, as a patch for the grade with the locked testbench passing on
-it. The first layout met 800 ps at sign-off with +22.5 ps (run record r10),
-so no RTL change is made.
+it. Every layout of the grade met 800 ps at sign-off or came within 1 ps
+of it, so no RTL change is made.
 
 10.4 Vt budget
 --------------
 
 At most 28% of cells are SLVT, as in the releases. The flops and clock
 buffers stay LVT (the first flavour), and SLVT is spent by slack only, on
-paths that miss in repair. The plan allows about 22%, six points under the
-limit, because the hold repair at FF and any later ECO need room. Release 1.0
-used 10.1%, the grade's first layout 21.4% and its packed placement 18.7%.
+paths that miss in repair. Release 1.0 used 10.1%. The grade's first layout
+used 21.4%, its packed placement 18.7%, and the 20 ps repair margin raised
+that to 24.7% (r13), which keeps 3.3 points under the limit for a later ECO.
 
 10.5 Floorplan and placement
 ----------------------------
 
 The outline, pins and layers, the macro row, the power grid and its bumps,
 the always-on strip and the pixel region are those of the releases
-(section 7), so the grade hands off the same abstract. The placement differs
-in one setting: the placer's routability mode is off. In the first layout of
-the grade it inflated the logic of the band and spread it over the die, to a
-placed wire length of 582 mm against 338 mm in release 1.0, while global
-routing of the packed placement overflows nowhere and uses 7% of the routing
-resources. With the mode off (run record r11) the grade placed with 339 mm
-of wire, 1% more than release 1.0, and gained against the spread placement
-(run record r10) 6.7 ps of setup slack at SS (+29.2 against +22.5 ps), 1,652
-fewer cells, 2.7 points of SLVT (18.7% against 21.4%) and 436 fewer hold
-buffers.
+(section 7), so the grade hands off the same abstract. The floorplan would
+size the core from the grade's synthesized area, 2% larger, so the grade
+takes the releases' 839 core rows instead. The placement differs in one
+setting: the placer's routability mode is off. In the first layout of the
+grade it inflated the logic of the band and spread it over the die, to a
+placed half-perimeter wire length of 582 mm against 338 mm in release 1.0,
+while global routing of the packed placement overflows nowhere and uses 7%
+of the routing resources. With the mode off (run record r11) the grade
+placed with 339 mm and gained against the spread placement 11 ps of setup
+on the adder paths, 1,652 fewer cells, 2.7 points of SLVT (18.7% against
+21.4%) and 436 fewer hold buffers.
 
 10.6 Clock tree and hold
 ------------------------
@@ -1155,21 +1190,28 @@ the pixel clock gates inside the region, and chains stitched again in
 clock-tree order. A shorter period does not change the hold windows, but the
 faster SLVT cells in the data paths shorten the short paths too, so the plan
 expects hold buffers of the order of the release's (2,217), not fewer, and
-keeps the 5 ps hold margin of the flow. Clock power rises with the clock, by
-about 11% of the release's 5.9 mW.
+keeps the 5 ps hold margin of the flow. Sign-off reads hold a little below
+the flow's margin where a capture register is clocked after the reference
+register of an input budget: the grade's worst hold is +5.2 ps at FF (r13).
+The isolation clamps (section 6.2) are kept out of every repair of the grade,
+because repair on the global routes once rebuilt a clamp behind an
+always-on gate that read the pixel domain directly (design review, G10).
 
 10.7 Power and drop
 -------------------
 
-Power at TT on the workload scales with the clock: the release's 49.3 mW
-(15.1 mW of it the ten macros, estimate) becomes about 34.2 x 1.11 = 38 mW of
-logic, plus the macros. Sign-off counts the locked 1.5 mW a macro; at
-1.25 GHz the specification's rule gives 1.5 x 1.25 / 1.125 = 1.67 mW, 16.7 mW
-for the ten, so the grade's own drop run (``make g1250-ir``) counts 1.67 mW a
-macro, and its figure is the one of record for the drop, next to sign-off's.
-The release dropped 1.15% at the peak; the grade is expected near 1.3%,
+Power at TT on the workload scales with the clock. The release's 49.3 mW
+holds 15.1 mW for the ten macros in sign-off's figure (10 x 1.5 mW through
+``macro_mw``, and the rest of the view), so its logic takes 34.2 mW, which
+becomes about 34.2 x 1.11 = 38 mW at 800 ps. Sign-off counts the locked
+1.5 mW a macro; at 1.25 GHz the rule of section 9.4, 1.5 mW at full rate,
+scaled with the clock, gives 1.5 x 1.25 / 1.125 = 1.67 mW, 16.7 mW for the
+ten. The grade's own drop run (``make g1250-ir``) counts 1.67 mW a macro, and
+its figure is the one of record for the drop, next to sign-off's. The release
+dropped 1.15% at the peak in sign-off; the grade was expected near 1.3%,
 against the limit of 2.4% at the peak workload. Both figures rest on the
-typical-only macro model and are estimates.
+typical-only macro model and are estimates, and the measured ones are in
+the README.
 
 10.8 Throughput and latency
 ---------------------------
@@ -1183,23 +1225,28 @@ up to 10,416,667 / 2166 = 4,809 cycles against the minimum of 3,856
 10.9 Open findings of the release 1.0 review
 --------------------------------------------
 
+The open findings of the release 1.0 review bear on the grade as the table
+below gives.
+
 ================================  ==================================================
 Finding                           In the grade
 ================================  ==================================================
-Macro clock pins 48 to 128 ps     Kept. The macro clock script of the releases is
-ahead of their launching          unchanged; the macro read paths keep over 500 ps
-registers, against a 40 ps aim    of the 533 ps budget, and the lead costs only hold
-                                  buffers on the channel buses, which are counted.
+Macro clock pins 48 to 128 ps     The macro clock script is the releases'. In the
+ahead of their launching          grade's layout the macro clock pins lead their
+registers, against a 40 ps aim    launching registers by 26 to 78 ps at SS and 7 to
+                                  55 ps at FF (r13). The read paths keep 482 ps at
+                                  TT, and the inputs' hold at FF is +12.0 ps on the
+                                  typical-only view's 50 ps.
 2,217 hold buffers, 944 of them   Counted again in the grade's record. A tree that
 on data inputs between leaves     removes them would change the releases' shared
 and gates; 5.9 mW of clock        clock scripts; the grade keeps them and says how
 power                             many it took.
-Skew between a clock gate's       Checked on the grade's worst paths: the capture
-leaves and its neighbours' on     registers of the worst paths sit on the same gate
-the worst path (55.6 ps)          as their launch registers, within a few ps.
+Skew between a clock gate's       The grade's worst path loses 18 ps between two
+leaves and its neighbours' on     leaves of one gate, inside the tree's 40 ps bound.
+the worst path (55.6 ps)
 Empty west half of the band       Kept packed: a spread band cost wire, hold buffers
                                   and power for 6 ps in release 1.0, and the
                                   grade's first layout, spread by the placer's
-                                  routability mode, lost 6.7 ps against the
-                                  packed one (section 10.5).
+                                  routability mode, lost 11 ps on the adder paths
+                                  against the packed one (section 10.5).
 ================================  ==================================================
