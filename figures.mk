@@ -48,6 +48,47 @@ clock-figures-fault: $(CLOCK_FAULT) $(MACRO_LIB)
 # Worst paths of the sign-off timing reports
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The slew at every clock-tree pin in each mode and corner, against the
+# library's limit, and at the register and macro clock pins against the
+# specification's 60 ps at TT. The final database's own SPEF is read.
+CLOCK_SPEF        ?= $(basename $(CLOCK_DB)).spef
+CLOCK_SLEW_MODES  := func iso shift
+CLOCK_SLEW_CORNER := slow typical fast
+
+slew_session = $(FLOW) run RUN_SCRIPT=scripts/clock_slew.tcl WORK_HOME=$(FIGURES)/flow NUM_CORES=4 \
+               RUN_LOG_NAME_STEM=slew_$(2)_$(3) CLOCK_DB=$(1) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$(2) \
+               CLOCK_CORNER=$(3) CLOCK_OUT=$(4)
+
+.PHONY: clock-slew clock-slew-fault
+
+clock-slew: $(CLOCK_DB) $(MACRO_LIB)
+	@mkdir -p $(FIGURES)
+	for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNER); do \
+	    $(call slew_session,$(CLOCK_DB),$$mode,$$corner,$(FIGURES)/slew_$${mode}_$${corner}.tsv) \
+	        > $(FIGURES)/slew_$${mode}_$${corner}.log 2>&1 \
+	        || { grep "^Clock slew\|^Error" $(FIGURES)/slew_$${mode}_$${corner}.log; exit 1; }; \
+	    grep "^Clock slew" $(FIGURES)/slew_$${mode}_$${corner}.log; \
+	done; done
+
+# A leaf clock buffer swapped for the weakest buffer must fail at TT.
+SLEW_FAULT := $(FIGURES)/faults/weak_clock.odb
+
+$(SLEW_FAULT): $(CLOCK_DB) tests/faults/weak_clock_buffer.tcl
+	@mkdir -p $(dir $@)
+	SOURCE_DB=$< FAULT_DB=$@ $(LAYOUT_SCRIPT) tests/faults/weak_clock_buffer.tcl > $(FIGURES)/faults/weak_clock.log 2>&1 \
+	    || { tail -5 $(FIGURES)/faults/weak_clock.log; exit 1; }
+	grep "^Weak clock buffer" $(FIGURES)/faults/weak_clock.log
+
+clock-slew-fault: $(SLEW_FAULT) $(MACRO_LIB)
+	! $(call slew_session,$(SLEW_FAULT),func,typical,$(FIGURES)/faults/slew.tsv) > $(FIGURES)/faults/slew.log 2>&1
+	grep "^Clock slew: .* at a clock sink, over 60.0 ps" $(FIGURES)/faults/slew.log
+	test ! -e $(FIGURES)/faults/slew.tsv
+	@echo "clock-slew-fault: the weak clock buffer was refused"
+
 TIMING_REPORTS ?= $(BUILD)/signoff/$(TOP)/timing
 
 timing-excerpts:
