@@ -160,7 +160,8 @@ eco-check-vt: eco-views
 	! python3 scripts/check_vt_mix.py $(ECO_FAULTS)/slvt_heavy.v $(SLVT_LIMIT)
 
 eco-clock-figures: eco
-	$(ECO_SUBMAKE) clock-figures clock-figures-fault clock-slew clock-slew-fault CLOCK_DB=$(ECO_DB) FIGURES=$(ECO)/figures
+	$(ECO_SUBMAKE) clock-figures clock-figures-fault clock-slew clock-slew-fault port-registers port-registers-fault \
+	    CLOCK_DB=$(ECO_DB) FIGURES=$(ECO)/figures
 
 # Scan shift and isolation simulations of the routed ECO netlist, and the
 # same checks on its broken copies

@@ -89,6 +89,41 @@ clock-slew-fault: $(SLEW_FAULT) $(MACRO_LIB)
 	test ! -e $(FIGURES)/faults/slew.tsv
 	@echo "clock-slew-fault: the weak clock buffer was refused"
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Every register on a port path within 30 ps of its clock's mean arrival, in
+# func at each corner
+port_session = $(FLOW) run RUN_SCRIPT=scripts/port_registers.tcl WORK_HOME=$(FIGURES)/flow NUM_CORES=4 \
+               RUN_LOG_NAME_STEM=ports_$(2) CLOCK_DB=$(1) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(2) \
+               CLOCK_OUT=$(3)
+
+.PHONY: port-registers port-registers-fault
+
+port-registers: $(CLOCK_DB) $(MACRO_LIB)
+	@mkdir -p $(FIGURES)
+	for corner in $(CLOCK_SLEW_CORNER); do \
+	    $(call port_session,$(CLOCK_DB),$$corner,$(FIGURES)/ports_$$corner.tsv) > $(FIGURES)/ports_$$corner.log 2>&1 \
+	        || { grep "^Port registers\|^Error" $(FIGURES)/ports_$$corner.log; exit 1; }; \
+	    grep "^Port registers" $(FIGURES)/ports_$$corner.log; \
+	done
+
+# The register of pix_out_valid clocked through four more buffers must fail.
+PORT_FAULT_DB := $(FIGURES)/faults/late_port_register.odb
+
+$(PORT_FAULT_DB): $(CLOCK_DB) tests/faults/late_port_register.tcl
+	@mkdir -p $(dir $@)
+	SOURCE_DB=$< FAULT_DB=$@ $(LAYOUT_SCRIPT) tests/faults/late_port_register.tcl \
+	    > $(FIGURES)/faults/late_port_register.log 2>&1 || { tail -5 $(FIGURES)/faults/late_port_register.log; exit 1; }
+	grep "^Late port register" $(FIGURES)/faults/late_port_register.log
+
+port-registers-fault: $(PORT_FAULT_DB) $(MACRO_LIB)
+	! $(call port_session,$(PORT_FAULT_DB),slow,$(FIGURES)/faults/ports.tsv) > $(FIGURES)/faults/ports.log 2>&1
+	grep "^Port registers: u_output.pix_out_valid.* on clk is clocked +[0-9.]* ps from the mean" $(FIGURES)/faults/ports.log
+	test ! -e $(FIGURES)/faults/ports.tsv
+	@echo "port-registers-fault: the late port register was refused"
+
 TIMING_REPORTS ?= $(BUILD)/signoff/$(TOP)/timing
 
 timing-excerpts:
