@@ -486,8 +486,8 @@ before its layout was settled, by working concrete paths through it at
 records r10 and r11): the adder trees, ``pwr_iso_en`` to the always-on
 registers, the pixel and scan ports, the macro paths, the crossings between
 clk and axi_clk, hold at FF and the drop. The review found no path that
-fails. Its findings are in the table below, with two that the layouts
-themselves showed (G10, G11).
+fails. Its findings are in the table below, with three that the layouts
+themselves showed (G10 to G12).
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,9 @@ themselves showed (G10, G11).
        reference register of the input budget.
      - Low
      - The specification gives the sign-off hold of the grade as measured.
-       The final layout holds +7.7 ps (r13).
+       In the final layout (r13) the AXI inputs hold +6.7 ps or more, and
+       the worst hold is +5.2 ps, between two read data registers of the
+       bank.
      - Sign-off hold, every mode at FF
    * - G5
      - Section 10 cited run records that were not yet written.

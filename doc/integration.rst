@@ -18,13 +18,19 @@ demosaic specification* and the *Binned demosaic interface*.
 Figures measured on a layout are quoted with the run that produced them.
 Release 1.0 was signed off in run r06 and rebuilt in run r07. Release 1.1 is
 an ECO on that layout (run r08), rebuilt from a clean checkout in run r09,
-and the hand-off is built from the ECO layout. Section 1.3 lists what changed.
+and its hand-off is built from the ECO layout. Section 1.3 lists what
+changed. Release 1.2 adds a 1.25 GHz grade of the release 1.1 function, a
+layout of its own with its own hand-off (section 1.4), signed off in run r13
+and rebuilt in run r14. The rest of this document describes the 1.125 GHz
+layout of release 1.1 and holds for the grade unless section 1.4 says
+otherwise.
 
 1.2 Hand-off files
 ------------------
 
 ``make handoff`` writes the files below under ``build/handoff``, from the
-layout of release 1.1.
+layout of release 1.1, and the same files of the 1250 grade under
+``build/grade_1250/handoff``.
 
 =======================================  =====================================================
 File                                     Contents
@@ -103,6 +109,42 @@ Static drop, estimates      ``make ir`` on the ECO layout: VDD 0.63% (was 0.61%)
 ==========================  ================================================================
 
 Software should read INFO.VERSION before it uses FRAMES.
+
+1.4 Speed grade 1250
+--------------------
+
+The 1250 grade of release 1.2 is the release 1.1 RTL laid out afresh for a
+1.25 GHz core clock, in the same outline, with the same pins, layers,
+supplies, bumps, scan chains' ports and modes. It reads INFO.VERSION 0x0002,
+like release 1.1, so software cannot tell the two grades apart; the part's
+speed bin does. Its views have the same names as release 1.1's. Its
+figures are those of run r13 and differ from the other sections as below.
+
+==========================  ================================================================
+Item                        Grade 1250
+==========================  ================================================================
+Clocks                      ``clk`` 800 ps, ``axi_clk`` 1600 ps, divided by 2 and in phase,
+                            10 ns in shift
+Port budgets                Those of section 7, unchanged in ps. The top must not scale them
+                            with the clock
+Insertion delay, SS/TT/FF   ``clk`` 301.0, 225.9, 186.1 ps; ``axi_clk`` 273.0, 203.4,
+                            163.4 ps (sign-off's reference registers)
+Clock figures               Skew 31.8 ps, port registers within 17.8 ps of the mean,
+                            clock-pin slew at TT 34.5 ps
+Worst slack                 Setup +32.5 ps (func, SS), hold +5.2 ps (FF)
+Layout                      Placed without the placer's routability mode, repaired with
+                            20 ps of setup margin and the clamps kept out of repair.
+                            55,596 cells, 24.65% SLVT
+Scan                        Chains of 478 to 479 (pixel), 431 to 432 (register) and 52
+                            flops
+Power and drop, estimates   56.1 mW at TT on the workload (macros at 1.5 mW); drop 1.45%
+                            in sign-off, and VDD 0.76%, VDD_PIX 1.87%, VSS 1.75% at
+                            1.67 mW a macro in ``make g1250-ir``
+==========================  ================================================================
+
+The insertion delay of the grade is 50 ps shorter than release 1.1's at
+SS, and the two clock trees differ in mean arrival by 28 ps at SS, so a top
+that holds both grades must balance each to its own figures (section 5.3).
 
 2 Physical view
 ===============

@@ -1098,7 +1098,7 @@ Last chain flop to ``scan_out`` (func, iso)              462 ps          373 ps 
 AXI inputs to the first register, last register to the   771 ps          593 ps          +416.2 ps
 AXI outputs (axi_clk less 27 ps, less 980 ps)
 Committed set to the shadow (axi_clk to clk)             862 ps          773 ps          +115.0 ps
-Macro clock to read data to the channel register, less   622 ps          533 ps          +482.5 ps (TT)
+Macro clock to read data to the channel register, less   622 ps          533 ps          +477.0 ps [1]_ 
 the macro's 240 ps (estimate)
 =======================================================  ==============  ==============  ===============
 
@@ -1110,8 +1110,13 @@ because the two paths meet only at the clock port. That takes 30 to 60 ps
 from each port path at SS, and the same holds for the crossings between clk
 and axi_clk, which enter on separate ports. Every such path is therefore
 judged by its sign-off slack, which the last column gives for the grade's
-layout. The macro read slack is given at TT, because at SS each channel
-register's worst path comes from ``read_returned`` (+340.8 ps or more).
+layout.
+
+.. [1] At SS sign-off reports each channel register's worst path, which
+   comes from ``read_returned``, so the macro read path was timed at SS on
+   the routed layout with its own extraction, through the macros' read
+   outputs (``u_memory[2]`` to ``g_channel[2].newest[22]``: 239.8 ps in the
+   macro, 30.6 ps to the register). Sign-off gives +482.5 ps at TT.
 
 10.3 Where the period goes
 --------------------------
@@ -1209,9 +1214,13 @@ scaled with the clock, gives 1.5 x 1.25 / 1.125 = 1.67 mW, 16.7 mW for the
 ten. The grade's own drop run (``make g1250-ir``) counts 1.67 mW a macro, and
 its figure is the one of record for the drop, next to sign-off's. The release
 dropped 1.15% at the peak in sign-off; the grade was expected near 1.3%,
-against the limit of 2.4% at the peak workload. Both figures rest on the
-typical-only macro model and are estimates, and the measured ones are in
-the README.
+against the limit of 2.4% at the peak workload. The grade's layout (run
+r13) dropped 1.45% in sign-off and 1.87% on VDD_PIX in its own run, more
+than the estimate, which scaled the release's sign-off figure with power
+alone. The spread layout of run r10 dropped 1.27% in the same run at more
+power, so the packed band's current density accounts for the rest. Both
+figures rest on the
+typical-only macro model and are estimates.
 
 10.8 Throughput and latency
 ---------------------------
