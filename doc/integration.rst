@@ -129,7 +129,8 @@ Port budgets                Those of section 7, unchanged in ps. The top must no
                             with the clock
 Insertion delay, SS/TT/FF   ``clk`` 301.0, 225.9, 186.1 ps; ``axi_clk`` 273.0, 203.4,
                             163.4 ps (sign-off's reference registers)
-Clock figures               Skew 31.8 ps, port registers within 17.8 ps of the mean,
+Clock figures               Skew 31.8 ps, sign-off's port skew 17.8 ps, port registers
+                            within 15.6 ps (FF) of the mean by the own check,
                             clock-pin slew at TT 34.5 ps
 Worst slack                 Setup +32.5 ps (func, SS), hold +5.2 ps (FF)
 Layout                      Placed without the placer's routability mode, repaired with

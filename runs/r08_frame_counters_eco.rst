@@ -130,7 +130,7 @@ Cell area                          8,165 um2         8,191 um2
 Wire length                        360,055 um        364,277 um
 Setup, func SS                     +29.0 ps          +20.4 ps
 Hold, func FF                      +6.9 ps           +6.9 ps
-Port registers from mean arrival   16.5 ps           16.4 ps
+Port skew, sign-off's figure       16.5 ps           16.4 ps
 Clock-pin slew at TT               28.8 ps           29.0 ps
 Power at TT on the workload        49.24 mW          49.27 mW (estimate)
 Static drop, worst rail            1.15%             1.15% (estimate)

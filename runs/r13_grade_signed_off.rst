@@ -42,7 +42,7 @@ Hold buffers                       2,217           not counted     2,621
 Routed wire                        364 mm          not recorded    358 mm
 Clock skew, SS                     32.2 ps         not recorded    31.8 ps
 Insertion delay, clk SS            352 ps          not recorded    301 ps
-Port registers from mean           16.4 ps         not recorded    17.8 ps
+Port skew, sign-off's figure       16.4 ps         not recorded    17.8 ps
 Clock-pin slew at TT               29.0 ps         not recorded    34.5 ps
 Power at TT (estimate)             49.3 mW         not recorded    56.1 mW
 Drop, sign-off (estimate)          1.15%           not recorded    1.45%

@@ -82,7 +82,7 @@ SLVT share                          10.09%              24.65%
 Hold buffers                        2,217               2,621
 Clock skew, SS                      32.2 ps             31.8 ps
 Insertion delay, clk SS             351.6 ps            301.0 ps
-Port registers from mean            16.4 ps             17.8 ps
+Port skew, sign-off's figure        16.4 ps             17.8 ps
 Clock-pin slew at TT                29.0 ps             34.5 ps
 Power at TT on the workload         49.27 mW            56.06 mW
 Drop, sign-off, worst rail          1.15%               1.45%
