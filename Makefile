@@ -207,16 +207,22 @@ views: final
 check-domains: final
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl
 
-# The same check on a copy with one clamp on the pixel rail must fail
+# The same check must fail on a copy with one clamp on the pixel rail and on
+# one with the valid clamp split ahead of the clamp enable
 DOMAIN_FAULTS := $(BUILD)/verify/faults/domains
 
 check-domains-fault: final
 	@mkdir -p $(DOMAIN_FAULTS)
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/pixel_clamp.tcl > $(DOMAIN_FAULTS)/move.log 2>&1
-	! CHECK_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl \
-	    > $(DOMAIN_FAULTS)/check.log 2>&1
+	! CHECK_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(DOMAIN_FAULTS)/check.log 2>&1
 	grep "is on VDD and reads .* on VDD_PIX" $(DOMAIN_FAULTS)/check.log
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(DOMAIN_FAULTS)/split_clamp.odb \
+	    $(LAYOUT_SCRIPT) tests/faults/split_clamp.tcl > $(DOMAIN_FAULTS)/split.log 2>&1
+	! CHECK_DB=$(DOMAIN_FAULTS)/split_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(DOMAIN_FAULTS)/split_check.log 2>&1
+	grep "^Domain check: split_clamp (AND2.*) .* no clamp of the RTL" $(DOMAIN_FAULTS)/split_check.log
 
 # ----------------------------------------------------------------------------
 # Supply

@@ -141,9 +141,14 @@ eco-check-domains-fault: eco
 	@mkdir -p $(ECO_FAULTS)/domains
 	CHECK_DB=$(ECO_DB) FAULT_DB=$(ECO_FAULTS)/domains/pixel_clamp.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/pixel_clamp.tcl > $(ECO_FAULTS)/domains/move.log 2>&1
-	! CHECK_DB=$(ECO_FAULTS)/domains/pixel_clamp.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl \
-	    > $(ECO_FAULTS)/domains/check.log 2>&1
+	! CHECK_DB=$(ECO_FAULTS)/domains/pixel_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(ECO_FAULTS)/domains/check.log 2>&1
 	grep "is on VDD and reads .* on VDD_PIX" $(ECO_FAULTS)/domains/check.log
+	CHECK_DB=$(ECO_DB) FAULT_DB=$(ECO_FAULTS)/domains/split_clamp.odb \
+	    $(LAYOUT_SCRIPT) tests/faults/split_clamp.tcl > $(ECO_FAULTS)/domains/split.log 2>&1
+	! CHECK_DB=$(ECO_FAULTS)/domains/split_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(ECO_FAULTS)/domains/split_check.log 2>&1
+	grep "^Domain check: split_clamp (AND2.*) .* no clamp of the RTL" $(ECO_FAULTS)/domains/split_check.log
 
 eco-check-final-floorplan: eco
 	CHECK_DB=$(ECO_DB) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
