@@ -19,3 +19,11 @@ foreach inst [$block getInsts] {
 # Scan chains
 
 source flow/scan_stitch.tcl
+
+# Spare cells
+
+# The flow sources this hook inside a procedure, and the spare script's
+# procedures share its variables as globals.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+    uplevel #0 source flow/spares.tcl
+}

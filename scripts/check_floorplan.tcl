@@ -293,11 +293,15 @@ proc clock_port {iterm} {
 if {!$placed} {
     set chain_count 0
 }
+# Spare flops are on no chain by design and are only counted.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match SDFH* $name]} {
+    if {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $name]} {
         incr scan_flops
     } elseif {[string match DFFHQN* $name]} {
         incr plain_flops
@@ -361,6 +365,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 if {$placed && $stitched != $scan_flops} {
     fault "scan: $stitched of $scan_flops scan flops are on the chains"
+}
+if {$spare_flops > 0} {
+    puts "Note: $spare_flops spare scan flops are on no chain"
 }
 
 set enable [[$block findBTerm scan_en] getNet]

@@ -128,12 +128,30 @@ foreach clock [all_clocks] {
     dict set means $name [lindex [summary [dict get $arrivals all]] 2]
 }
 
+# Spare flops have their clock tied low by a tie cell and are counted apart.
+proc tied_low {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_property $driver instance] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set unclocked {}
+set tied 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [get_full_name [get_property $pin instance]]
     if {![is_macro $pin] && ![dict exists $clocked $instance]} {
-        lappend unclocked $instance
+        if {[tied_low $pin]} {
+            incr tied
+        } else {
+            lappend unclocked $instance
+        }
     }
+}
+if {$tied > 0} {
+    puts "Clock figures: $tied spare registers with their clock tied low left out"
 }
 if {[llength $unclocked] > 0} {
     problem "[llength $unclocked] register clock pins reach no clock, first [lindex $unclocked 0]"
