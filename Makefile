@@ -12,9 +12,10 @@ export FLOW_HOME
 
 TOP     := binned_demosaic
 
-# Releases 1.0 and 1.1 run the core clock at 889 ps. A speed grade of the
-# release 1.1 function (make g1250-TARGET, grade.mk) sets GRADE: its settings
-# in flow/grade_GRADE.mk, its own build folder, and the patched RTL, which the
+# Releases 1.0 and 1.1 run the core clock at 889 ps. A fresh layout of the
+# release 1.1 function (make g1250-TARGET for the 1.25 GHz grade, make
+# g1125-TARGET for release 1.3, grade.mk) sets GRADE: its settings in
+# flow/grade_GRADE.mk, its own build folder, and the patched RTL, which the
 # ECO's patches make in a copy under that folder.
 GRADE ?=
 ifneq ($(GRADE),)
@@ -134,7 +135,8 @@ $(eval $(call flow_stage,3_2_place_iop,\
     do-3_2_place_iop))
 
 $(eval $(call flow_stage,3_3_place_gp,\
-    $(FLOW_RESULTS)/3_2_place_iop.odb flow/place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl,\
+    $(FLOW_RESULTS)/3_2_place_iop.odb flow/place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+    $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),\
     do-3_3_place_gp))
 
 $(eval $(call flow_stage,3_4_place_resized,\
@@ -146,9 +148,11 @@ $(eval $(call flow_stage,3_place,\
     do-3_5_place_dp do-3_place do-3_place.sdc))
 
 CLOCK_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clocks.tcl flow/legalize.tcl \
+                 flow/repair_options.tcl \
                  flow/scan_order.tcl flow/clamps.tcl \
                  flow/domains.tcl flow/constraints.tcl flow/ports.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/post_global_route.tcl flow/legalize.tcl flow/domains.tcl flow/clamps.tcl \
+                 flow/repair_options.tcl \
                  flow/constraints.tcl flow/ports.tcl
 
 $(eval $(call flow_stage,4_cts,\
@@ -161,6 +165,7 @@ $(eval $(call flow_stage,5_1_grt,\
 
 $(eval $(call flow_stage,5_2_route,\
     $(FLOW_RESULTS)/5_1_grt.odb flow/constraints.tcl flow/route_repair.tcl flow/legalize.tcl flow/domains.tcl \
+    flow/repair_options.tcl \
     flow/clamps.tcl,\
     do-5_2_route))
 
@@ -290,3 +295,5 @@ include figures.mk
 include picture.mk
 include handoff.mk
 include grade.mk
+include spares.mk
+include plan.mk

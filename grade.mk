@@ -1,16 +1,17 @@
 # ----------------------------------------------------------------------------
 # grade.mk
-# Speed grades of the release 1.1 function
+# Fresh layouts of the release 1.1 function
 # ----------------------------------------------------------------------------
 
-# A grade is the release 1.1 RTL laid out afresh for a faster clock, in its
-# own build folder (build/grade_GRADE) with its settings (flow/grade_GRADE.mk).
-# make gGRADE-TARGET runs TARGET of this Makefile for the grade, for example
-# make g1250-place or make g1250-signoff-block.
+# A grade is the release 1.1 RTL laid out afresh, in its own build folder
+# (build/grade_GRADE) with its settings (flow/grade_GRADE.mk): 1250 is the
+# 1.25 GHz speed grade of release 1.2, 1125 the 1.125 GHz layout of release
+# 1.3 with spare cells. make gGRADE-TARGET runs TARGET of this Makefile for
+# the grade, for example make g1250-place or make g1125-signoff-block.
 
 .PHONY: signoff-block signoff-grades
 
-GRADES := 1250
+GRADES := 1250 1125
 
 $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
 
@@ -19,6 +20,9 @@ $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory G
 signoff-block: gds views check-domains check-domains-fault check-final-floorplan ir check-vt clock-figures \
                clock-slew clock-slew-fault port-registers port-registers-fault
 	$(MAKE) --no-print-directory scan-sim-final xprop-sim-final verify-faults-final
+	$(if $(filter 1,$(SPARE_CELLS)),$(MAKE) --no-print-directory check-spares check-spares-fault \
+	    CHECK_DB=$(FLOW_RESULTS)/6_final.odb)
+	$(if $(PLAN_TARGETS),$(MAKE) --no-print-directory check-clock-plan check-clock-plan-fault)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory timing-excerpts
 

@@ -40,7 +40,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) \
 # DFFHQx4 has no scan twin, RVT cells serve only as the port driver of the
 # constraints, and scan flops are placed by the scan scripts alone.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R \
-                                 SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+                                 SDFL* $(CLOCK_GATE_CELLS) DFFHQx4* DFFLQ* DHL* DLL*
+
+# Where the tree may copy clock gates, LVT gates stay in use.
+CLOCK_GATE_CELLS = $(if $(filter 1,$(CLOCK_GATE_COPIES)),ICG*_ASAP7_75t_SL,ICG*)
 
 export NUM_CORES = 8
 

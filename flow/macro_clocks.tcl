@@ -14,6 +14,15 @@ set macro_lead  40.0
 set top_cell   BUFx6f_ASAP7_75t_L
 set mouth_cell BUFx12f_ASAP7_75t_L
 
+# A layout may taper each pair into its tree net through a small buffer
+# beside the net's driver (MACRO_CLOCK_TAP), so that the long feeds load no
+# trunk of the register tree, and may set its own lead.
+set tap_cell ""
+if {[info exists ::env(MACRO_CLOCK_TAP)]} {
+    set tap_cell   $::env(MACRO_CLOCK_TAP)
+    set macro_lead $::env(MACRO_CLOCK_LEAD_PS)
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -74,12 +83,47 @@ proc late_arrival {object} {
     return ""
 }
 
+# Mean late arrival of the clk registers at the slow corner, as the clock
+# figures count it
+proc late_register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            set total [expr {$total + $late}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
 proc driver_xy {driver} {
     if {[string match *dbBTerm* $driver]} {
         set box [$driver getBBox]
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     return [lrange [$driver getAvgXY] 1 2]
+}
+
+# The mouth buffer's input, behind the tap if the pair has one
+proc mouth_pin {input} {
+    set inst [$input getInst]
+    if {[string match macro_clock_tap_* [$inst getName]]} {
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                return $iterm
+            }
+        }
+    }
+    return $input
+}
+
+proc mouth_xy {input} {
+    return [lrange [[mouth_pin $input] getAvgXY] 1 2]
 }
 
 proc span_um {driver x y} {
@@ -155,8 +199,13 @@ dict for {name root_name} $::macro_clocks {
     set lower [insert_buffer -buffer_cell $mouth_cell -load_pins [get_pins "[get_full_name $upper]/A"] \
                    -location [list $x $mouth] -buffer_name macro_clock_mouth_$index -net_name macro_clock_mouth_$index]
     set input [[$block findInst [get_full_name $lower]] findITerm A]
+    if {$tap_cell ne ""} {
+        set tap [insert_buffer -buffer_cell $tap_cell -load_pins [get_pins "[get_full_name $lower]/A"] \
+                     -location [list $x $mouth] -buffer_name macro_clock_tap_$index -net_name macro_clock_tap_$index]
+        set input [[$block findInst [get_full_name $tap]] findITerm A]
+    }
 
-    lassign [lrange [$input getAvgXY] 1 2] mouth_x mouth_y
+    lassign [mouth_xy $input] mouth_x mouth_y
     set nearest [choose_net [dict get $arrivals $root_name] $mouth_x $mouth_y 0.0 0.0]
     $input disconnect
     $input connect [lindex $nearest 0]
@@ -166,14 +215,18 @@ dict for {name root_name} $::macro_clocks {
 
 # Two rounds: each moves the pair to the best net by the delays measured
 # where it hangs.
-foreach round {1 2} {
+set rounds [expr {$tap_cell eq "" ? {1 2} : {1 2 3}}]
+foreach round $rounds {
     estimate_parasitics -placement
+    if {$tap_cell ne ""} {
+        set target [expr {[late_register_mean] - $macro_lead}]
+    }
     set moves {}
     foreach pair $pairs {
         lassign $pair name input root_name
         set net    [$input getNet]
         set driver [net_driver $net]
-        lassign [lrange [$input getAvgXY] 1 2] mouth_x mouth_y
+        lassign [mouth_xy $input] mouth_x mouth_y
         set at_input  [late_arrival $input]
         set delay     [expr {[late_arrival [[$block findInst $name] findITerm clk]] - $at_input}]
         set feed_rate [expr {max(0.0, ($at_input - [late_arrival $driver]) / [span_um $driver $mouth_x $mouth_y])}]
@@ -183,6 +236,10 @@ foreach round {1 2} {
     foreach {input net} $moves {
         $input disconnect
         $input connect $net
+        if {$tap_cell ne ""} {
+            lassign [driver_xy [net_driver $net]] driver_x driver_y
+            [$input getInst] setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
+        }
     }
 }
 
@@ -193,12 +250,16 @@ set index 0
 foreach pair $pairs {
     lassign $pair name input
     set driver [net_driver [$input getNet]]
-    lassign [lrange [$input getAvgXY] 1 2] mouth_x mouth_y
+    lassign [mouth_xy $input] mouth_x mouth_y
+    set load $input
+    if {$tap_cell ne ""} {
+        set load [mouth_pin $input]
+    }
     if {[span_um $driver $mouth_x $mouth_y] > $feed_limit} {
         lassign [driver_xy $driver] driver_x driver_y
         set x [expr {($driver_x + $mouth_x) / 2.0 / $dbu}]
         set y [expr {($driver_y + $mouth_y) / 2.0 / $dbu}]
-        insert_buffer -buffer_cell $mouth_cell -load_pins [get_pins [sta_name $input]] \
+        insert_buffer -buffer_cell $mouth_cell -load_pins [get_pins [sta_name $load]] \
             -location [list $x $y] -buffer_name macro_clock_feed_$index -net_name macro_clock_feed_$index
     }
     incr index

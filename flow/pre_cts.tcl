@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/legalize.tcl
+source flow/repair_options.tcl
 
 # Clock wires run on M5, whose resistance is well under the platform's
 # estimate for clock nets.

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/legalize.tcl
+source flow/repair_options.tcl
 source flow/constraints.tcl
 
 # Over the macro row M6 is the only horizontal signal layer, and the
