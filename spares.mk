@@ -3,7 +3,7 @@
 # Spare-cell checks of the placed design
 # ----------------------------------------------------------------------------
 
-.PHONY: check-spares check-spares-fault
+.PHONY: check-spares check-spares-fault spare-trial spare-trial-fault
 
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -27,3 +27,38 @@ check-spares-fault: place
 	! CHECK_DB=$(SPARE_FAULTS)/wrong_supply.odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl \
 	    > $(SPARE_FAULTS)/wrong_supply_check.log 2>&1
 	grep "^Spare cells: spare_[0-9]*_[a-z0-9_]* is on VDD, not VDD_PIX of its region" $(SPARE_FAULTS)/wrong_supply_check.log
+
+# ----------------------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------------------
+
+SPARE_TRIAL  := $(BUILD)/spare_trial
+TRIAL_CONFIG := signoff/$(TOP)_1125_trial.toml
+
+# Slow-corner views, from which the trial picks loads with setup slack
+TRIAL_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+                  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+              $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
+
+# One spare buffer of each domain wired into a net of its own domain on a
+# copy of the routed design, then held to the release's base layers
+spare-trial: views $(MACRO_LIB)
+	@mkdir -p $(SPARE_TRIAL) $(BUILD)/signoff
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb TRIAL_DB=$(SPARE_TRIAL)/$(TOP).odb TRIAL_DEF=$(SPARE_TRIAL)/$(TOP).def \
+	    TRIAL_LIBS="$(TRIAL_LIBS)" $(LAYOUT_SCRIPT) flow/spare_trial.tcl > $(SPARE_TRIAL)/trial.log 2>&1 \
+	    || { grep "^Spare trial\|^Error" $(SPARE_TRIAL)/trial.log; exit 1; }
+	grep "^Spare trial" $(SPARE_TRIAL)/trial.log
+	$(SIGNOFF) run $(TRIAL_CONFIG) --only frozen --out $(BUILD)/signoff/spare_trial
+
+# The same trial with its pixel spare one site off must fail
+TRIAL_FAULTS := $(SPARE_TRIAL)/faults
+
+spare-trial-fault: spare-trial
+	@mkdir -p $(TRIAL_FAULTS)
+	TRIAL_DB=$(SPARE_TRIAL)/$(TOP).odb FAULT_DEF=$(TRIAL_FAULTS)/moved_spare.def \
+	    $(LAYOUT_SCRIPT) tests/faults/spare_trial_moved.tcl > $(TRIAL_FAULTS)/moved_spare.log 2>&1
+	grep "^Moved spare" $(TRIAL_FAULTS)/moved_spare.log
+	! $(SIGNOFF) run $(TRIAL_CONFIG) --only frozen --out $(BUILD)/signoff/spare_trial_fault \
+	    -D trial_def=$(TRIAL_FAULTS)/moved_spare.def > $(TRIAL_FAULTS)/moved_spare_check.log 2>&1
+	grep "^ *fail base_layers: .*spare_[0-9]*_buf_1" $(TRIAL_FAULTS)/moved_spare_check.log
