@@ -396,36 +396,6 @@ foreach radius [list $cover [expr {35.0 * $dbu}] [expr {25.0 * $dbu}]] {
     }
 }
 
-# The register bank fills the south of the strip, where one cluster would
-# serve every fix of the bank, so strip registers are covered again within
-# 25 um.
-set radius [expr {25.0 * $dbu}]
-set bounds {}
-for {set index 0} {$index < [llength $candidates]} {incr index} {
-    if {[lindex $candidates $index 0] eq "ALWAYS_ON" && ![clashes $index]} {
-        lappend bounds [list [gain [lindex $candidates $index] $radius] $index]
-    }
-}
-while 1 {
-    set bounds [lsort -decreasing -integer -index 0 [lsearch -all -inline -not -exact -index 0 $bounds 0]]
-    if {[llength $bounds] == 0} {
-        break
-    }
-    lassign [lindex $bounds 0] bound index
-    set count [gain [lindex $candidates $index] $radius]
-    if {[clashes $index] || $count < $bound} {
-        lset bounds 0 0 [expr {[clashes $index] ? 0 : $count}]
-        continue
-    }
-    lappend chosen $index
-    set bounds [lrange $bounds 1 end]
-    foreach {register distance} [lindex $candidates $index 5] {
-        if {$distance < [lindex $nearest $register]} {
-            lset nearest $register $distance
-        }
-    }
-}
-
 set uncovered 0
 foreach distance $nearest {
     if {$distance > $cover} {
