@@ -95,7 +95,18 @@ foreach pin {A B C} {
         lappend reset_net $net
     }
 }
-if {[llength $pixel_net] != 1 || [llength $enable_net] != 1 || [llength $reset_net] != 1} {
+# Where synthesis fed the reset through the isolation logic too, the clamp
+# reads two enable nets, and the split takes the pixel reset register's
+# output as its other input.
+if {[llength $reset_net] == 0 && [llength $enable_net] == 2} {
+    foreach inst [$block getInsts] {
+        if {[string match {u_output.power_reset_n*} [string map {\\ ""} [$inst getName]]]} {
+            set reset_net [[$inst findITerm QN] getNet]
+            break
+        }
+    }
+}
+if {[llength $pixel_net] != 1 || [llength $enable_net] ni {1 2} || [llength $reset_net] != 1} {
     error "split_clamp: [$clamp getName] reads [llength $pixel_net] pixel, [llength $enable_net] enable\
            and [llength $reset_net] other nets, not one each"
 }
@@ -121,9 +132,14 @@ set split     [odb::dbInst_create $block $and2 split_clamp]
 [$split findITerm B] connect $pixel_net
 [$split findITerm Y] connect $split_net
 
-set gate [odb::dbInst_create $block $and2 $name]
+if {[llength $enable_net] == 1} {
+    set gate [odb::dbInst_create $block $and2 $name]
+} else {
+    set gate [odb::dbInst_create $block [$db findMaster $master] $name]
+    [$gate findITerm C] connect [lindex $enable_net 1]
+}
 [$gate findITerm A] connect $split_net
-[$gate findITerm B] connect $enable_net
+[$gate findITerm B] connect [lindex $enable_net 0]
 [$gate findITerm Y] connect $output
 place_on_vdd $gate $x $y $orient $group
 
@@ -137,4 +153,4 @@ place_on_vdd $split $split_x $y $orient $group
 write_db $::env(FAULT_DB)
 puts "Split $name ($master) into split_clamp, an always-on AND2 of [$reset_net getName] and\
       [$pixel_net getName] from [[driver_of $pixel_net] getName] on VDD_PIX, and an AND2 of it and the clamp\
-      enable [$enable_net getName], in $::env(FAULT_DB)"
+      enable [[lindex $enable_net 0] getName], in $::env(FAULT_DB)"
