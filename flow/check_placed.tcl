@@ -40,8 +40,53 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
-if {[string trim $report] ne ""} {
-    lappend faults "timing setup in $mode:\n$report"
+
+# Spare flops have their clock tied low by a tie cell of their cluster, so
+# their clock pins are counted apart and leave no warning of their own.
+proc tied_low {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_property $driver instance] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set sections {}
+foreach line [split $report "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![string match " *" $line] || [llength $sections] == 0} {
+        lappend sections [list $line {} 0]
+        continue
+    }
+    lassign [lindex $sections end] header items dropped
+    if {[regexp {^\s+(\S+/CLK)$} $line -> pin] && [tied_low $pin]} {
+        incr dropped
+    } else {
+        lappend items $line
+    }
+    lset sections end [list $header $items $dropped]
+}
+set kept {}
+set tied 0
+foreach section $sections {
+    lassign $section header items dropped
+    incr tied $dropped
+    if {$dropped == 0 || [llength $items] > 0} {
+        lappend kept $header {*}$items
+    }
+}
+if {$tied > 0} {
+    puts "Placed design check: $tied clock pins tied low (spare flops) left out"
+}
+if {[llength $kept] > 0} {
+    lappend faults "timing setup in $mode:\n[join $kept \n]"
 }
 
 # ----------------------------------------------------------------------------

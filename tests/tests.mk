@@ -13,7 +13,7 @@ elapsed = awk -v label="$(1)" -v start=$(2) -v end=$$EPOCHREALTIME 'BEGIN { prin
 
 KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
                        AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
-OWN_CELL_MODELS := tests/sequential_cells.sv sim/ICGx1_ASAP7_75t_L.v sim/fakeram7_2048x39.v
+OWN_CELL_MODELS := tests/sequential_cells.sv sim/ICGx1_ASAP7_75t_L.v sim/clock_gate_cells.v sim/fakeram7_2048x39.v
 
 # cell_flavours NETLIST, OUTPUT: LVT and SLVT wrappers of the kit's RVT models
 cell_flavours = python3 tests/cases/cell_flavours.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
