@@ -89,9 +89,26 @@ check-vt: views
 # (signoff-block, in grade.mk, serves the grades too.)
 signoff-1.0: signoff-block
 
-# Release 1.0 first, then its ECO, then each speed grade, one sign-off run at
-# a time
+# The layouts are built first in two lanes, release 1.0 and its ECO beside
+# the grades, each in its own build folder. Then release 1.0, its ECO and
+# each grade are signed off, one sign-off run at a time.
+SIGNOFF_LAYOUTS_LOG := $(BUILD)/signoff-layouts
+
+.PHONY: signoff-layouts
+signoff-layouts:
+	@mkdir -p $(SIGNOFF_LAYOUTS_LOG)
+	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco-views; } \
+	    > $(SIGNOFF_LAYOUTS_LOG)/releases.log 2>&1 & releases=$$!; \
+	grades=0; for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade gds views > $(SIGNOFF_LAYOUTS_LOG)/grade_$$grade.log 2>&1 \
+	        || { grades=$$?; break; }; \
+	done; \
+	rc=0; wait $$releases || rc=$$?; \
+	tail -3 $(SIGNOFF_LAYOUTS_LOG)/*.log; \
+	test $$rc -eq 0 && test $$grades -eq 0
+
 signoff:
+	$(MAKE) --no-print-directory signoff-layouts
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-grades
