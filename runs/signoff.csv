@@ -14,6 +14,21 @@ binned_demosaic,setup_slack_ns,0.029025
 binned_demosaic,synth_cells,47780
 binned_demosaic,timed_endpoints,67478
 binned_demosaic,wire_length_um,360055
+binned_demosaic_1125,bench_latency_extra_cycles,31
+binned_demosaic_1125,bench_pixels_per_cycle,1
+binned_demosaic_1125,cell_area_um2,8143.78
+binned_demosaic_1125,core_area_um2,77579.3
+binned_demosaic_1125,die_area_um2,80687.3
+binned_demosaic_1125,excepted_endpoints,58
+binned_demosaic_1125,exceptions,8
+binned_demosaic_1125,hold_slack_ns,0.006492
+binned_demosaic_1125,max_delays_ns,0.889
+binned_demosaic_1125,period_ns,0.889
+binned_demosaic_1125,power_mw,48.7787
+binned_demosaic_1125,setup_slack_ns,0.038046
+binned_demosaic_1125,synth_cells,48114
+binned_demosaic_1125,timed_endpoints,67724
+binned_demosaic_1125,wire_length_um,360934
 binned_demosaic_1250,bench_latency_extra_cycles,31
 binned_demosaic_1250,bench_pixels_per_cycle,1
 binned_demosaic_1250,cell_area_um2,8486.96
