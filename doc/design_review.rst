@@ -601,3 +601,138 @@ themselves showed (G10 to G12).
      - High
      - Repair aims 20 ps above zero in the grade (``SETUP_SLACK_MARGIN``).
      - Sign-off slack (r13)
+
+The layout of the grade showed one more weakness when release 1.3 was
+planned (G13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G13
+     - The grade's tree holds 348 SLVT clock buffers of 501, the root
+       among them, though section 10.4 planned an LVT tree. The tree
+       builder, given no list of cells, took the fastest flavour; repair
+       swapped 1,301 flops to SLVT.
+     - Medium
+     - Kept in the grade, whose layout is signed off. Section 10.4 gives
+       the measured counts, and release 1.3 names its tree's cells.
+     - Clock flavour check (``check-clock-plan``), failing on the grade
+
+7 Review of release 1.3
+=======================
+
+The spare cells, the clock plan and the targets of release 1.3
+(specification, section 11) were reviewed by working concrete cases
+through them against the release's layout: a metal-only fix of one gate
+in the register bank and of one flop in the pixel domain from the nearest
+spares, the pixel rail off with spares in both domains, scan shift with the
+spare flops, hold at FF on the shortest register paths with the new tree,
+and release 1.1's worst setup path with the new tree. The findings are in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Sign-off read +3.7 ps of hold at FF from ``pix_in_data[8]`` to
+       ``u_line_buffer.in_data[8]``, against the release's goal of +5 ps,
+       and earlier layouts of the release read the macro inputs at -1.4 ps.
+       The flow's routed timing read +8 to +10 ps on both. Sign-off takes
+       the macro's typical-only view and another reference register for
+       the input budgets.
+     - High
+     - The repair of the routed design aims at 8 ps, gives the macro clock
+       pins 10 ps and the registers within two logic cells of a data or
+       control input 6 ps more hold uncertainty, and reads the constraints
+       again on the extracted wires, so that the budgets count from
+       sign-off's reference registers.
+     - Sign-off goal ``hold_slack_ns`` (run r16)
+   * - P2
+     - The register bank lies in the south of the strip (y 3 to 67 um), and
+       every bank register had the same nearest cluster. Its 36 cells would
+       be all that a fix of the bank could use, while the release 1.1 ECO
+       that set the cluster mix was itself a bank change.
+     - Medium
+     - Open. A second cover of the strip's registers within 25 um placed
+       five strip clusters, but the changed placement led repair into a
+       global resizing to 16.9% SLVT (limit 12%), so the single pass was
+       kept and the bank's spare capacity is stated in the integration
+       notes.
+     - Spare check (``check-spares``), cluster count by domain
+   * - P3
+     - A fix that uses a spare breaks the project's own checks: the spare
+       check finds a spare input off its tie and a loaded output, the chain
+       check counts a spare flop taken into a chain twice, and the domain
+       check rejects a strip spare used as a new clamp. The plan gave no
+       procedure for a metal-only fix.
+     - Medium
+     - The integration notes give the procedure. The checks of a later fix
+       must read a list of the spares it uses; that is left to the fix
+       (open).
+     - The metal-only trial (run r16) with the frozen check
+   * - P4
+     - The power figures of section 11.3 came from a first layout of the
+       release, and equivalence, the gate-level bench, DRC, drop and the
+       goals had not run on the layout of record.
+     - Medium
+     - A whole sign-off of the layout of record.
+     - Sign-off (run r16)
+   * - P5
+     - A spare flop left off the chains leaves its D cone unobserved and its
+       output uncontrolled in test, more than its own faults. Taking it
+       into a chain moves the SI of the next flop too, and the scan flop's
+       inverted output flips every bit shifted through after it. A spare
+       flop on another leaf than its chain neighbours took the next flop's
+       shift hold from +10.1 to +7.7 ps at FF in a trial.
+     - Medium
+     - Section 11.1 and the integration notes state the cost, and ask a fix
+       to take a spare flop on its neighbours' leaf and to time the chain
+       again.
+     - Sign-off shift hold on the fix's layout
+   * - P6
+     - The macro clock pins land 38 ps ahead to 21 ps behind their
+       launching registers at SS, against an aim of 20 ps ahead.
+     - Low
+     - Within the ±40 ps target; the spread is stated.
+     - ``check-clock-plan``
+   * - P7
+     - The spare check ran on the placed database only.
+     - Low
+     - ``signoff-block`` runs it on the routed database too.
+     - ``make g1125-signoff-block``
+   * - P8
+     - The pixel spares and the clock gate copy (``clone_*``) stand at the
+       top of the hierarchy, while the power intent places ``u_pixel`` in
+       PD_PIX, so a tool that assigns domains by hierarchy would take them
+       for always-on cells.
+     - Low
+     - The integration notes state that the domain follows the region.
+     - Domain check (by region)
+   * - P9
+     - Release 1.1's worst setup path, ``pwr_iso_en`` to the output
+       registers (+20.4 ps), reads +73 ps on the flow's wires: the hold
+       padding on its input fell from 85 to 49 ps.
+     - Low
+     - None. The adder paths limit setup again (+38 ps in sign-off).
+     - Sign-off slack
+   * - P10
+     - In the layout tool the macro reads as no macro, so the reference
+       register of the input budgets can be a macro clock pin when the
+       constraints are read before the parasitics.
+     - Low
+     - The routed repair reads the constraints again on the extracted
+       wires, where the reference is a register. The tool's behaviour is
+       listed among the weaknesses.
+     - Sign-off hold on the port paths

@@ -104,7 +104,10 @@ outside the new counters, the changed read path and the scan stitching of the
 new flops. Release 1.0 has no FRAMES register, and the address reads 0 there.
 Release 1.2 adds a 1.25 GHz grade of the release 1.1 RTL, laid out afresh in
 the same outline (section 10), beside the 1.125 GHz layout of release 1.1.
-This document describes release 1.1 and, in section 10, the grade.
+Release 1.3 lays the release 1.1 RTL out afresh at 1.125 GHz in the same
+outline, with spare cells and a rebuilt clock tree (section 11), and is the
+1.125 GHz layout of record. This document describes release 1.1 and, in
+sections 10 and 11, the grade and release 1.3.
 
 2 Algorithm
 ===========
@@ -1163,11 +1166,24 @@ of it, so no RTL change is made.
 10.4 Vt budget
 --------------
 
-At most 28% of cells are SLVT, as in the releases. The flops and clock
-buffers stay LVT (the first flavour), and SLVT is spent by slack only, on
-paths that miss in repair. Release 1.0 used 10.1%. The grade's first layout
-used 21.4%, its packed placement 18.7%, and the 20 ps repair margin raised
-that to 24.7% (r13), which keeps 3.3 points under the limit for a later ECO.
+At most 28% of cells are SLVT, as in the releases. The plan was for the
+flops and clock buffers to stay LVT, the first flavour, with SLVT spent by
+slack only. The grade's layout does not hold to that. Sign-off's power
+instances of its clean build (run r14) hold 348 SLVT clock buffers of 501,
+the root buffer among them, and 1,301 SLVT flops of 9,482, and its worst
+hold path at FF runs between two SLVT flops in ``u_registers.axi_rdata``.
+The tree builder chose the SLVT buffers: given no list of cells it takes
+the fastest flavour it is offered, and a run of the tree alone on the
+grade's placement gave 290 SLVT buffers of 555. The flops were swapped by
+repair, which treats them as data-path cells: 236 were SLVT after
+placement, 644 after the repair behind the tree and 1,301 after the repair
+on the global routes. Release 1.1 has 402 clock buffers, all LVT, and 648
+SLVT flops. The mixed-Vt tree is a known weakness of the grade (design review,
+G13): SLVT and LVT buffers do not scale alike between the corners, so the
+tree balanced at SS is not balanced in the same way at FF. Release 1.0 used 10.1% SLVT. The
+grade's first layout used 21.4%, its packed placement 18.7%, and the 20 ps
+repair margin raised that to 24.7% (r13), which keeps 3.3 points under the
+limit for a later ECO. Release 1.3 names its tree's cells (section 11.2).
 
 10.5 Floorplan and placement
 ----------------------------
@@ -1259,3 +1275,201 @@ Empty west half of the band       Kept packed: a spread band cost wire, hold buf
                                   routability mode, lost 11 ps on the adder paths
                                   against the packed one (section 10.5).
 ================================  ==================================================
+
+11 Release 1.3
+==============
+
+Release 1.3 is the release 1.1 RTL laid out afresh at 1.125 GHz, in the
+outline, pins, layers, macro row, power grid and bumps of releases 1.0 and
+1.1, with the same constraint files. It adds spare cells for metal-only fixes
+and rebuilds the clock tree at the causes that the release 1.1 layout showed.
+It reads INFO.VERSION 0x0002 like release 1.1, because its RTL is that of
+release 1.1. Its settings are ``flow/grade_1125.mk`` and it builds in its own
+folder (``make g1125-TARGET``). The sections before section 10 hold for it
+except where this section says otherwise.
+
+11.1 Spare cells
+----------------
+
+A metal-only fix after tape-out can only rewire cells that are already on the
+die. The block therefore carries clusters of spare cells, placed after global
+placement and fixed, in both domains. The kinds follow the cells that small
+fixes take and the cells that the release 1.1 ECO added. Of its 452 gates,
+about two thirds were AO and OA gates (OA332 108, AO32 57, AO332 43),
+followed by 55 inverters and the two-input AND, OR, NAND and NOR gates, and
+it added 35 flops. A cluster holds the cells in the table below, all LVT.
+
+========================================  =====  ========================================
+Cell                                      Count  Use
+========================================  =====  ========================================
+INVx1                                     4      Inversion, polarity
+NAND2x1, NOR2x1                           2 + 2  Any small gate
+AND2x2, OR2x2                             2 + 2  Enables, masks
+AND4x1                                    1      Wide decode
+AOI21x1, OAI21x1, AO21x1, OA211x2         4      Select and gating terms
+AO22x1, AO221x1                           2      Two-way multiplexers
+AO32x1 (2), AO332x1, OA332x1 (2)          5      The complex terms the ECO used most
+XOR2x2, XNOR2x2                           2      Parity, compare, counter bits
+BUFx4                                     1      Drive, hold repair of the fix
+SDFHx1                                    2      Spare flops
+TIELOx1, TIEHIx1                          5 + 2  Ties of the cluster's own inputs
+========================================  =====  ========================================
+
+That gives 36 cells a cluster. The clusters are placed by a greedy cover of
+the registers after global placement, at 45 um, so that every register of
+the block has a cluster of its own domain within 50 um (Manhattan distance
+to the cluster's centre) after legalization. The cover takes 19 clusters in
+the pixel region and 2 in the always-on strip: 756 cells, 1.4% of the placed
+cells. The register bank fills the south of the strip (y 3 to 67 um), and
+one strip cluster is the nearest to every bank register, so a fix of the
+bank can draw on 36 cells, among them 2 flops, 5 AO and OA gates of the
+larger kinds and 4 inverters. A second pass that covered the strip's
+registers within 25 um placed five strip clusters, but the changed
+placement led repair into a global resizing to 16.9% SLVT, so it was not
+kept (design review, P2). A cluster takes a free stretch of rows near its site, off the macros
+and out of the macro channels, which take only buffers. Pixel clusters join
+PD_PIX and VDD_PIX, strip clusters stay on VDD.
+
+Every spare input is tied to a tie cell of its own cluster, so of its own
+domain, with at most 16 pins a tie cell, and the ties are chosen so that
+every spare output rests at 0. Spare outputs drive nothing. The spare cells
+and their tie nets are fixed (FIRM) and dont_touch, so repair, legalization
+and the clock tree leave them alone. The spare flops have D, SI, SE and CLK
+tied low. They draw no clock power and sit on no scan chain. A fix that
+uses one connects its CLK to the nearest leaf net of the clock and clock
+gate that the logic needs, which is metal only. It either leaves SE and SI
+tied, so that the flop is not scanned and its faults are not tested (the
+fix's notes must say so), or takes it into the chain whose link passes
+nearest by moving one SI connection, which adds one flop to a chain of at
+most 479.
+
+The checks treat the spare cells as follows.
+
+==========================  ================================================================
+Check                       Treatment
+==========================  ================================================================
+Spare cells (own)           Count 1 to 2% of the placed cells, every kind in both domains,
+                            a cluster of its own domain within 50 um of every register,
+                            every input on a tie of its own domain, supply by region,
+                            no load on any output, every spare fixed or dont_touch
+                            (``make g1125-check-spares``)
+Domain check (own)          A spare reads only ties of its own domain, so it passes as
+                            any other cell of its region
+Scan chains (own)           Spare flops are counted apart and must sit on no chain
+Clock figures (own)         Flops whose clock is tied low are counted apart
+Isolation simulation        Spare outputs load nothing, so the pixel domain's spares
+                            change no always-on net
+Equivalence and sign-off    The spares are unobservable logic with constant outputs
+                            and need no entry
+==========================  ================================================================
+
+11.2 Clock plan
+---------------
+
+The release 1.1 layout gives the starting point. Its clk registers arrive
+369 to 388 ps after the clock port at SS (mean 379 ps), its repair added
+2,217 hold buffers, and its clock network draws 5.91 mW at TT on the
+workload. Measured on that layout, the causes are these.
+
+- The tree builder's own tree ended at a mean of about 334 ps. The macro
+  clock pairs were then hung on the tree, four of them on the root net,
+  whose BUFx6f then drove four long feeds and their BUFx12f inputs. That
+  made every register 52 ps later, after the target of the macro pins had
+  been taken from the earlier mean, so the macro pins led their registers
+  by 48 to 128 ps instead of the aimed 40 ps.
+- The target of the macro pins was the mean of the midpoints between early
+  and late arrival, while the pins and the clock figures take the late
+  arrival, 5% later.
+- 1,068 hold buffers sat on axi_clk to clk paths (the committed set into the
+  shadow). The two trees share no cell, so the 5% derates apply over both
+  full latencies, and clk arrived 29 ps after axi_clk at SS once the macro
+  pairs had slowed it.
+- 626 sat on clk paths between different clock gates or between gated and
+  ungated registers, whose common path ends above the gates.
+- Repair kept slack in hand at ends that met its margin. On the global
+  routes of the first layout of this release it put 766 of 1,044 hold
+  buffers onto such ends.
+
+The plan of release 1.3 is the following.
+
+- The tree is built of LVT buffers only (BUFx4 to BUFx24), with a BUFx8
+  root beside the clock pin. Without a list the tree builder took the
+  fastest flavour it was offered: the 1.25 GHz grade's tree (run r14) holds
+  348 SLVT buffers of 501, the root among them.
+- The leaves aim at a slew of 54 ps at SS (the builder's 33 ps scaled by
+  1.0 / 0.6), which gives fewer leaves and levels. Register clock pins stay
+  within 75 ps at SS and 60 ps at TT.
+- The clock gates may be copied down to their clusters, with LVT gates in
+  use; the tree builder makes copies where they shorten the tree.
+- Each macro clock pair hangs on its tree net through a BUFx4f tap beside
+  the net's driver, so that no long feed loads a trunk, and aims 20 ps
+  ahead of the mean late arrival of the clk registers, measured again in
+  every round of the choice.
+- axi_clk is delayed at its root until it arrives 25 ps after clk at FF
+  (about 47 ps at SS), which takes the hold windows of the configuration
+  paths into the shadow.
+- Hold is repaired only at ends that miss the margin, mostly on the routed
+  design, where the extracted wires leave no end padded for nothing. Before
+  routing, repair mends only misses beyond 15 ps. The routed design is
+  repaired in two rounds aiming at 8 ps, with the port budgets counted from
+  sign-off's reference registers (constraints read again on the extracted
+  wires). While it repairs, the macro clock pins carry 10 ps and the
+  registers within two logic cells of a data or control input 6 ps more
+  hold uncertainty, because sign-off read those ends 9 and 4 ps below the
+  flow (its fast corner takes minimum RC, the macro's view is typical
+  only, and its reference register for the input budgets differs).
+  ``pwr_iso_en`` is left out, because its paths to the output registers
+  limit setup.
+
+The plan's figures and the targets are in section 11.3.
+
+11.3 Targets
+------------
+
+The targets of the release are given below, with the release 1.1 figure and
+what the plan expects. Where the sign-off command measures a figure it is a
+goal of ``signoff/binned_demosaic_1125.toml``, and the rest are the
+project's own checks (``plan.mk``, ``spares.mk``), each seen to fail on a
+broken input.
+
+=========================================  ===================  =================  ===================
+Target                                     Limit                Release 1.1 (r09)  Plan expects
+=========================================  ===================  =================  ===================
+Setup slack at SS, sign-off                at least +20 ps      +20.4 ps           +35 ps
+Hold slack, sign-off                       at least +5 ps       +6.9 ps            +5 ps
+Clock network power, TT, workload          at most 5.91 mW      5.91 mW            5.3 mW
+Power at TT on the workload                at most 49.27 mW     49.27 mW           48.5 mW
+Hold buffers of the routed netlist         at most 1,200        2,217              800
+Mean clk register arrival, SS              at most 330 ps       379 ps             316 ps
+Spread of the clk registers, SS            within 40 ps         18.8 ps            35 ps
+Macro clock pin less the mean of its       within +-40 ps       -55 to -127 ps     -40 to +25 ps
+launching registers, SS
+SLVT share of cells                        at most 12%          10.09%             11.5%
+Clock buffers, inverters and gates         all LVT              all LVT            all LVT
+Spare cells                                1 to 2%, both        none               1.4%, 19 + 2
+                                           domains, 50 um                          clusters, 44 um
+=========================================  ===================  =================  ===================
+
+The clock power of release 1.1 splits as below (sign-off's power instances
+at TT on the workload, wire and pin capacitance from its TT extraction).
+
+==============================================  =========
+Part                                            mW
+==============================================  =========
+Internal power of 439 clock buffers             2.20
+Register clock pins, switching                  2.12
+Clock wires, switching                          1.11
+Buffer inputs, switching                        0.33
+Macro clock pins, switching                     0.14
+Clock gates, internal and clock pins            0.01
+Total (sign-off's clock network)                5.91
+==============================================  =========
+
+The register clock pins and the wires stay. Fewer, larger leaves and no
+macro feeds on the trunks cut the buffers' internal power and their input
+load, and the spare flops take no clock. The plan therefore expects about
+5.3 mW, and the release's goal is tightened to 5.5 mW. A first layout of
+the release read 5.23 mW of clock network and 48.92 mW in all in sign-off
+(run r15). All power figures rest on the typical-only macro model and are
+estimates.
+
