@@ -19,6 +19,7 @@ units = [
     ("pixel",       "Other pixel logic",    0x14b8c8),
     ("always_on",   "Always-on logic",      0xd4b000),
     ("eco",         "Release 1.1 ECO cells", 0x101010),
+    ("spare",       "Spare cells",          0xc81e5a),
     ("buffer",      "Added buffers", 0xa0a0a0),
 ]
 unit_names = [unit for unit, _, _ in units]

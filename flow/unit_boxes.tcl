@@ -48,6 +48,9 @@ proc named_unit {name} {
     if {[regexp {^\\?(eco_|u_registers\.frame)} $name]} {
         return eco
     }
+    if {[string match spare_* $name]} {
+        return spare
+    }
     if {[regexp {^\\?u_pixel\.u_([a-z]+(?:_[a-z]+)?)[.\[]} $name -> unit]} {
         if {[dict exists $::pixel_units $unit]} {
             return [dict get $::pixel_units $unit]
@@ -90,7 +93,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     lappend cells $inst
     dict set unit $inst [named_unit $name]
-    if {[is_added $name] && [is_buffer $master]} {
+    if {[is_added $name] && [is_buffer $master] && ![string match spare_* $name]} {
         dict set kind $inst buffer
     } elseif {[regexp {^\\?u_pixel\.u_gate_} $name]} {
         dict set kind $inst buffer
