@@ -104,7 +104,7 @@ signoff-layouts:
 	        || { grades=$$?; break; }; \
 	done; \
 	rc=0; wait $$releases || rc=$$?; \
-	tail -3 $(SIGNOFF_LAYOUTS_LOG)/*.log; \
+	tail -n 3 $(SIGNOFF_LAYOUTS_LOG)/*.log; \
 	test $$rc -eq 0 && test $$grades -eq 0
 
 signoff:
