@@ -147,6 +147,40 @@ The insertion delay of the grade is 50 ps shorter than release 1.1's at
 SS, and the two clock trees differ in mean arrival by 28 ps at SS, so a top
 that holds both grades must balance each to its own figures (section 5.3).
 
+1.5 Release 1.3
+---------------
+
+Release 1.3 is the release 1.1 RTL laid out afresh at 1.125 GHz and is the
+1.125 GHz layout of record. It has the outline, pins, layers, supplies,
+bumps, modes, port budgets and scan chains' ports of release 1.1, reads
+INFO.VERSION 0x0002 like it, and hands off views of the same names from its
+own folder (``build/grade_1125/handoff``). Software cannot tell it from
+release 1.1. It differs from release 1.1 in its clock tree and in its spare
+cells (section 10). Its figures are those of run r16.
+
+==========================  ================================================================
+Item                        Release 1.3
+==========================  ================================================================
+Insertion delay, SS/TT/FF   ``clk`` 292.5, 218.3, 176.7 ps; ``axi_clk`` 337.6, 250.1,
+                            199.3 ps (sign-off's reference registers)
+Clock figures               clk registers 298.4 to 333.4 ps at SS (mean 316.4 ps, release
+                            1.1: 379.1 ps); axi_clk arrives 24 ps after clk at FF and
+                            46 ps after at SS, on purpose; macro clock pins 38 ps ahead
+                            to 21 ps behind their launching registers at SS
+Worst slack                 Setup +38.0 ps (func, SS), hold +6.5 ps (FF)
+Layout                      LVT clock tree, 749 hold buffers (release 1.1: 2,217), SLVT
+                            11.35% of 52,969 cells, clamps kept out of repair
+Scan                        Chains of 478 to 479 (pixel), 431 to 432 (register) and 52
+                            flops; the 42 spare flops are on no chain
+Power and drop, estimates   48.78 mW at TT on the workload, 5.23 mW of it the clock
+                            network (macros at 1.5 mW); drop 1.24% in sign-off, and VDD
+                            0.73%, VDD_PIX 1.66%, VSS 1.47% in ``make g1125-ir``
+==========================  ================================================================
+
+The clk tree of release 1.3 is about 60 ps shorter than release 1.1's at
+SS, and axi_clk now arrives after clk, so a top that takes release 1.3 in
+place of 1.1 must balance its clocks to the new figures (section 5.3).
+
 2 Physical view
 ===============
 
@@ -563,6 +597,54 @@ The points below are known limits of the hand-off and open items.
   in run r06.
 - The kit has no antenna rules, so antenna effects on the nets at the block's
   pins were not checked.
+- Release 1.3's spare cells serve metal-only fixes of modest size: the
+  register bank's nearest cluster holds 36 cells (section 10), and the own
+  checks of a fix must be given the list of spares it uses.
 - Four mutants of the sign-off draws survive the testbench in run r06, which
   caught 27 of 30 in all and 19 of 20 in control logic. The *Binned demosaic
   design review*, section 4, gives the reason for each.
+
+10 Spare cells
+==============
+
+Release 1.3 carries 21 clusters of spare cells for metal-only fixes, 19 in
+the pixel region on VDD_PIX and 2 in the always-on strip on VDD, 756 cells
+in all. Each cluster holds the 36 LVT cells that the *Binned demosaic
+specification*, section 11.1, lists: 27 gates (inverters, NAND2, NOR2,
+AND2, OR2, AND4, AOI21, OAI21, AO21, OA211, AO22, AO221, AO32, AO332,
+OA332, XOR2, XNOR2, BUFx4), 2 scan flops (SDFHx1) and 7 tie cells. Every
+register of the block has a cluster of its own domain within 50 um.
+
+The cells are named ``spare_<cluster>_<kind>_<n>``, their tie nets
+``spare_<cluster>_low_<n>`` and ``spare_<cluster>_high_<n>``. The domain of a
+spare follows its region, not its place in the hierarchy: the pixel spares
+and the clock gate copy (``clone_*``) stand at the top of the netlist but in
+PD_PIX, on VDD_PIX. The register bank lies in the south of the strip, where
+one cluster is the nearest to every bank register, so a fix of the bank can
+draw on 36 cells there; the other strip cluster stands about 65 um north.
+
+A metal-only fix takes these steps.
+
+1. Pick the spare of the fix's domain nearest its logic. A spare flop has
+   only an inverted output and no reset, so a flop fix also takes an
+   inverter and a reset gate of the same cluster.
+2. Take the spare's inputs off its tie net and connect them, and its output,
+   to the nets of the fix. Clear dont_touch on the spare and its tie net
+   first; the cell stays FIRM where it stands.
+3. For a spare flop, connect CLK to the nearest leaf net of the clock and
+   clock gate that the logic needs. Either leave SE and SI tied, so that
+   the flop is not scanned (its D cone goes unobserved and its output is
+   uncontrolled in test, which the fix's notes must state), or take it into
+   the chain whose link passes nearest, which moves the SI of the next flop
+   as well and inverts every bit shifted through after it. A spare flop on
+   the same clock leaf as its chain neighbours keeps the shift hold.
+4. Route only the changed nets, extract, and time hold and setup in every
+   mode again.
+5. Hold the result to the release layout with sign-off's frozen check,
+   base layers kept (``make g1125-spare-trial`` shows the configuration).
+   The project's own spare, chain and domain checks take a used spare for a
+   fault and must be given the list of spares the fix uses.
+
+Run r16 wired one spare BUFx4 of each domain into a net this way, with no
+router violation, and the frozen check passed with no cell added, removed,
+resized or moved.
