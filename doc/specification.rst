@@ -1421,6 +1421,18 @@ The plan of release 1.3 is the following.
   ``pwr_iso_en`` is left out, because its paths to the output registers
   limit setup.
 
+The tree's root stands beside the clock pins in the south of the strip.
+The trunk runs west along the band, level with the data flow, and the
+clock gates stand in their units, where their registers are: the line
+buffer's under the macro row near x = 190 um, the vertical resampler's
+near x = 230 um, the horizontal resampler's near x = 270 um, and the
+demosaic's and the shadow's in the pocket and at the seam. The leaves
+follow their registers. The tree is held to a skew of 40 ps, the clk
+registers' mean arrival to 330 ps and the register clock pins' slew to
+75 ps at SS, which the builder aims at 54 ps. The macro clock pins must
+stand within 40 ps of their launching registers. The plan removes the
+hold windows of the configuration paths into the shadow and most of those
+that repair padded for nothing, and expects about 800 hold buffers in all.
 The plan's figures and the targets are in section 11.3.
 
 11.3 Targets
