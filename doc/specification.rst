@@ -1425,7 +1425,7 @@ The tree's root stands beside the clock pins in the south of the strip.
 The trunk runs west along the band, level with the data flow, and the
 clock gates stand in their units, where their registers are: the line
 buffer's under the macro row near x = 190 um, the vertical resampler's
-near x = 230 um, the horizontal resampler's near x = 270 um, and the
+near x = 210 um, the horizontal resampler's near x = 270 um, and the
 demosaic's and the shadow's in the pocket and at the seam. The leaves
 follow their registers. The tree is held to a skew of 40 ps, the clk
 registers' mean arrival to 330 ps and the register clock pins' slew to
