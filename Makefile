@@ -16,7 +16,9 @@ TOP     := binned_demosaic
 # release 1.1 function (make g1250-TARGET for the 1.25 GHz grade, make
 # g1125-TARGET for release 1.3, grade.mk) sets GRADE: its settings in
 # flow/grade_GRADE.mk, its own build folder, and the patched RTL, which the
-# ECO's patches make in a copy under that folder.
+# ECO's patches make in a copy under that folder. The five-tap derivative
+# (make t5-TARGET, derivative.mk) is such a layout whose settings add patches
+# of its own (SOURCE_PATCHES).
 GRADE ?=
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
@@ -297,3 +299,4 @@ include handoff.mk
 include grade.mk
 include spares.mk
 include plan.mk
+include derivative.mk

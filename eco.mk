@@ -9,7 +9,7 @@
 
 ECO           := $(BUILD)/eco
 ECO_SOURCE    := $(ECO)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch)) $(SOURCE_PATCHES)
 ECO_RESULTS   := $(FLOW_WORK)/results/asap7/$(TOP)/eco
 ECO_FINAL     := $(ECO)/final
 ECO_CONFIG    := signoff/$(TOP)_eco.toml

@@ -1485,3 +1485,88 @@ the release read 5.23 mW of clock network and 48.92 mW in all in sign-off
 (run r15). All power figures rest on the typical-only macro model and are
 estimates.
 
+
+12 Five-tap derivative
+======================
+
+The derivative is the release 1.1 function built with TAPS = 5 and twelve
+``fakeram7_2048x39`` line-buffer macros, which the specification accepts (3 to
+5 taps, 8 to 12 macros). Clocks, uncertainty, port budgets, modes, ports and
+their edges, the two supplies, the always-on strip, the routing layers, the
+Vt limit and the throughput of one pixel a cycle are those of the block. Its
+RTL is the release 1.1 RTL with the derivative's patches applied to a copy, so
+the RTL at TAPS = 4 builds exactly as before. This section gives what changes
+with TAPS; the rest of this document holds for the derivative unchanged.
+
+12.1 Function at five taps
+--------------------------
+
+The algorithm of section 2 holds with TAPS = 5. The table below lists what
+follows from it.
+
+============================  ==============================  ==============================
+Item                          TAPS = 4 (releases)             TAPS = 5 (derivative)
+============================  ==============================  ==============================
+Vertical window               11 rows, r-5..r+5, 9 used       13 rows, r-6..r+6, all used
+Vertical support (m)          -1..2 or -2..1, leaning         -2..2, centred
+Vertical kernels a plane      2, ``KV[p][s][i]``              1, ``KV[p][i]``
+Horizontal support (m)        by the sign of ``FH[p]``        -2..2, centred
+Raw rows of output row r      r-4..r+4                        r-6..r+6
+Line-buffer macros            10                              12
+Minimum height H              11                              13
+Vertical blanking             6 line periods                  7 line periods
+Flush lines                   5                               6
+Latency                       5 line periods + D              6 line periods + D
+INFO                          0x00020A04                      0x00020C05
+Configuration bits            580                             500
+============================  ==============================  ==============================
+
+At five taps both resamplers use the centred support for every row and every
+offset, so the programmed terms of section 2.3 and 2.4 become::
+
+    prog_V = (sum_i KV[p][i] * S(i - 2) + 128) >>> 8      i = 0..4
+    prog_H = (sum_i KH[p][i] * T(i - 2) + 128) >>> 8      i = 0..4
+
+The linear step, the gradients, the steering weight and the clamp are those of
+section 2. Output row r uses raw rows r-6..r+6: the programmed kernel of
+neighbourhood row k = 2 reads row r+6, which is the live row, and that of k =
+-2 reads row r-6, the oldest stored row. Both are mirrored at the first and
+last rows of the frame as section 2.2 states. The reset kernels (256 at i = 2,
+0 elsewhere) are the identity for either sign of the offsets.
+
+12.2 Registers
+--------------
+
+The register map keeps its addresses. Each plane has one vertical kernel, so
+the vertical coefficients take the first four blocks of 0x20 and the blocks
+at 0x180 to 0x1FC are unmapped, as the table below shows. Each block of 0x20
+holds five words followed by three unmapped ones.
+
+==============================  =================  ======  ===========  ==========================================
+Address                         Name               Access  Reset        Description
+==============================  =================  ======  ===========  ==========================================
+0x018                           INFO               R       0x00020C05   TAPS = 5, LINE_MEMORIES = 12,
+                                                                        VERSION = 0x0002
+0x100 + 0x20*p + 4i             VKERNEL_p_i        RW      See below    Vertical coefficient KV[p][i], i = 0..4
+0x200 + 0x20*p + 4i             HKERNEL_p_i        RW      See below    Horizontal coefficient KH[p][i], i = 0..4
+==============================  =================  ======  ===========  ==========================================
+
+The coefficients reset to 256 (0x100) at VKERNEL_p_2 and HKERNEL_p_2 and to 0
+elsewhere. A read of an unmapped address returns 0 and a write to it has no
+effect, as in the releases. The committed set and the shadow hold
+CONFIG_BITS = 100 + 80*TAPS = 500 bits: the fields of section 3.6 at 0 to 99,
+the vertical kernels at 100 +: 200 with KV[p][i] at (p*5+i)*10 +: 10, and the
+horizontal kernels at 300 +: 200 with KH[p][i] at (p*5+i)*10 +: 10.
+
+12.3 Stream rules and latency
+-----------------------------
+
+A frame needs H of at least 13 rows, and a frame start with H < 13 sets CONFIG
+and is not accepted. The next ``pix_in_sof`` must come at least 8L after the
+first pixel of row H-1 (seven blank line periods). After the last input row
+the controller runs six flush lines at the measured line period.
+
+Output pixel (c, r) leaves at t_in(c, r+6) + D, six line periods plus the
+constant D after input pixel (c, r) arrived. D must be the same for every
+pixel of every frame, from the first frame after a reset or a power-up on,
+and at most 36 cycles.
