@@ -48,11 +48,15 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/upf $(HANDOFF)/lef $(HANDOFF)/reports/ir $(HANDOFF_WORK)
 	date -u +%Y-%m-%dT%H:%M:%SZ > $(HANDOFF_WORK)/started
 	cp $(HANDOFF_GDS) $(HANDOFF)/gds/$(TOP).gds
-	cp upf/$(TOP).upf $(HANDOFF)/upf/$(TOP).upf
 
 	@$(call handoff_session,netlist,flow/handoff/netlist.tcl)
 	python3 flow/handoff/supplies.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF_WORK)/supplies.txt \
 	    | tee $(HANDOFF)/reports/supplies.txt
+
+# The RTL power intent places u_pixel, which the flat netlist does not hold,
+# so the hand-off's domains are listed from the layout's supply connections.
+	python3 flow/handoff/power_intent.py upf/$(TOP).upf $(HANDOFF_WORK)/supply_nets.txt \
+	    --database $(HANDOFF_DB) --output $(HANDOFF)/upf/$(TOP).upf
 
 	@$(call handoff_session,abstract,flow/handoff/abstract.tcl)
 	python3 flow/handoff/lef.py $(HANDOFF_WORK)/abstract.txt $(HANDOFF)/lef/$(TOP).lef
@@ -91,6 +95,7 @@ integrate = $(call handoff_session,check_$(1),flow/handoff/integrate.tcl,\
 handoff-check: handoff-sdc
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)/work
+	python3 flow/handoff/check_power_intent.py $(HANDOFF)/upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v
 	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(CHECK_DIR)/top.v
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call integrate,$(corner),$(CHECK_LEF),$(CHECK_DIR)); grep "^Pin check" $(CHECK_DIR)/work/check_$(corner).log;)
@@ -156,6 +161,18 @@ handoff-faults:
 	! python3 flow/handoff/supplies.py $(HANDOFF_FAULTS)/swapped_supply.pg.v $(HANDOFF_WORK)/supplies.txt \
 	    > $(HANDOFF_FAULTS)/supplies.txt
 	grep "has VDD on 'VDD', expected VDD_PIX" $(HANDOFF_FAULTS)/supplies.txt
+
+	! python3 flow/handoff/check_power_intent.py upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v \
+	    > $(HANDOFF_FAULTS)/rtl_power_intent.txt
+	grep "element u_pixel of PD_PIX (line [0-9]*) is not an instance of the netlist" \
+	    $(HANDOFF_FAULTS)/rtl_power_intent.txt
+	python3 tests/faults/move_element.py $(HANDOFF)/upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v \
+	    $(HANDOFF_FAULTS)/moved_element.upf --domain PD_PIX --prefix u_registers.
+	! python3 flow/handoff/check_power_intent.py $(HANDOFF_FAULTS)/moved_element.upf \
+	    $(HANDOFF)/netlist/$(TOP).pg.v > $(HANDOFF_FAULTS)/moved_element.txt
+	grep "u_registers\..* is on VDD in the netlist, but its domain PD_PIX is on VDD_PIX" \
+	    $(HANDOFF_FAULTS)/moved_element.txt
+	grep "FAILED: instances off their domain's power: 1 (" $(HANDOFF_FAULTS)/moved_element.txt
 
 	mkdir -p $(ARC_FAULT)/work
 	python3 tests/faults/shift_arc.py $(HANDOFF)/lib/$(TOP)_tt.lib $(ARC_FAULT)/shifted_arc.lib \

@@ -39,7 +39,8 @@ File                                     Contents
 ``netlist/binned_demosaic.v``            Scan-inserted netlist of the final layout
 ``netlist/binned_demosaic.pg.v``         The same netlist with the VDD, VDD_PIX and VSS
                                          connection of every cell
-``upf/binned_demosaic.upf``              Power intent
+``upf/binned_demosaic.upf``              Power intent of the supply netlist, with the domain
+                                         of every instance as in the layout
 ``lef/binned_demosaic.lef``              Outline, signal pins on their edge and layer,
                                          obstructions over M1 to M7, supply pins on M9 where
                                          the bumps land
@@ -54,6 +55,20 @@ modes and corners                        self-contained
 ``MANIFEST.txt``                         Every file with its sha256, the commit and the run
 =======================================  =====================================================
 
+The power intent of the hand-off is written from the routed layout, because
+the RTL file ``upf/binned_demosaic.upf`` places PD_PIX on the instance
+``u_pixel``, which the flat netlist does not hold. The generator
+(``flow/handoff/power_intent.py``) keeps the supplies, ports, power states,
+isolation and level-shifter statements of the RTL file. PD_TOP takes the top
+scope (``-include_scope``), and PD_PIX lists by flat name every instance whose
+VDD pin the layout connects to VDD_PIX, sorted. The list therefore also holds
+the pixel spares, the clock-gate copies and the buffers, taps, decaps and
+fillers that the layout added in the pixel region. The header of the file
+names the routed database and its sha256. In release 1.1, PD_PIX lists 179,164
+instances and PD_TOP holds the other 30,059. The list names taps, decaps and
+fillers, which only the supply netlist contains, so the power intent must be
+read with ``netlist/binned_demosaic.pg.v`` and not with the plain netlist.
+
 The timing models are written from the routed design with its own
 parasitics, one corner per session. With several corners loaded in one
 session the fast model takes the slow clock-to-output, which would hide hold
@@ -66,18 +81,22 @@ The kit has one set of extraction rules, so the corners differ in their cells
 and not in their wires. In run r06 the sign-off extraction gave 49.4 pF of
 wire capacitance at every corner.
 
-``make handoff-check`` reads the LEF and the Liberty models into a fresh
-session with the hand-off netlist and compares their pins and the port
-budgets. It fails on any difference.
+``make handoff-check`` reads the power intent with the supply netlist and
+fails unless the primary supplies of each instance's domain, given by the
+list or by the scope, are the nets on its VDD and VSS pins, and every element
+named is an instance of the netlist. It also reads the LEF and the Liberty
+models into a fresh session with the hand-off netlist and compares their pins
+and the port budgets. It fails on any difference.
 
 ``make handoff-sdc`` reads the stand-alone SDC of each mode and corner back
 with the hand-off netlist and the SPEF of that corner. Each corner has its own
-file because the port budgets count from the register clocked nearest the
-mean arrival, which differs between corners. It fails on a query that finds
+file because the port budgets count from the register clocked nearest the mean
+arrival, which differs between corners. It fails on a query that finds
 nothing, or on a worst slack more than 0.5 ps off the timing summary of the
 hand-off, and ``make handoff-check`` runs it first. ``make handoff-faults``
 gives these checks and the supply check of ``make handoff`` a broken input
-each (a pin moved off its edge, a swapped supply, a shifted model arc, a
+each (a pin moved off its edge, a swapped supply, the RTL power intent, a
+register bank instance added to the PD_PIX list, a shifted model arc, a
 shortened clock and a renamed port), and fails unless every check rejects its
 input for the expected reason.
 
@@ -598,11 +617,43 @@ The points below are known limits of the hand-off and open items.
 - The kit has no antenna rules, so antenna effects on the nets at the block's
   pins were not checked.
 - Release 1.3's spare cells serve metal-only fixes of modest size: the
-  register bank's nearest cluster holds 36 cells (section 10), and the own
-  checks of a fix must be given the list of spares it uses.
+  register bank's nearest cluster holds 36 cells (section 10).
 - Four mutants of the sign-off draws survive the testbench in run r06, which
   caught 27 of 30 in all and 19 of 20 in control logic. The *Binned demosaic
   design review*, section 4, gives the reason for each.
+- Releases 1.0 and 1.1 have one always-on cell that reads a pixel-domain net
+  outside a clamp, described below. The 1250 grade and release 1.3 have
+  none.
+
+In releases 1.0 and 1.1, synthesis built one clamp of the register bank's
+``pending`` flag as an always-on inverter behind a pixel-domain output,
+ahead of an OR3 whose other inputs carry the isolation term. The OR3 holds
+its output at 1 while ``pwr_iso_en`` is high, so the function is isolated,
+but the inverter's input floats while VDD_PIX is off. The inverter then
+draws short-circuit current from VDD for as long as the pipe is idle. No
+run has estimated that current, and the drop and power figures do not
+include it. The domain check of both releases keeps the rule of their
+sign-off, under which a cell that synthesis built this way passes, and
+names this cell as their known defect. The strict rule of the 1250 grade
+and release 1.3 fails both layouts on this cell alone. The cell is listed
+in the table below.
+
+==============================  ==========================================  ==========================================
+Item                            Release 1.0                                 Release 1.1
+==============================  ==========================================  ==========================================
+Cell                            ``_7881_``, INVx1_ASAP7_75t_L on VDD, in    Unchanged by the ECO
+                                the strip at (331.8, 25.1) um
+Input net                       ``_4568_``                                  ``_4568_``, rerouted by the ECO
+Driver of the input net         ``u_pixel._83106_``, AO32x2_ASAP7_75t_L     The same
+                                on VDD_PIX
+Other loads of the input net    None                                        ``eco_cell_32/B``, an AND3x1 clamp that
+                                                                            the ECO added
+Output net and its load         ``_4569_`` to ``_7882_/C``, an OR3x1 whose  The same
+                                output ``_4570_`` feeds ``_7883_`` ahead
+                                of ``u_registers.pending``
+Domain check, released rule     64 always-on cells read the pixel domain,   68 always-on cells read the pixel domain,
+                                1 kept as synthesized                       1 kept as synthesized
+==============================  ==========================================  ==========================================
 
 10 Spare cells
 ==============
@@ -642,9 +693,15 @@ A metal-only fix takes these steps.
    mode again.
 5. Hold the result to the release layout with sign-off's frozen check,
    base layers kept (``make g1125-spare-trial`` shows the configuration).
-   The project's own spare, chain and domain checks take a used spare for a
-   fault and must be given the list of spares the fix uses.
+6. List every spare that the fix wired, its tie cells included if the fix
+   uses one as a constant, in ``USED_SPARES`` of the fix's settings. The
+   project's own spare, chain and domain checks take a listed spare as an
+   ordinary cell of its domain. They fail on a listed spare that is still
+   tied and unloaded, and on an unlisted spare that is wired into the design.
 
 Run r16 wired one spare BUFx4 of each domain into a net this way, with no
 router violation, and the frozen check passed with no cell added, removed,
-resized or moved.
+resized or moved. On the trial's layout the spare, chain and domain checks
+pass with its list (``spare_0_buf_1`` and ``spare_20_buf_1``) and each fails
+without it (``make g1125-spare-trial-checks`` and
+``g1125-spare-trial-checks-fault``).

@@ -50,3 +50,28 @@ foreach inst [$block getInsts] {
     puts $file "[$inst getName] [expr {$region eq $pixel ? {VDD_PIX} : {VDD}}]"
 }
 close $file
+
+# ----------------------------------------------------------------------------
+# Stored supply nets of each cell
+# ----------------------------------------------------------------------------
+
+# The power intent of the hand-off lists its domains from these connections,
+# which are the ones that the supply netlist holds. A pin left unconnected
+# is written as NONE, and the power intent refuses it.
+
+proc supply_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NONE
+    }
+    return [[$iterm getNet] getName]
+}
+
+set file [open $::env(HANDOFF_WORK)/supply_nets.txt w]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm VDD] eq "NULL" && [$inst findITerm VSS] eq "NULL"} {
+        continue
+    }
+    puts $file "[$inst getName] [supply_net $inst VDD] [supply_net $inst VSS]"
+}
+close $file
