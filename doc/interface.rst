@@ -416,3 +416,44 @@ Pixel reset during a frame                          The frame stops, the output 
 ``scan_en`` high while ``iso_hold`` is set          The hold no longer closes the clamps, so the pixel scan chains
                                                     shift out. ``pwr_iso_en`` still closes them.
 ==================================================  ================================================================
+
+6 Five-tap derivative
+=====================
+
+The five-tap derivative (*Binned demosaic specification*, section 12) has the
+ports, clocks, modes, register bank and power control of release 1.1. Only the
+items below differ, and the rest of this document holds for it unchanged.
+
+6.1 Stream rules and timing
+---------------------------
+
+The derivative accepts heights from 13 to 4096, and a frame start with a
+committed height below 13 sets CONFIG. The next ``pix_in_sof`` must come at
+least 8L after the first pixel of row H-1 (seven blank line periods). Output
+pixel (c, r) of a frame that is not dropped is on ``pix_out`` exactly at::
+
+    t_out(c, r) = t_in(c, r + 6) + D
+
+where D is the derivative's latency constant, at most 36 cycles and the same
+for every pixel of every frame.
+
+6.2 Register map
+----------------
+
+The registers that differ are listed below. Every other register has the
+address, fields and reset of section 3.
+
+==============================  =================  ======  ===========  ==========================================
+Address                         Name               Access  Reset        Description
+==============================  =================  ======  ===========  ==========================================
+0x018                           INFO               R       0x00020C05   TAPS = 5, LINE_MEMORIES = 12,
+                                                                        VERSION = 0x0002
+0x100 + 0x20*p + 4i             VKERNEL_p_i        RW      256 or 0     Vertical coefficient KV[p][i], i = 0..4
+0x180 to 0x1FC                  (unmapped)         R       0x00000000   Reads 0, writes are ignored
+0x200 + 0x20*p + 4i             HKERNEL_p_i        RW      256 or 0     Horizontal coefficient KH[p][i], i = 0..4
+==============================  =================  ======  ===========  ==========================================
+
+Each block of 0x20 holds five coefficient words followed by three unmapped
+ones. The coefficients reset to 256 (0x100) at VKERNEL_p_2 and HKERNEL_p_2 and
+to 0 elsewhere, which makes every kernel the identity for either sign of the
+offsets. The fields are those of VKERNEL and HKERNEL in section 3.3.
