@@ -66,6 +66,26 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Instantiated clock gates stay as written.
 set_dont_touch [get_cells -hierarchical *u_gate_*]
 
+# A new layout keeps each clamp of the output stage as one gate of its pixel
+# net and the clamp enable (KEEP_CLAMP_NETS = 1). Otherwise synthesis may read
+# a pixel net through an always-on inverter, whose input floats while
+# VDD_PIX is off.
+if {[info exists ::env(KEEP_CLAMP_NETS)] && $::env(KEEP_CLAMP_NETS) eq "1"} {
+    set clamp_nets {}
+    foreach pattern {
+        u_output.clamp_open u_output.valid_clamped u_output.sof_clamped u_output.eol_clamped
+        u_output.busy_clamped u_output.data_clamped* u_output.events* u_output.scan_out_pixel*
+    } {
+        set nets [get_nets -quiet $pattern]
+        if {[llength $nets] == 0} {
+            error "KEEP_CLAMP_NETS: no net $pattern in the output stage"
+        }
+        lappend clamp_nets {*}$nets
+    }
+    set_dont_touch $clamp_nets
+    puts "Clamps: [llength $clamp_nets] clamp and enable nets kept"
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
