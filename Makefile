@@ -30,6 +30,12 @@ CORE_PERIOD_PS := 889
 BUILD     := build
 RTL_DIR   ?= rtl
 RTL_READY :=
+# Releases 1.0 and 1.1 keep the clamp rule that they were signed off with,
+# and their one always-on inverter behind a pixel output is named as their
+# known defect (flow/check_domains.tcl). Every other layout takes the strict
+# rule.
+CLAMP_RULE    := released
+CLAMP_DEFECTS := _7881_:_4568_
 endif
 # The constraints read the core period from here (constraints/period.sdc).
 export CORE_PERIOD_PS
@@ -37,7 +43,8 @@ export CORE_PERIOD_PS
 STAMPS  := $(BUILD)/stamps
 
 .PHONY: all lib synth floorplan place cts grt route final gds views ir picture check-domains timing \
-        ci-flow check-floorplan check-floorplan-fault check-final-floorplan check-domains-fault FORCE
+        ci-flow check-floorplan check-floorplan-fault check-final-floorplan check-domains-fault \
+        check-domains-strict check-clamp-cells check-clamp-cells-fault FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -74,7 +81,10 @@ $(MACRO_LIB): $(STAMPS)/lib.sha
 
 NETLIST      := $(BUILD)/synth/$(TOP).v
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
-SYNTH_INPUTS  = $(sort $(wildcard $(RTL_DIR)/*.v)) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIB)
+# A layout that keeps its clamps in synthesis (KEEP_CLAMP_NETS) takes its
+# settings file into the synthesis inputs, where the setting is read.
+SYNTH_INPUTS  = $(sort $(wildcard $(RTL_DIR)/*.v)) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIB) \
+                $(if $(KEEP_CLAMP_NETS),flow/grade_$(GRADE).mk)
 
 synth: $(NETLIST)
 
@@ -211,8 +221,11 @@ views: final
 	cp constraints/*.sdc $(FINAL)/
 
 # Every cell on the supply of its region and of the logic around it
+DOMAIN_CHECK = CLAMP_RULE=$(CLAMP_RULE) CLAMP_DEFECTS="$(CLAMP_DEFECTS)" USED_SPARES="$(USED_SPARES)" \
+               $(LAYOUT_SCRIPT) flow/check_domains.tcl
+
 check-domains: final
-	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) flow/check_domains.tcl
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(DOMAIN_CHECK)
 
 # The same check must fail on a copy with one clamp on the pixel rail and on
 # one with the valid clamp split ahead of the clamp enable
@@ -223,13 +236,44 @@ check-domains-fault: final
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/pixel_clamp.tcl > $(DOMAIN_FAULTS)/move.log 2>&1
 	! CHECK_DB=$(DOMAIN_FAULTS)/pixel_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(DOMAIN_FAULTS)/check.log 2>&1
+	    $(DOMAIN_CHECK) > $(DOMAIN_FAULTS)/check.log 2>&1
 	grep "is on VDD and reads .* on VDD_PIX" $(DOMAIN_FAULTS)/check.log
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb FAULT_DB=$(DOMAIN_FAULTS)/split_clamp.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/split_clamp.tcl > $(DOMAIN_FAULTS)/split.log 2>&1
 	! CHECK_DB=$(DOMAIN_FAULTS)/split_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(DOMAIN_FAULTS)/split_check.log 2>&1
-	grep "^Domain check: split_clamp (AND2.*) .* no clamp of the RTL" $(DOMAIN_FAULTS)/split_check.log
+	    $(DOMAIN_CHECK) > $(DOMAIN_FAULTS)/split_check.log 2>&1
+	grep "^Domain check: split_clamp (AND2.*) .* follows the pixel net" $(DOMAIN_FAULTS)/split_check.log
+
+# A layout with known clamp defects must fail the strict rule on exactly
+# those cells.
+DEFECT_CELL = $(word 1,$(subst :, ,$(1)))
+DEFECT_NET  = $(word 2,$(subst :, ,$(1)))
+
+check-domains-strict: final
+	@test -n "$(CLAMP_DEFECTS)" || { echo "This layout names no known clamp defect"; exit 1; }
+	@mkdir -p $(DOMAIN_FAULTS)
+	! CHECK_DB=$(FLOW_RESULTS)/6_final.odb CLAMP_RULE=strict USED_SPARES="$(USED_SPARES)" \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(DOMAIN_FAULTS)/strict.log 2>&1
+	$(foreach defect,$(CLAMP_DEFECTS),grep "^Domain check: $(call DEFECT_CELL,$(defect)) .* reads $(call DEFECT_NET,$(defect)) " \
+	    $(DOMAIN_FAULTS)/strict.log;)
+	grep "^Domain check FAILED: $(words $(CLAMP_DEFECTS)) faults" $(DOMAIN_FAULTS)/strict.log
+
+# Every always-on reader of the pixel domain in the synthesized netlist is an
+# AND clamp with an input held low while pwr_iso_en is high. A layout that
+# keeps its clamps in synthesis (KEEP_CLAMP_NETS = 1) runs it, and a copy of
+# its netlist with one clamp read through an inverter must fail.
+CLAMP_LIBS    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) $(MACRO_LIB)
+CLAMP_FAULTS := $(BUILD)/verify/faults/clamps
+
+check-clamp-cells: $(NETLIST)
+	python3 scripts/check_clamp_cells.py $(NETLIST) $(CLAMP_LIBS)
+
+check-clamp-cells-fault: $(NETLIST)
+	@mkdir -p $(CLAMP_FAULTS)
+	python3 tests/faults/clamp_inverter.py $(NETLIST) $(CLAMP_FAULTS)/clamp_inverter.v
+	! python3 scripts/check_clamp_cells.py $(CLAMP_FAULTS)/clamp_inverter.v $(CLAMP_LIBS) \
+	    > $(CLAMP_FAULTS)/check.log 2>&1
+	grep "^Clamp cells: clamp_fault_inverter (INV.*) reads .* no AND cell" $(CLAMP_FAULTS)/check.log
 
 # ----------------------------------------------------------------------------
 # Supply
@@ -275,7 +319,7 @@ check-floorplan-fault: place
 
 # Chains and domains of the routed design, after the chains were reordered
 check-final-floorplan: final
-	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb USED_SPARES="$(USED_SPARES)" $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
 ci-flow: place
 	for mode in $(MODES); do \

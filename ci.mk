@@ -34,9 +34,11 @@ ci: lib eco-source
 # A grade's flow through placement with its floorplan and scan checks, the
 # scan shift simulation and the equivalence of its placed netlist with the
 # patched RTL, and the sign-off command's early checks on its placed design;
-# for release 1.3 also the spare-cell check and its broken inputs
+# for release 1.3 also the spare-cell check and its broken inputs, and for a
+# layout that keeps its clamps in synthesis the clamp cell check and its own
 .PHONY: ci-grade ci-grades
-ci-grade: ci-flow scan-sim equiv ci-early $(if $(filter 1,$(SPARE_CELLS)),check-spares check-spares-fault)
+ci-grade: ci-flow scan-sim equiv ci-early $(if $(filter 1,$(SPARE_CELLS)),check-spares check-spares-fault) \
+          $(if $(filter 1,$(KEEP_CLAMP_NETS)),check-clamp-cells check-clamp-cells-fault)
 
 ci-grades:
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) ci-grade;)

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-source eco-synth eco eco-views eco-checks eco-check-domains eco-check-domains-fault \
-        eco-check-final-floorplan eco-check-vt eco-clock-figures eco-verify eco-ir signoff-eco \
+        eco-check-domains-strict eco-check-final-floorplan eco-check-vt eco-clock-figures eco-verify eco-ir signoff-eco \
         ci-eco-bench
 
 ECO           := $(BUILD)/eco
@@ -135,20 +135,30 @@ ECO_FAULTS    := $(ECO)/verify/faults
 ECO_SUBMAKE    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 eco-check-domains: eco
-	CHECK_DB=$(ECO_DB) $(LAYOUT_SCRIPT) flow/check_domains.tcl
+	CHECK_DB=$(ECO_DB) $(DOMAIN_CHECK)
 
 eco-check-domains-fault: eco
 	@mkdir -p $(ECO_FAULTS)/domains
 	CHECK_DB=$(ECO_DB) FAULT_DB=$(ECO_FAULTS)/domains/pixel_clamp.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/pixel_clamp.tcl > $(ECO_FAULTS)/domains/move.log 2>&1
 	! CHECK_DB=$(ECO_FAULTS)/domains/pixel_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(ECO_FAULTS)/domains/check.log 2>&1
+	    $(DOMAIN_CHECK) > $(ECO_FAULTS)/domains/check.log 2>&1
 	grep "is on VDD and reads .* on VDD_PIX" $(ECO_FAULTS)/domains/check.log
 	CHECK_DB=$(ECO_DB) FAULT_DB=$(ECO_FAULTS)/domains/split_clamp.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/split_clamp.tcl > $(ECO_FAULTS)/domains/split.log 2>&1
 	! CHECK_DB=$(ECO_FAULTS)/domains/split_clamp.odb SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
-	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(ECO_FAULTS)/domains/split_check.log 2>&1
-	grep "^Domain check: split_clamp (AND2.*) .* no clamp of the RTL" $(ECO_FAULTS)/domains/split_check.log
+	    $(DOMAIN_CHECK) > $(ECO_FAULTS)/domains/split_check.log 2>&1
+	grep "^Domain check: split_clamp (AND2.*) .* follows the pixel net" $(ECO_FAULTS)/domains/split_check.log
+
+# The strict rule fails on the known defects of the released layout alone
+eco-check-domains-strict: eco
+	@test -n "$(CLAMP_DEFECTS)" || { echo "This layout names no known clamp defect"; exit 1; }
+	@mkdir -p $(ECO_FAULTS)/domains
+	! CHECK_DB=$(ECO_DB) CLAMP_RULE=strict $(LAYOUT_SCRIPT) flow/check_domains.tcl \
+	    > $(ECO_FAULTS)/domains/strict.log 2>&1
+	$(foreach defect,$(CLAMP_DEFECTS),grep "^Domain check: $(call DEFECT_CELL,$(defect)) .* reads $(call DEFECT_NET,$(defect)) " \
+	    $(ECO_FAULTS)/domains/strict.log;)
+	grep "^Domain check FAILED: $(words $(CLAMP_DEFECTS)) faults" $(ECO_FAULTS)/domains/strict.log
 
 eco-check-final-floorplan: eco
 	CHECK_DB=$(ECO_DB) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
@@ -185,7 +195,7 @@ eco-ir: eco
 $(ECO)/ir/summary.txt: $(ECO_DB)
 	$(ECO_SUBMAKE) eco-ir
 
-eco-checks: eco-check-domains eco-check-domains-fault eco-check-final-floorplan eco-check-vt \
+eco-checks: eco-check-domains eco-check-domains-fault eco-check-domains-strict eco-check-final-floorplan eco-check-vt \
             eco-clock-figures eco-verify
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,8 @@ $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory G
 signoff-block: gds views check-domains check-domains-fault check-final-floorplan ir check-vt clock-figures \
                clock-slew clock-slew-fault port-registers port-registers-fault
 	$(MAKE) --no-print-directory scan-sim-final xprop-sim-final verify-faults-final
+	$(if $(CLAMP_DEFECTS),$(MAKE) --no-print-directory check-domains-strict)
+	$(if $(filter 1,$(KEEP_CLAMP_NETS)),$(MAKE) --no-print-directory check-clamp-cells check-clamp-cells-fault)
 	$(if $(filter 1,$(SPARE_CELLS)),$(MAKE) --no-print-directory check-spares check-spares-fault \
 	    CHECK_DB=$(FLOW_RESULTS)/6_final.odb)
 	$(if $(PLAN_TARGETS),$(MAKE) --no-print-directory check-clock-plan check-clock-plan-fault)

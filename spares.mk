@@ -3,13 +3,18 @@
 # Spare-cell checks of the placed design
 # ----------------------------------------------------------------------------
 
-.PHONY: check-spares check-spares-fault spare-trial spare-trial-fault
+.PHONY: check-spares check-spares-fault spare-trial spare-trial-fault spare-trial-checks spare-trial-checks-fault
 
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 
+# Spares that a metal-only fix wires into the design. The spare, chain and
+# domain checks take them as ordinary cells of their domain and hold every
+# other spare idle (scripts/used_spares.tcl). Every release leaves it empty.
+USED_SPARES ?=
+
 # Spare clusters held to their share, ties, supplies and reach
 check-spares: place
-	CHECK_DB=$(CHECK_DB) $(LAYOUT_SCRIPT) scripts/check_spares.tcl
+	CHECK_DB=$(CHECK_DB) USED_SPARES="$(USED_SPARES)" $(LAYOUT_SCRIPT) scripts/check_spares.tcl
 
 # The same check on a copy with one spare input open, and on a copy with
 # one pixel spare on VDD, must fail
@@ -62,3 +67,28 @@ spare-trial-fault: spare-trial
 	! $(SIGNOFF) run $(TRIAL_CONFIG) --only frozen --out $(BUILD)/signoff/spare_trial_fault \
 	    -D trial_def=$(TRIAL_FAULTS)/moved_spare.def > $(TRIAL_FAULTS)/moved_spare_check.log 2>&1
 	grep "^ *fail base_layers: .*spare_[0-9]*_buf_1" $(TRIAL_FAULTS)/moved_spare_check.log
+
+# The spare, chain and domain checks pass on the trial's copy with the list
+# of the spares it wires, and each fails without the list. Both read the
+# copy that spare-trial left and do not run the trial again.
+TRIAL_SPARES := spare_0_buf_1 spare_20_buf_1
+TRIAL_COPY   := $(SPARE_TRIAL)/$(TOP).odb
+
+spare-trial-checks: $(TRIAL_COPY)
+	CHECK_DB=$(TRIAL_COPY) USED_SPARES="$(TRIAL_SPARES)" $(LAYOUT_SCRIPT) scripts/check_spares.tcl
+	CHECK_DB=$(TRIAL_COPY) USED_SPARES="$(TRIAL_SPARES)" $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+	CHECK_DB=$(TRIAL_COPY) CLAMP_RULE=$(CLAMP_RULE) CLAMP_DEFECTS="$(CLAMP_DEFECTS)" USED_SPARES="$(TRIAL_SPARES)" \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl
+
+spare-trial-checks-fault: $(TRIAL_COPY)
+	@mkdir -p $(TRIAL_FAULTS)
+	! CHECK_DB=$(TRIAL_COPY) USED_SPARES= $(LAYOUT_SCRIPT) scripts/check_spares.tcl \
+	    > $(TRIAL_FAULTS)/unlisted_spares.log 2>&1
+	! CHECK_DB=$(TRIAL_COPY) USED_SPARES= $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl \
+	    > $(TRIAL_FAULTS)/unlisted_floorplan.log 2>&1
+	! CHECK_DB=$(TRIAL_COPY) CLAMP_RULE=$(CLAMP_RULE) CLAMP_DEFECTS="$(CLAMP_DEFECTS)" USED_SPARES= \
+	    $(LAYOUT_SCRIPT) flow/check_domains.tcl > $(TRIAL_FAULTS)/unlisted_domains.log 2>&1
+	$(foreach spare,$(TRIAL_SPARES),\
+	    grep "^Spare cells: $(spare) is wired to .* not listed" $(TRIAL_FAULTS)/unlisted_spares.log; \
+	    grep "^  spares: $(spare) is wired to .* not listed" $(TRIAL_FAULTS)/unlisted_floorplan.log; \
+	    grep "^Domain check: $(spare) is wired to .* not listed" $(TRIAL_FAULTS)/unlisted_domains.log;)

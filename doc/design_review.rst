@@ -678,10 +678,12 @@ the table below.
        check rejects a strip spare used as a new clamp. The plan gave no
        procedure for a metal-only fix.
      - Medium
-     - The integration notes give the procedure. The checks of a later fix
-       must read a list of the spares it uses; that is left to the fix
-       (open).
-     - The metal-only trial (run r16) with the frozen check
+     - The integration notes give the procedure. The three checks read the
+       fix's list of used spares (``USED_SPARES``), take a listed spare as
+       an ordinary cell and hold every other spare idle.
+     - The metal-only trial (run r16) with the frozen check, and the three
+       checks on its layout with and without its list
+       (``spare-trial-checks``)
    * - P4
      - The power figures of section 11.3 came from a first layout of the
        release, and equivalence, the gate-level bench, DRC, drop and the

@@ -625,18 +625,18 @@ The points below are known limits of the hand-off and open items.
   outside a clamp, described below. The 1250 grade and release 1.3 have
   none.
 
-In releases 1.0 and 1.1, synthesis built one clamp of the register bank's
-``pending`` flag as an always-on inverter behind a pixel-domain output,
-ahead of an OR3 whose other inputs carry the isolation term. The OR3 holds
-its output at 1 while ``pwr_iso_en`` is high, so the function is isolated,
-but the inverter's input floats while VDD_PIX is off. The inverter then
-draws short-circuit current from VDD for as long as the pipe is idle. No
-run has estimated that current, and the drop and power figures do not
-include it. The domain check of both releases keeps the rule of their
-sign-off, under which a cell that synthesis built this way passes, and
-names this cell as their known defect. The strict rule of the 1250 grade
-and release 1.3 fails both layouts on this cell alone. The cell is listed
-in the table below.
+In releases 1.0 and 1.1, synthesis built one clamp in the logic of the
+register bank's ``pending`` flag as an always-on inverter behind a
+pixel-domain output, ahead of an OR3 whose other inputs carry the isolation
+term. The OR3 holds its output at 1 while ``pwr_iso_en`` is high, so the
+function is isolated, but the inverter's input floats while VDD_PIX is off.
+The inverter then draws short-circuit current from VDD for as long as the
+pipe is idle. No run has estimated that current, and the drop and power
+figures do not include it. The domain check of both releases keeps the rule
+of their sign-off, under which a cell that synthesis built this way passes,
+and names this cell as their known defect. The strict rule of the 1250
+grade and release 1.3 fails both layouts on this cell alone. The cell is
+listed in the table below.
 
 ==============================  ==========================================  ==========================================
 Item                            Release 1.0                                 Release 1.1

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/domains.tcl
+source scripts/used_spares.tcl
 read_db $::env(CHECK_DB)
 
 set block  [ord::get_db_block]
@@ -56,6 +57,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spares against the list of a fix
+lassign [used_spares $block] used_spares spare_faults
+lappend faults {*}$spare_faults
+
 proc finish {faults} {
     foreach fault [lrange $faults 0 19] {
         puts "Domain check: $fault"
@@ -72,8 +77,16 @@ proc finish {faults} {
 # Clamps
 # ----------------------------------------------------------------------------
 
-# An always-on cell that reads the pixel domain passes only if its output is
-# constant while pwr_iso_en is high (specification, section 6.2).
+# No output of an always-on cell that reads a net driven from VDD_PIX may
+# follow that net while pwr_iso_en is high, by the cell's Liberty function
+# with the nets that pwr_iso_en and the tie cells hold at their values
+# (specification, section 6.2). No cell passes by its name or its origin.
+#
+# CLAMP_RULE = released keeps the rule that releases 1.0 and 1.1 were signed
+# off with: a cell that synthesis built to read the pixel domain passes
+# there too. CLAMP_DEFECTS then names each such cell that fails the strict
+# rule as CELL:NET, and the check fails if a named defect is absent or
+# another cell fails the strict rule.
 
 proc supply_of {inst} {
     set power [$inst findITerm VDD]
@@ -194,23 +207,43 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
     lappend faults "no pwr_iso_en net for the clamp rule"
 }
 
+set rule [expr {[info exists ::env(CLAMP_RULE)] && $::env(CLAMP_RULE) ne "" ? $::env(CLAMP_RULE) : "strict"}]
+if {$rule ni {strict released}} {
+    lappend faults "clamp rule '$rule' is neither strict nor released"
+}
+set known {}
+if {[info exists ::env(CLAMP_DEFECTS)]} {
+    foreach entry [regexp -all -inline {\S+} $::env(CLAMP_DEFECTS)] {
+        if {[regexp {^([^:]+):([^:]+)$} $entry -> cell net]} {
+            dict set known $cell $net
+        } else {
+            lappend faults "known clamp defect '$entry' is not CELL:NET"
+        }
+    }
+}
+if {$rule eq "strict" && [dict size $known] > 0} {
+    lappend faults "known clamp defects are taken only under the released rule"
+}
+
 # 1_synth.odb cannot be read beside CHECK_DB in one session, so the
 # synthesized netlist is parsed as text. A variant such as the ECO keeps the
 # cell names of the base netlist beside it.
 set netlist ""
-if {[info exists ::env(SYNTH_NETLIST)] && $::env(SYNTH_NETLIST) ne ""} {
-    set netlist $::env(SYNTH_NETLIST)
-} else {
-    set folder [file dirname $::env(CHECK_DB)]
-    foreach path [list $folder/1_2_yosys.v [file dirname $folder]/base/1_2_yosys.v] {
-        if {[file exists $path]} {
-            set netlist $path
-            break
+if {$rule eq "released"} {
+    if {[info exists ::env(SYNTH_NETLIST)] && $::env(SYNTH_NETLIST) ne ""} {
+        set netlist $::env(SYNTH_NETLIST)
+    } else {
+        set folder [file dirname $::env(CHECK_DB)]
+        foreach path [list $folder/1_2_yosys.v [file dirname $folder]/base/1_2_yosys.v] {
+            if {[file exists $path]} {
+                set netlist $path
+                break
+            }
         }
     }
-}
-if {$netlist eq "" || ![file readable $netlist]} {
-    lappend faults "no synthesized netlist '$netlist' for the clamp rule, set SYNTH_NETLIST"
+    if {$netlist eq "" || ![file readable $netlist]} {
+        lappend faults "no synthesized netlist '$netlist' for the released clamp rule, set SYNTH_NETLIST"
+    }
 }
 
 if {[llength $faults] > 0} {
@@ -252,6 +285,68 @@ while {[llength $work] > 0} {
         lappend work {*}[lmap iterm [always_on_inputs $net] {$iterm getInst}]
     }
 }
+
+# Always-on readers of the pixel domain
+set pixel_drivers {}
+foreach inst [$block getInsts] {
+    if {[supply_of $inst] ne "VDD_PIX"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $pixel_drivers [$iterm getNet]]} {
+            dict set pixel_drivers [$iterm getNet] $inst
+        }
+    }
+}
+set reads {}
+dict for {net driver} $pixel_drivers {
+    foreach iterm [always_on_inputs $net] {
+        dict set reads [$iterm getInst] [[$iterm getMTerm] getName] [list $net $driver]
+    }
+}
+
+# Strict rule
+proc outputs_of {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set loads [lmap other [$net getITerms] {
+                expr {$other ne $iterm ? "[[$other getInst] getName]/[[$other getMTerm] getName]" : [continue]}
+            }]
+            lappend found "[$net getName] to [join $loads {, }]"
+        }
+    }
+    return [join $found "; "]
+}
+
+set strict_faults {}
+dict for {inst pins} $reads {
+    set model [cell_model [$inst getMaster]]
+    if {$model ne {} && [llength [changing_outputs $model [fixed_pins $inst $held] [dict keys $pins]]] == 0} {
+        continue
+    }
+    lassign [lindex [dict values $pins] 0] net driver
+    dict set strict_faults $inst [list $net "[$inst getName] ([[$inst getMaster] getName]) is an always-on cell\
+        that reads [$net getName] from [$driver getName] on VDD_PIX and drives [outputs_of $inst],\
+        which follows the pixel net while pwr_iso_en is high"]
+}
+
+if {$rule eq "strict"} {
+    set clamp_faults {}
+    dict for {inst entry} $strict_faults {
+        if {![dict exists $pixel_buffers $inst]} {
+            dict set clamp_faults $inst [lindex $entry 1]
+        }
+    }
+    puts "Clamps: [dict size $reads] always-on cells read the pixel domain, of which [dict size $clamp_faults]\
+          follow it while pwr_iso_en is high (strict rule)"
+    finish [concat $faults [dict values $clamp_faults]]
+}
+
+# ----------------------------------------------------------------------------
+# Released rule
+# ----------------------------------------------------------------------------
 
 # Synthesized netlist
 set synth_cells {}
@@ -295,25 +390,6 @@ dict for {name cell} $synth_cells {
                 dict set synth_pixel_nets $net 1
             }
         }
-    }
-}
-
-# Always-on readers of the pixel domain
-set pixel_drivers {}
-foreach inst [$block getInsts] {
-    if {[supply_of $inst] ne "VDD_PIX"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $pixel_drivers [$iterm getNet]]} {
-            dict set pixel_drivers [$iterm getNet] $inst
-        }
-    }
-}
-set reads {}
-dict for {net driver} $pixel_drivers {
-    foreach iterm [always_on_inputs $net] {
-        dict set reads [$iterm getInst] [[$iterm getMTerm] getName] [list $net $driver]
     }
 }
 
@@ -380,7 +456,30 @@ while {[llength $work] > 0} {
         }
     }
 }
+
+# Known defects, by instance and net
+set unnamed $strict_faults
+dict for {cell net} $known {
+    set found ""
+    dict for {inst entry} $unnamed {
+        if {[string map {\\ ""} [$inst getName]] eq [string map {\\ ""} $cell] &&
+            [string map {\\ ""} [[lindex $entry 0] getName]] eq [string map {\\ ""} $net]} {
+            set found $inst
+        }
+    }
+    if {$found eq ""} {
+        lappend faults "known clamp defect $cell reading $net is absent from the layout"
+        continue
+    }
+    puts "Domain check: known defect [lindex [dict get $unnamed $found] 1]"
+    dict unset unnamed $found
+}
+dict for {inst entry} $unnamed {
+    if {![dict exists $pixel_buffers $inst]} {
+        dict set clamp_faults $inst [lindex $entry 1]
+    }
+}
 puts "Clamps: [dict size $reads] always-on cells read the pixel domain, [dict size $kept] kept as synthesized\
-      ($netlist)"
+      ($netlist), known defects [expr {[dict size $known] > 0 ? [dict keys $known] : "none"}] (released rule)"
 
 finish [concat $faults [dict values $clamp_faults]]

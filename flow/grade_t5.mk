@@ -14,8 +14,30 @@ CORE_PERIOD_PS := 889
 SOURCE_PATCHES := $(sort $(wildcard t5/*.patch))
 
 # ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Each clamp of the output stage stays one AND gate of its pixel net and the
+# clamp enable (tools/synth.tcl), so that no always-on inverter reads a pixel
+# net as in releases 1.0 and 1.1.
+export KEEP_CLAMP_NETS = 1
+
+# ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
+
+# Six facing pairs in the macro row (scripts/check_floorplan.tcl). At 54%
+# the row leaves a pocket of 18.5 um before the seam, under the release's
+# floor of 20 um, which would widen the die to 53.5% (specification,
+# section 12.5).
+export LINE_MEMORIES = 12
+export MACRO_POCKET  = 15
+
+# The pocket above the band takes only buffers, so that the address, enable
+# and write registers of the eastern macros stand at their channel mouths
+# (flow/macros.tcl). In the first placement they stood at the top of the
+# pocket, and the issue registers missed them by up to 761 ps.
+export POCKET_KEEPOUT = 1
 
 # The band is placed packed, without the placer's routability mode, as in
 # the 1.25 GHz grade (specification, section 10.5).

@@ -13,6 +13,7 @@ proc fault {text} {
     lappend ::faults $text
 }
 
+source scripts/used_spares.tcl
 read_db $::env(CHECK_DB)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -44,6 +45,12 @@ proc supply_of {inst} {
 # Spare and design cells
 # ----------------------------------------------------------------------------
 
+# Spares that a fix uses count as design cells.
+lassign [used_spares $block] used list_faults
+foreach text $list_faults {
+    fault $text
+}
+
 set design    0
 set registers {}
 set spares    {}
@@ -55,7 +62,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    if {![regexp {^spare_(\d+)_} $name -> cluster] || [dict exists $used $inst]} {
         incr design
         if {[regexp {^(SDF|DFF)} [$master getName]]} {
             lassign [$inst getLocation] x y
@@ -222,6 +229,10 @@ foreach line $lines {
     puts $line
 }
 puts [format "  %-24s %8d %10d" Total [dict get $totals PD_PIX] [dict get $totals ALWAYS_ON]]
+if {[dict size $used] > 0} {
+    puts "Spare cells: [dict size $used] used by a fix and counted as design cells\
+          ([lsort [lmap inst [dict keys $used] {$inst getName}]])"
+}
 foreach domain {PD_PIX ALWAYS_ON} {
     puts [format "Spare cells: worst %s register %.1f um from a cluster (%s)" \
               $domain [dict get $worst $domain] [dict get $farthest $domain]]
