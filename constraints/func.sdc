@@ -24,7 +24,4 @@ source constraints/interfaces.sdc
 # read only while shifting, when pwr_iso_en is held low, so this port-to-port
 # path through the clamp is never captured.
 set_false_path -from [get_ports pwr_iso_en] \
-               -to   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-                                   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
-                                   scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
-                                   scan_out[15] scan_out[16]}]
+               -to   [get_ports $pixel_scan_out]

@@ -50,17 +50,13 @@ set_output_delay {*}$core_reference -min 0   [get_ports pwr_pix_busy]
 # Scan
 # ----------------------------------------------------------------------------
 
-# Chains 17 to 19 run through the register bank on axi_clk.
-set core_scan_inputs      [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-                                      scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
-                                      scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
-                                      scan_in[20]}]
-set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-                                      scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
-                                      scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]
-                                      scan_out[20]}]
-set register_scan_inputs  [get_ports {scan_in[17] scan_in[18] scan_in[19]}]
-set register_scan_outputs [get_ports {scan_out[17] scan_out[18] scan_out[19]}]
+# Three chains run through the register bank on axi_clk, the others on clk.
+source constraints/scan_ports.sdc
+
+set core_scan_inputs      [get_ports [concat scan_en $pixel_scan_in $core_scan_in]]
+set core_scan_outputs     [get_ports [concat $pixel_scan_out $core_scan_out]]
+set register_scan_inputs  [get_ports $register_scan_in]
+set register_scan_outputs [get_ports $register_scan_out]
 
 set_input_delay  {*}$core_reference     -max 445 $core_scan_inputs
 set_input_delay  {*}$core_reference     -min 0   $core_scan_inputs

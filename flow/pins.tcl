@@ -104,8 +104,9 @@ spread_pins $south_ports M5 south [expr {$strip_x0 + $strip_inset}] [expr {$die_
 # North edge
 # ----------------------------------------------------------------------------
 
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 set north_ports scan_en
-for {set chain 0} {$chain < 21} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend north_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 

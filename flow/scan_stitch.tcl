@@ -3,8 +3,9 @@
 # Scan chains stitched by location after global placement
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 16 take the pixel domain, 17 to 19 the always-on axi_clk
-# flops and 20 the always-on clk flops. In the netlist each scan_in still
+# One chain a scan_in port. The last takes the always-on clk flops, the
+# three before it the always-on axi_clk flops and the rest, 17 in the
+# releases, the pixel domain. In the netlist each scan_in still
 # drives its own scan_out path (through a clamp for the pixel chains). The
 # chain is cut into that path: its first flop reads the scan_in net and its
 # last flop drives what scan_in drove before. Reset synchronizer stages
@@ -107,10 +108,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Pixel flops go into 17 slices by x, each slice a serpentine.
+# Pixel flops go into slices by x, each slice a serpentine.
+set chain_count  [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set pixel_chains [expr {$chain_count - 4}]
 set by_x [lmap entry [lsort -integer -index 0 [lmap inst $pixel {list [lindex [centre $inst] 0] $inst}]] {lindex $entry 1}]
 set chains {}
-foreach slice [split_even $by_x 17] {
+foreach slice [split_even $by_x $pixel_chains] {
     lappend chains [serpentine $slice]
 }
 foreach piece [split_even [serpentine $register] 3] {

@@ -24,9 +24,7 @@ set tolerance     0.5
 set strip_width   30.0
 set channel_width 12.0
 set pair_gap      2.0
-set macro_count   10
-set chain_count   21
-set pixel_chains  17
+set macro_count   [expr {[info exists ::env(LINE_MEMORIES)] ? $::env(LINE_MEMORIES) : 10}]
 set chain_limit   500
 set signal_layers {M2 M7}
 
@@ -53,8 +51,14 @@ if {[dict get $settings GPL_TIMING_DRIVEN] ne "1"} {
 # Outline and domains
 # ----------------------------------------------------------------------------
 
+source scripts/used_spares.tcl
 read_db $::env(CHECK_DB)
 set block  [ord::get_db_block]
+
+# One chain a scan_in port: the last on clk, the three before it on axi_clk,
+# the rest in the pixel domain
+set chain_count  [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set pixel_chains [expr {$chain_count - 4}]
 
 set die    [$block getDieArea]
 set core   [$block getCoreArea]
@@ -293,14 +297,37 @@ proc clock_port {iterm} {
 if {!$placed} {
     set chain_count 0
 }
-# Spare flops are on no chain by design and are only counted.
+# Idle spare flops are on no chain by design and are only counted. A spare
+# flop that a fix uses is held to the chains like any other flop, unless the
+# fix left its scan input on a tie and so kept it off the chains.
+lassign [used_spares $block] used list_faults
+foreach text $list_faults {
+    fault "spares: $text"
+}
+
+proc scan_input_tied {inst} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
+set unscanned {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+    if {[string match SDFH* $name] && [string match spare_* [$inst getName]] && ![dict exists $used $inst]} {
         incr spare_flops
+    } elseif {[string match SDFH* $name] && [dict exists $used $inst] && [scan_input_tied $inst]} {
+        lappend unscanned [$inst getName]
     } elseif {[string match SDFH* $name]} {
         incr scan_flops
     } elseif {[string match DFFHQN* $name]} {
@@ -368,6 +395,9 @@ if {$placed && $stitched != $scan_flops} {
 }
 if {$spare_flops > 0} {
     puts "Note: $spare_flops spare scan flops are on no chain"
+}
+if {[llength $unscanned] > 0} {
+    puts "Note: used spare flops [lsort $unscanned] keep their scan input tied and are on no chain"
 }
 
 set enable [[$block findBTerm scan_en] getNet]
