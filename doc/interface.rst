@@ -424,7 +424,16 @@ The five-tap derivative (*Binned demosaic specification*, section 12) has the
 ports, clocks, modes, register bank and power control of release 1.1. Only the
 items below differ, and the rest of this document holds for it unchanged.
 
-6.1 Stream rules and timing
+6.1 Scan ports
+--------------
+
+The derivative has more pixel flops than 17 chains of at most 500 hold, so
+``scan_in`` and ``scan_out`` are 24 bits wide. Chains 0 to 19 take the pixel
+domain, 20 to 22 the register bank on axi_clk and 23 the always-on clk flops.
+Chains 0 to 19 read 0 while the clamps are closed, as chains 0 to 16 do in the
+releases.
+
+6.2 Stream rules and timing
 ---------------------------
 
 The derivative accepts heights from 13 to 4096, and a frame start with a
@@ -437,7 +446,7 @@ pixel (c, r) of a frame that is not dropped is on ``pix_out`` exactly at::
 where D is the derivative's latency constant, at most 36 cycles and the same
 for every pixel of every frame.
 
-6.2 Register map
+6.3 Register map
 ----------------
 
 The registers that differ are listed below. Every other register has the

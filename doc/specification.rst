@@ -695,6 +695,15 @@ on the pixel scan outputs while they shift. Configuration, ENABLE, the pixel
 reset and the scan inputs flow into ``u_pixel`` without clamps. STATUS.ISOLATED
 reads the clamp enable.
 
+In the layout no output of an always-on cell that reads a net driven from
+VDD_PIX may follow that net while ``pwr_iso_en`` is high, by the cell's
+function with the nets that ``pwr_iso_en`` holds at their values. An
+always-on cell that reads a pixel net any other way has a floating input
+while VDD_PIX is off and draws short-circuit current. Releases 1.0 and 1.1
+hold one such cell, which the integration notes list as their known defect.
+A new layout keeps each clamp as one AND gate of its pixel net and the
+clamp enable in synthesis.
+
 6.3 Isolation hold and sequencer
 --------------------------------
 
@@ -1356,6 +1365,11 @@ Spare cells (own)           Count 1 to 2% of the placed cells, every kind in bot
 Domain check (own)          A spare reads only ties of its own domain, so it passes as
                             any other cell of its region
 Scan chains (own)           Spare flops are counted apart and must sit on no chain
+Spares that a fix uses      The fix lists them in ``USED_SPARES``. The three own checks
+                            above take a listed spare as an ordinary cell of its domain
+                            (a listed flop must be on a chain unless its scan input stays
+                            tied), and fail on a listed spare that is still idle and on
+                            an unlisted one that is wired into the design
 Clock figures (own)         Flops whose clock is tied low are counted apart
 Isolation simulation        Spare outputs load nothing, so the pixel domain's spares
                             change no always-on net
@@ -1534,6 +1548,13 @@ neighbourhood row k = 2 reads row r+6, which is the live row, and that of k =
 last rows of the frame as section 2.2 states. The reset kernels (256 at i = 2,
 0 elsewhere) are the identity for either sign of the offsets.
 
+Five taps bring about 9,300 pixel-domain flops, which 17 chains of at most 500
+cannot hold. The derivative therefore has 20 pixel chains of about 465 flops,
+and ``scan_in`` and ``scan_out`` are 24 bits wide: chains 0 to 19 in the pixel
+domain, 20 to 22 in the register bank on axi_clk and 23 on the always-on clk
+flops. The constraints, pin placement, stitching and chain checks take the
+groups from the width of ``scan_in``, so the releases keep their 21 chains.
+
 12.2 Registers
 --------------
 
@@ -1570,3 +1591,91 @@ Output pixel (c, r) leaves at t_in(c, r+6) + D, six line periods plus the
 constant D after input pixel (c, r) arrived. D must be the same for every
 pixel of every frame, from the first frame after a reset or a power-up on,
 and at most 36 cycles.
+
+12.4 Column stream and line buffer
+----------------------------------
+
+At five taps each column of the stream carries 13 slots, slot n holding
+PE(x, r-6+n), and output row r is aligned on input row r+6. Slots 1 to 11
+hold rows that are stored when row r+6 starts, and the controller reads them
+from the macros as section 3.4 describes. Slots 0 and 12 feed one tap each
+(m = -2 of k = -2 and m = 2 of k = 2) and leave three cycles after the others.
+Extended column x leaves the controller at::
+
+    t_in(0, r+6) + x + 8 + S          slots 1 to 11
+    t_in(0, r+6) + x + 11 + S         slots 0 and 12
+
+with the start offset S = 0. The vertical resampler registers slots 1 to 11
+as before, takes slots 0 and 12 two cycles later, and adds their product to
+the programmed sum in its stage 4. The sum is rounded only there, which gives
+the same result, so LV stays 5 cycles. Slots 0 and 12 are defined for
+x = -5..W+4 only. Outside that range V at k = -2 and k = 2 reaches only the
+window corners Z(-2, -2), Z(2, -2), Z(-2, 2) and Z(2, 2), which the demosaic
+does not read.
+
+Slot 12 holds the live row r+6 while r+6 <= H-1, and slot 0 holds it at r = 0,
+where row -6 mirrors to row 6. The live row is taken from the input register
+through a delay of 8 cycles for x = 0..W-1 and through shorter taps of the
+same delay for x = -4..-1. Raw column 5, which x = -5 needs, is taken from
+``pix_in_data`` in the cycle it arrives. This column sets the lower bound of S,
+because at S = -1 it would be needed a cycle before it reaches the port.
+
+Row y is kept in macro y mod 12. Row r-6 of slot 0 is therefore in macro
+(r+6) mod 12, which the live row overwrites during the same line. As in the
+releases, each pair is written in the first write slot it can reach, and at
+S = 0 that is one cycle after the ascending read of the same word. Every word
+of row r-6 is thus read before it is overwritten. This order holds only for
+S <= 0, and together with the lower bound it fixes S = 0. The repeated reads
+of words W/2-2 to W/2-5 at the right border come after those words have been
+overwritten. Columns W..W+4 of slots 0 and 12 therefore repeat the slot's own
+columns W-2..W-6, which a short delay of the slot's output holds.
+
+The latency constant of the derivative is **D = 34 cycles**, measured by the
+testbench as ``FIGURE latency_extra_cycles``. It is the sum below, with the
+stage latencies of the RTL.
+
+==========================================================================  ======
+Stage                                                                       Cycles
+==========================================================================  ======
+Column reach (stream start, vertical window, horizontal window, window)     16
+Start offset S of the line buffer controller                                0
+Vertical resampler (LV)                                                     5
+Horizontal resampler (LH)                                                   5
+Demosaic (LD)                                                               7
+Seam crossing, clamp and output register (LO)                               1
+Total                                                                       34
+==========================================================================  ======
+
+The total leaves 2 cycles below the limit of 36.
+
+The table below gives the macro operations of output row r at the shortest
+line period L = W+16, counted from t0 = t_in(0, r+6). A macro cycle is the
+cycle in which the macro's enable register is high, and the macro acts at the
+edge that ends it.
+
+==============================  ============================================================
+Macro cycle                     Operation
+==============================  ============================================================
+t0-4, t0-2 .. t0+4              Read of words 4, 3, 2, 1 and 0 in every macro (left border)
+t0+2j+5, j = 0..W/2-1           Write of pair j of row r+6 into macro (r+6) mod 12
+t0+2w+4, w = 1..W/2-1           Read of word w in every macro
+t0+W+4, t0+W+6 .. t0+W+10       Read of words W/2-2, W/2-3, W/2-4 and W/2-5 (right border)
+t0+W+12                         First read of output row r+1
+==============================  ============================================================
+
+Reads take the even cycles from t0-4 to t0+W+10 and writes the odd cycles
+from t0+5 to t0+W+3. At L = W+16 the reads of successive rows follow each
+other without a gap. Slots 1 to 11 of row r leave from t0 to t0+W+15, so the
+next row starts in the following cycle.
+
+The first output row makes its first read at t_in(0, 6) - 4, in the line of
+input row 5. Rows 0 to 5 are then stored in macros 0 to 5, and row 6 is live
+in macro 6. Rows above 0 are read from their mirror rows 1 to 6, so at r = 0
+slots 1 to 5 read macros 5 to 1, slot 6 reads macro 0, slots 7 to 11 read
+macros 1 to 5, and slots 0 and 12 take row 6 from the input.
+
+The six flush lines of section 12.3 carry output rows H-6 to H-1 with the same
+reads and no writes. Macro (r+6) mod 12 then keeps row r-6, and slot 12 reads
+the mirror row 2(H-1)-(r+6) from macro (2(H-1)-(r+6)) mod 12. The last column
+of row H-1 leaves the controller at t_in(0, H-1) + 6L + W + 15, and
+``frame_active`` falls at the end of that cycle.
