@@ -85,6 +85,11 @@ Vertical blanking        Next ``pix_in_sof`` at least 7L after the first pixel
                          of row H-1 (six blank line periods)
 =======================  ==========================================================
 
+Releases 1.0 to 1.3 accept W = 4096 but process such a frame wrongly: their
+line buffer controller issues only 8 reads a row at that width, so the output
+is not the one that section 2.4 gives. Every width up to 4094 is processed
+correctly. The five-tap derivative (section 6) processes W = 4096 correctly.
+
 A frame start is accepted when ENABLE is 1 and the committed geometry is legal.
 The check reads the committed geometry in the clk cycle after the edge that
 samples ``pix_in_sof``. While ENABLE is 0 the ``pix_in_sof`` flag is ignored
