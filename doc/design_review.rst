@@ -738,3 +738,177 @@ the table below.
        wires, where the reference is a register. The tool's behaviour is
        listed among the weaknesses.
      - Sign-off hold on the port paths
+
+8 Review of the five-tap derivative
+===================================
+
+The plan of the five-tap derivative (specification, sections 12.1 to 12.6 as
+drafted, and interface, section 6) was reviewed against its RTL
+(``t5/rtl.patch`` applied after ``eco/rtl.patch``), its settings
+(``flow/grade_t5.mk``), its sign-off configuration and its first routed
+layout (``build/grade_t5``). Five cases were worked through: the slot
+schedule of the twelve macros, the latency of the first frame after the pixel
+rail returns, the read buses into the window at 889 ps, the pixel rail off
+under the strict clamp rule, and the drop with twelve macros at 1.5 mW each.
+
+The schedule was recorded in a simulation of the derivative's RTL with the
+testbench (``+test=taps``, and two frames added for this review at W = 4096,
+L = 4112 and H = 41 and 47), with a monitor on the enable, write and address
+registers of every macro. Timing, register positions and the always-on cells
+that read the pixel domain were read from the routed database with the layout
+tool, at SS and FF on the flow's extraction. The isolation simulation of the
+routed netlist was run again with the bench changed as T1 proposes. Other
+figures are quoted from the files named in the table.
+
+The table below gives what each case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Case
+     - Figures
+     - Outcome
+   * - Slot schedule
+     - Each macro is read 2,056 times for each output row (W/2 + 8), on even
+       cycles from t0-4 to t0+4106, and the live row's 2,048 pairs are
+       written on odd cycles from t0+5 to t0+4099, as the table of section
+       12.4 gives. The next row reads first at t0+4108. In frames of 13, 41
+       and 47 rows the only reads of a needed row after the live row has
+       overwritten it are the four right-border reads of slot 0 (t0+4100 to
+       t0+4106, words 2046 to 2043) in rows 6 to H-7, which the slot's own
+       delay replaces. Flush lines write nothing. The testbench compared
+       65,868 and 360,448 pixels with the model without a mismatch.
+     - Holds
+   * - Latency after power-up
+     - The testbench measures 6 line periods plus 34 cycles in the first
+       frame after reset, after a power-down and up and after a core reset.
+       The isolation simulation of the routed netlist compares no pixel at
+       all (T1). With the bench changed it compares 416 pixels after the rail
+       returns at 6L + 34 cycles, without a mismatch, for seeds 1 and 2.
+     - Holds, once T1 is fixed
+   * - Read buses at 889 ps
+     - 12 x 24 = 288 read bits enter 576 channel registers, are cut to 12
+       bits a macro and fan out to 13 slot selectors of 12 inputs each (156
+       slot registers, against 10 macros and 9 slots at four taps). The slot
+       registers lie at x 153.7 to 190.5 um, 151 um from the pin edge of
+       macro 0 and 134 um from that of macro 11. At SS the worst paths keep
+       +344.7 ps into the channel registers, +173.9 ps into the slot
+       registers (from ``select_high``, a control fan-out, not a bus) and
+       +545.3 ps from ``pix_in_data`` into the outer slots. Global routing
+       began with 933 tracks of overflow and ended with none, and detailed
+       routing ended with no violations.
+     - Holds on the flow's timing
+   * - Pixel rail off
+     - 66 always-on cells read the pixel domain: 36 data bits, valid, sof,
+       eol, busy, 6 events and 20 scan outputs. Each is an AND2 of one pixel
+       net and the clamp enable (a buffered copy for 65 of them), so each
+       holds 0. The isolation simulation forces the 66 outputs unknown and
+       finds none of 105 output bits and 5,064 always-on signals unknown in
+       74 isolated cycles. The scan shift simulation of the routed netlist
+       passes all 24 chains (20 of 465 or 466 flops, 3 of 378, 1 of 52).
+     - Holds
+   * - Drop and power
+     - The die of 377.1 x 251.4 um carries 32 bumps: 4 VDD, 14 VDD_PIX and
+       14 VSS. The flow's drop run of the routed layout (``build/grade_t5/ir``)
+       gives 65.8 mW on VDD_PIX (94.0 mA at 0.70 V, 6.7 mA a bump), 18.0 mW
+       of it in the macros, 69.9 mW on VSS (99.9 mA, 7.1 mA a bump) and
+       4.08 mW on VDD (5.8 mA, 1.5 mA a bump). The drops are 1.69%, 1.45% and
+       0.75% against 2.4% at the peak and the aim of 1.8%. At 1.25 times the
+       power VDD_PIX would drop 2.11% of the 3% limit.
+     - Holds in the flow's run, sign-off not run (T2)
+
+The findings are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - ``tests/isolation_tb.sv`` keeps the four-tap frame: HEIGHT = 11,
+       LATENCY = 5 * LINE + 31 and vertical kernels at 0x100 + 0x20*(2p+s) +
+       4i. On the derivative's routed netlist every frame start of the bench
+       sets CONFIG, and 0 of 176 pixels arrive in each of its three frames
+       (four errors in
+       ``build/grade_t5/verify/final/xprop/netlist/sim.log``). The frame
+       after the rail returns, which exit criterion 2 of the requirements
+       compares bit for bit, is therefore never checked for the derivative.
+     - High
+     - Take the frame from TAPS in the bench: H = 2*TAPS + 3, a latency of
+       (TAPS+1)L plus the specification's D (34 cycles at five taps) and one
+       vertical kernel a plane at 0x100 + 0x20*p + 4i at odd TAPS. A copy
+       with these three changes passes on the routed netlist. The
+       derivative's CI should run the isolation simulation of the RTL too.
+     - ``make t5-xprop-sim-final``
+   * - T2
+     - The committed sign-off configuration of the derivative holds the
+       power sources of releases 1.0 and 1.1 unchanged: 48 VDD points at x
+       326.0 to 336.8 um, rows at y 35 to 197 um. In the derivative's
+       floorplan the M9 VDD straps lie at x 352.2 to 370.0 um only, and x
+       326.0 to 336.8 um falls on VDD_PIX straps. The derivative's bumps put
+       VDD at x 358.4 to 369.2 um and the rows at y 44.7 to 206.7 um, with a
+       seventh pixel column near the west edge. Sign-off's drop would feed
+       VDD where it has no metal. The list has since been regenerated, but it
+       is still copied by hand and nothing holds it to the layout.
+     - Medium
+     - The sign-off build compares the power sources of the configuration
+       with the list that the drop run writes for the same layout, and fails
+       on a difference.
+     - Sign-off drop of the derivative, open
+   * - T3
+     - Section 12.6 takes release 1.3's SLVT target of 12% without a budget
+       for five taps. The first routed layout holds 21.86% SLVT of 57,942
+       cells (``check_vt_mix.py`` on the routed netlist), within the 28% of
+       the requirements but 9.9 points over the target, so the layout's own
+       clock-plan check fails.
+     - Medium
+     - Section 12.6 gives the share that the derivative's repair reaches and
+       sets the target from it with room under 28% for an ECO, as section
+       10.4 does for the grade, or the repair is limited so that 12% holds.
+     - ``make t5-check-clock-plan``
+   * - T4
+     - The clock pin of ``u_memory[4]`` arrives 46.2 ps after the mean of its
+       launching registers at SS (``u_memory[5]`` 36.6 ps), against the
+       ±40 ps of section 12.6. Its inputs still hold by +24.7 ps at FF on the
+       typical-only view.
+     - Low
+     - The macro clock taps of the third pair aim at their own launching
+       registers, or section 12.6 states the measured lead.
+     - ``make t5-check-clock-plan``
+   * - T5
+     - Section 12 says that the rest of the specification holds unchanged,
+       but sections 9.4 and 9.6 keep four-tap figures: 15 mW for the
+       macros, a frame of (H+6)L, line periods up to 4,328 cycles and a
+       latency of 5 x 4,328 + D, about 19.3 us. At five taps the macros take
+       18 mW and a frame (H+7)L, so 3840 x 2160 at 120 frames/s allows L up
+       to 9,375,000 / 2167 = 4,326 cycles, and the latency is 6 x 4,326 + 34
+       = 25,990 cycles, about 23.1 us.
+     - Low
+     - Section 12 gives these figures.
+     - None needed
+   * - T6
+     - Section 12.5 says that every per-macro register stands at its
+       channel mouth. The address, enable and write registers do, but the
+       read registers of the outer pairs are pulled toward the window: those
+       of macros 0 and 1 stand 18 to 36 um east of their channel, and those
+       of macros 10 and 11 20 to 40 um west of theirs. The read path keeps
+       +344.7 ps, so nothing fails.
+     - Low
+     - Section 12.5 gives the measured positions.
+     - None needed
+
+The review did not run sign-off on the derivative. Its timing with
+sign-off's reference registers, hold at every corner, DRC, LVS, antennas,
+power with the workload's activity and the drop were not checked, and the
+timing and drop figures above rest on the flow's extraction, its
+vectorless activity and the typical-only macro view, so they are estimates.
+The schedule was recorded for every frame of the run but analysed only at
+W = 4096 and L = W + 16. The bench's other frames (widths 16 to 40, line
+periods up to W + 25) passed in the same run without that analysis.
+Congestion was judged from the global router's overflow alone, and mutants
+and coverage at five taps were not reviewed.
