@@ -11,10 +11,14 @@ module isolation_tb;
 
     localparam real CLOCK_PERIOD = 10.0;
 
-    localparam int WIDTH  = 16;
-    localparam int HEIGHT = 11;
-    localparam int LINE   = WIDTH + 16;
-    localparam int LATENCY = 5 * LINE + 31;
+    // The frame, latency and kernel map follow the model's TAPS: 31 cycles
+    // beyond the line delay at four taps, 34 at five (specification,
+    // sections 3.3 and 12.4), and one vertical kernel a plane at odd TAPS.
+    localparam int WIDTH   = 16;
+    localparam int HEIGHT  = 2 * TAPS + 3;
+    localparam int LINE    = WIDTH + 16;
+    localparam int LATENCY = (TAPS + 1) * LINE + (TAPS == 5 ? 34 : 31);
+    localparam int SIDES   = TAPS % 2 == 1 ? 1 : 2;
 
     localparam logic [11:0] ADDRESS_CONTROL  = 12'h000;
     localparam logic [11:0] ADDRESS_COMMIT   = 12'h004;
@@ -289,8 +293,8 @@ module isolation_tb;
             result.horizontal_offsets[p] = 8'($urandom);
             for (int i = 0; i < TAPS; i++) begin
                 result.horizontal_kernels[p][i]  = 10'($urandom_range(0, 600) - 200);
-                result.vertical_kernels[p][0][i] = 10'($urandom_range(0, 600) - 200);
-                result.vertical_kernels[p][1][i] = 10'($urandom_range(0, 600) - 200);
+                for (int side = 0; side < SIDES; side++)
+                    result.vertical_kernels[p][side][i] = 10'($urandom_range(0, 600) - 200);
             end
         end
         return result;
@@ -305,8 +309,8 @@ module isolation_tb;
                       {16'b0, value.horizontal_offsets[p], value.vertical_offsets[p]});
             for (int i = 0; i < TAPS; i++) begin
                 axi_write(ADDRESS_HKERNEL + 12'(32 * p + 4 * i), {22'b0, value.horizontal_kernels[p][i]});
-                for (int side = 0; side < 2; side++)
-                    axi_write(ADDRESS_VKERNEL + 12'(32 * (2 * p + side) + 4 * i),
+                for (int side = 0; side < SIDES; side++)
+                    axi_write(ADDRESS_VKERNEL + 12'(32 * (SIDES * p + side) + 4 * i),
                               {22'b0, value.vertical_kernels[p][side][i]});
             end
         end

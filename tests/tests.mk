@@ -79,12 +79,13 @@ XPROP_NETLIST ?= $(NETLIST)
 XPROP_DEF     ?=
 XPROP_VIEWS   ?= rtl netlist
 XPROP_DIR     ?= $(VERIFY)/xprop
-XPROP_BENCH   := model/binned_demosaic_model.sv tests/isolation_tb.sv
+XPROP_MODEL   ?= model/binned_demosaic_model.sv
+XPROP_BENCH   := $(XPROP_MODEL) tests/isolation_tb.sv
 
 # The RTL view takes its pixel flops from the equivalence reference, the
 # netlist view from the cell names, or from the DEF's groups where one is
 # given. Every view runs before the verdict.
-xprop-sim: $(XPROP_RTL)/output_stage.v $(XPROP_NETLIST) $(XPROP_DEF) $(MACRO_LIB)
+xprop-sim: $(RTL_READY) $(XPROP_RTL)/output_stage.v $(XPROP_NETLIST) $(XPROP_DEF) $(MACRO_LIB)
 	rm -rf $(XPROP_DIR)
 	mkdir -p $(addprefix $(XPROP_DIR)/,$(XPROP_VIEWS))
 ifneq ($(filter rtl,$(XPROP_VIEWS)),)
