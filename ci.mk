@@ -15,33 +15,45 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 # two never write the same stamp. Its log is shown when both have ended.
 CI_ECO_BENCH_LOG := $(BUILD)/ci-eco-bench.log
 
-# The speed grades' placement checks run beside them too, each grade in its
-# own build folder.
+# The five-tap derivative's bench, coverage and mutants run the same way on
+# its own patched sources.
+CI_T5_BENCH_LOG := $(BUILD)/ci-t5-bench.log
+T5_CONFIG       := signoff/$(TOP)_t5.toml
+
+# The placement checks of the speed grades and of the derivative run beside
+# them too, each layout in its own build folder.
 CI_GRADES_LOG := $(BUILD)/ci-grades.log
+CI_LAYOUTS    := $(GRADES) t5
 
 ci: lib eco-source
 	@mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory GRADE=t5 eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci-eco-bench > $(CI_ECO_BENCH_LOG) 2>&1 & bench=$$!; \
+	$(SIGNOFF) run $(T5_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci-t5-bench > $(CI_T5_BENCH_LOG) 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory ci-grades > $(CI_GRADES_LOG) 2>&1 & grades=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-1.0 || flow=$$?; \
 	rc=0; wait $$bench || rc=$$?; \
+	derived=0; wait $$derivative || derived=$$?; \
 	graded=0; wait $$grades || graded=$$?; \
 	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
-	echo "== speed grades (ci-grades)"; cat $(CI_GRADES_LOG); \
-	test $$flow -eq 0 && test $$rc -eq 0 && test $$graded -eq 0
+	echo "== bench of the five-tap derivative (ci-t5-bench)"; cat $(CI_T5_BENCH_LOG); \
+	echo "== speed grades and derivative (ci-grades)"; cat $(CI_GRADES_LOG); \
+	test $$flow -eq 0 && test $$rc -eq 0 && test $$derived -eq 0 && test $$graded -eq 0
 
 # A grade's flow through placement with its floorplan and scan checks, the
 # scan shift simulation and the equivalence of its placed netlist with the
 # patched RTL, and the sign-off command's early checks on its placed design;
-# for release 1.3 also the spare-cell check and its broken inputs, and for a
-# layout that keeps its clamps in synthesis the clamp cell check and its own
+# for release 1.3 and the derivative also the spare-cell check and its broken
+# inputs, and for a layout that keeps its clamps in synthesis the clamp cell
+# check and its broken input
 .PHONY: ci-grade ci-grades
 ci-grade: ci-flow scan-sim equiv ci-early $(if $(filter 1,$(SPARE_CELLS)),check-spares check-spares-fault) \
           $(if $(filter 1,$(KEEP_CLAMP_NETS)),check-clamp-cells check-clamp-cells-fault)
 
 ci-grades:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) ci-grade;)
+	$(foreach grade,$(CI_LAYOUTS),$(MAKE) --no-print-directory GRADE=$(grade) ci-grade;)
 
 ci-1.0: check-docs ci-bench ci-flow equiv scan-sim xprop-sim verify-faults ci-early
 
