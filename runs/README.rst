@@ -25,6 +25,7 @@ r14  Release 1.2, clean         +32.5       0        +20.1  0         0    8,487
 r15  Release 1.3, trials        +38.0 [3]_  0        +19.5  0         -    not recorded
 r16  Release 1.3, SIGNOFF PASS  +38.0       0        +19.5  0         0    8,144 um2
 r17  Release 1.3, clean         +38.0       0        +19.5  0         0    8,144 um2
+r18  Checks and hand-off        -           -        -      -         -    -
 ===  =========================  ==========  =======  =====  ========  ===  ============
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.
