@@ -912,3 +912,64 @@ W = 4096 and L = W + 16. The bench's other frames (widths 16 to 40, line
 periods up to W + 25) passed in the same run without that analysis.
 Congestion was judged from the global router's overflow alone, and mutants
 and coverage at five taps were not reviewed.
+
+The derivative's bench leaves four mutants of the sign-off draw alive (27 of
+30 caught, 19 of 20 in control logic). Each was run again in the bench with a
+monitor that hashes every output port, scan and AXI outputs included, on
+every clk edge, in all twelve runs of the bench. The port trace of each
+equalled that of the unmutated RTL, while three caught mutants changed it in
+the same harness. The table below gives each with its evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - ID
+     - Mutant
+     - Reason, and evidence
+     - Status
+   * - M1
+     - ``line_memory.v:42``, the write enable stuck at 1 in the load of
+       ``macro_data`` of ``u_memory[9]``, as U1 of section 4.
+     - The macro samples its write data only in a cycle with ``ce_in`` and
+       ``we_in`` high, which follows exactly the cycles of the RTL's load,
+       so the extra loads change the data pins only while the macro does
+       not write. A bounded check from reset to depth 40 with free inputs
+       passed; a full proof did not converge.
+     - Survives, invisible at the ports, not proved
+   * - M2
+     - ``clock_gate.v:13``, the test enable of ``u_gate_vertical`` stuck at
+       1, so the vertical resampler's clock runs while its gate is closed.
+     - Power only. While the gate is closed the resampler's inputs hold and
+       ``column_valid`` is 0, its only self-holding registers stay at 0, and
+       the rest is a pipeline of at most five stages that refills before
+       the first valid column, six line periods after a frame start. The
+       bench's frames, taps and power runs hold 117 idle gaps of 16 to 2,862
+       cycles in which the mutant acts.
+     - Survives, power only, not proved
+   * - M3
+     - ``line_buffer_controller.v:382``, the reset of ``tail_next`` of
+       ``u_memory[0]`` lost.
+     - The flag is not read while reset is asserted, and the first reset
+       edge clears ``read_active``, so the second writes 0. A property check
+       proved the flag equal to the RTL's whenever reset is low, for resets
+       of at least the specified four cycles. A sweep of one-cycle pixel
+       resets over two line periods (81 frames) kept the port trace equal.
+     - Survives, proved for legal resets
+   * - M4
+     - ``line_buffer_controller.v:685``, ``start_delay[0]`` inverted as the
+       load condition of ``source_memory`` of slot 4 (control).
+     - ``source_memory`` is read only when the rotation loads at
+       ``emit_start``. Slot 4's source depends only on the output row and
+       memory, which change only at a read start, at least W+16 cycles
+       apart, and the mutant loads the new source on the second and third
+       edges after the read start, before ``emit_start``. A property check
+       proved the two registers equal at every gated ``emit_start`` edge,
+       with free inputs and a free frame geometry.
+     - Survives, proved equivalent
+
+The proofs modelled the gated clock as a flop enable and left the macro
+outputs free. The simulations ran in Verilator only, without unknown values,
+and from one random start state. The port monitor, the bounded check and the
+property checks were run for this review and are not part of the repository,
+so no target repeats them.
