@@ -6,7 +6,9 @@
 # The AND3 clamp ahead of u_output.pix_out_valid gives way to an always-on
 # AND2 of the reset and the pixel valid flag (split_clamp) and an AND2 of
 # that and the clamp enable, as repair built it in run r11 of the 1.25 GHz
-# grade.
+# grade. Where synthesis kept the clamp as an AND2 of the pixel flag and the
+# enable, followed by an AND2 with the reset, the two gates are rebuilt in
+# the same split order.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -61,6 +63,83 @@ proc place_on_vdd {inst x y orient group} {
     }
 }
 
+proc reads_pixel_domain {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set driver [driver_of [$iterm getNet]]
+            if {$driver ne "NULL" && [supply_of $driver] eq "VDD_PIX"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Kept clamp: the reset gate's clamp input is an always-on AND2 of the pixel
+# flag and the enable. The reset gate then reads the enable, and its other
+# input comes from split_clamp, an AND2 of the reset and the pixel flag.
+proc split_kept_clamp {gate} {
+    global block db
+    set clamp_pin NULL
+    set reset_pin NULL
+    foreach pin {A B} {
+        set iterm  [$gate findITerm $pin]
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [string match AND2* [[$driver getMaster] getName]] &&
+            [supply_of $driver] eq "VDD" && [reads_pixel_domain $driver]} {
+            set clamp_pin $iterm
+        } else {
+            set reset_pin $iterm
+        }
+    }
+    if {$clamp_pin eq "NULL" || $reset_pin eq "NULL"} {
+        error "split_clamp: [$gate getName] reads no kept clamp beside its reset"
+    }
+    set clamp      [driver_of [$clamp_pin getNet]]
+    set pixel_net  {}
+    set enable_net {}
+    foreach pin {A B} {
+        set net    [[$clamp findITerm $pin] getNet]
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [supply_of $driver] eq "VDD_PIX"} {
+            lappend pixel_net $net
+        } elseif {[from_isolation_enable $net 0]} {
+            lappend enable_net $net
+        }
+    }
+    if {[llength $pixel_net] != 1 || [llength $enable_net] != 1} {
+        error "split_clamp: [$clamp getName] reads [llength $pixel_net] pixel and [llength $enable_net]\
+               enable nets, not one each"
+    }
+    set reset_net [$reset_pin getNet]
+
+    set strip     [$block findRegion ALWAYS_ON]
+    set strip_box [lindex [$strip getBoundaries] 0]
+    set group     [lindex [$strip getGroups] 0]
+    set and2      [$clamp getMaster]
+    lassign [$gate getLocation] x y
+    set split_net [odb::dbNet_create $block split_clamp_net]
+    set split     [odb::dbInst_create $block $and2 split_clamp]
+    [$split findITerm A] connect $reset_net
+    [$split findITerm B] connect $pixel_net
+    [$split findITerm Y] connect $split_net
+    $clamp_pin connect $enable_net
+    $reset_pin connect $split_net
+
+    set width   [$and2 getWidth]
+    set split_x [expr {$x + [[$gate getMaster] getWidth]}]
+    if {$split_x + $width > [$strip_box xMax]} {
+        set split_x [expr {max($x - $width, [$strip_box xMin])}]
+    }
+    place_on_vdd $split $split_x $y [$gate getOrient] $group
+
+    write_db $::env(FAULT_DB)
+    puts "Split the kept clamp [$clamp getName] of [$gate getName] into split_clamp, an always-on AND2 of\
+          [$reset_net getName] and [$pixel_net getName] on VDD_PIX, read by [$gate getName] beside the clamp\
+          enable [$enable_net getName], in $::env(FAULT_DB)"
+    exit
+}
+
 # Clamp behind the register, through buffers and inverter pairs
 set register NULL
 foreach inst [$block getInsts] {
@@ -75,6 +154,9 @@ if {$register eq "NULL"} {
 set clamp [driver_of [[$register findITerm D] getNet]]
 while {$clamp ne "NULL" && [regexp {^(BUF|HB|INV|CKINV)} [[$clamp getMaster] getName]]} {
     set clamp [driver_of [[$clamp findITerm A] getNet]]
+}
+if {$clamp ne "NULL" && [string match AND2* [[$clamp getMaster] getName]] && [supply_of $clamp] eq "VDD"} {
+    split_kept_clamp $clamp
 }
 if {$clamp eq "NULL" || ![string match AND3* [[$clamp getMaster] getName]] || [supply_of $clamp] ne "VDD"} {
     error "split_clamp: the enable of u_output.pix_out_valid is no always-on AND3"
