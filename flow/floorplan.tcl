@@ -72,11 +72,17 @@ foreach pass {1 2} {
 }
 set die_height [die_height $core_area $aspect $margin]
 
-# The macro row and the strip set a floor on the width.
+# The macro row and the strip set a floor on the width, with a pocket of
+# rows between them. A layout may narrow the pocket (MACRO_POCKET), so that
+# the 54% rule still sets its outline.
+set pocket 20.0
+if {[info exists ::env(MACRO_POCKET)] && $::env(MACRO_POCKET) ne ""} {
+    set pocket $::env(MACRO_POCKET)
+}
 set pair_count   [expr {($macro_count + 1) / 2}]
 set row_width    [expr {$macro_count * $macro_width + $pair_count * $macro_channel \
                         + ($pair_count - 1) * $pair_gap}]
-set least_width  [expr {$row_width + $strip_width + $margin + 20.0}]
+set least_width  [expr {$row_width + $strip_width + $margin + $pocket}]
 set least_height [expr {$macro_height + 40.0 + 2.0 * $margin}]
 set die_height   [expr {max($die_height, $least_width / $aspect, $least_height)}]
 

@@ -81,5 +81,26 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Pocket
+# ----------------------------------------------------------------------------
+
+# A layout may keep logic out of the pocket between the macro row and the
+# seam (POCKET_KEEPOUT = 1), as out of the channels. With six pairs the
+# placer otherwise pulls the address, enable and write registers of the
+# eastern macros to the top of the pocket, level with their pins and about
+# 330 um from the issue registers in the band.
+if {[info exists ::env(POCKET_KEEPOUT)] && $::env(POCKET_KEEPOUT) eq "1"} {
+    set pocket_x0 [expr {round(($core_x0 + $pair_count * $pair_pitch - $pair_gap) * $dbu)}]
+    set pocket_x1 [[lindex [[$block findRegion PD_PIX] getBoundaries] 0] xMax]
+    set pocket [odb::dbBlockage_create $block $pocket_x0 [expr {round($row_y0 * $dbu)}] $pocket_x1 [$core yMax]]
+    $pocket setSoft
+    # The rows run up to the seam with no macro halo on that side.
+    odb::dbBlockage_create $block [expr {$pocket_x0 + $inset}] [expr {round($row_y0 * $dbu)}] \
+        [expr {$pocket_x1 - 2 * $tap_width}] [$core yMax]
+    puts [format "Pocket: x %.3f to %.3f um kept for buffers" [expr {$pocket_x0 / double($dbu)}] \
+              [expr {$pocket_x1 / double($dbu)}]]
+}
+
 puts [format "Macro row: %d macros from x %.3f to %.3f um, bottom at y %.3f um" \
           [llength $macros] $core_x0 [expr {$core_x0 + $pair_count * $pair_pitch - $pair_gap}] $row_y0]

@@ -14,3 +14,11 @@ if {[info exists ::env(REPAIR_TIMING_OPTIONS)] && [string trim $::env(REPAIR_TIM
     }
     puts "Repair options: $::env(REPAIR_TIMING_OPTIONS)"
 }
+
+# A layout may keep every cell's threshold voltage through repair
+# (REPAIR_KEEP_VT = 1), so that repair meets timing by size, buffers and
+# logic alone.
+if {[info exists ::env(REPAIR_KEEP_VT)] && $::env(REPAIR_KEEP_VT) eq "1"} {
+    set_opt_config -keep_sizing_vt 1
+    puts "Repair settings: threshold voltages kept"
+}
