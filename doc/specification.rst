@@ -1592,6 +1592,13 @@ constant D after input pixel (c, r) arrived. D must be the same for every
 pixel of every frame, from the first frame after a reset or a power-up on,
 and at most 36 cycles.
 
+For 3840 x 2160 at 120 frames/s a frame takes at least (H+7)L, so the
+1.125 GHz clock allows L up to 9,375,000 / 2,167 = 4,326 cycles against a
+minimum of 3,856, and the latency is then 6 x 4,326 + 34 = 25,990 cycles,
+about 23.1 us. The twelve macros are counted at 1.5 mW each, 18 mW in all
+(estimate, resting on the typical-only macro model), and the drop limit of
+section 9.4 holds unchanged.
+
 12.4 Column stream and line buffer
 ----------------------------------
 
@@ -1679,3 +1686,120 @@ reads and no writes. Macro (r+6) mod 12 then keeps row r-6, and slot 12 reads
 the mirror row 2(H-1)-(r+6) from macro (2(H-1)-(r+6)) mod 12. The last column
 of row H-1 leaves the controller at t_in(0, H-1) + 6L + W + 15, and
 ``frame_active`` falls at the end of that cycle.
+
+12.5 Outline and floorplan
+--------------------------
+
+The outline follows the rule of section 9.1 from the first synthesized
+netlist of the derivative, which has 50,218 cells, 10,499 of them registers.
+Its cells cover 7,474 um2, and 8,239 um2 once each plain flop is counted as
+the scan flop that replaces it. The twelve macros cover 12 x 20.33 um x
+166.6 um = 40,644 um2, and about 15,350 taps add 448 um2. At 54% the core
+therefore takes (8,239 + 40,644 + 448) / 0.54 = 91,355 um2, which at 3:2 with
+the 2.7 um core margin gives a die of 376.9 by 251.3 um. Snapped to 911 rows
+and whole sites, the core is 371.6 by 246.0 um and the die 377.1 by 251.4 um,
+at 53.9% starting utilization.
+
+The macro row holds twelve macro widths (244.0 um), six 12 um channels and
+five 2 um joints, 326.0 um in all from the west end of the core. Release 1.3
+keeps at least 20 um between the east end of the row and the always-on strip,
+which would widen the die to 378.7 um and lower the utilization to 53.5%.
+With twelve macros the area leaves 18.4 um there, so the derivative lowers
+that floor to 15 um (``MACRO_POCKET``) and its outline follows the 54% rule.
+The floorplan is then as the table below gives, with x and y in um.
+
+======================  ===============  ==============  ==================================================
+Area                    x                y               Content
+======================  ===============  ==============  ==================================================
+Macro row               2.7 to 328.7     82.0 to 248.7   Twelve macros in six facing pairs, flush with
+                                                         the north edge, west macro of each pair MY
+Channels                12 um each       82.0 to 248.7   Read, write and address buses, buffers only
+Pocket                  328.7 to 346.0   82.0 to 248.7   Buffers only
+Logic band              2.7 to 346.0     2.7 to 82.0     Pixel logic, 79.3 um high
+Seam                    346.0 to 347.1   full height     No cells, rows cut
+Always-on strip         347.1 to 377.1   full height     Register bank, output stage, clamps, synchronizers
+======================  ===============  ==============  ==================================================
+
+The band is 79.3 um high against 60 um in release 1.3, and the pocket 17.3 um
+wide against 43 um. The address, enable and write pins of each macro lie in
+the top 26 um of its pin edge, about 140 um above the band. Left open, the
+pocket draws the registers of the six eastern macros to its top, level with
+those pins and about 330 um of wire from the line buffer's issue registers,
+so the pocket takes only buffers, like the channels (``POCKET_KEEPOUT``).
+Every per-macro register then stands at its channel mouth, and its wire to the
+pins runs up the channel.
+
+Global placement packs the pixel logic to its density of 62% in the band
+from about x = 140 um to the seam. The window of the line buffer lies under
+the boundary of the third and fourth pairs (x of about 169 um), the middle
+of the row, so the read buses of the outer pairs run up to about 140 um to
+it. The vertical resampler follows east of it, the horizontal resampler
+fills the band up to the seam, the demosaic stands below them in the south of
+the band and the configuration shadow at the seam.
+
+The pins stand on the edges of section 7.5. The pixel pins lie level with
+the band, between y = 4.7 and 80.1 um. The scan ports are ``scan_in[23:0]``
+and ``scan_out[23:0]``, so the north edge carries 49 ports in the strip, at a
+pitch of about 0.57 um or 11 tracks of M5.
+
+The power grid is that of section 7.6. The bump array follows from the die as
+section 9.2 describes. The always-on column stands 15 um from the east edge,
+seven columns follow westward at 50 um, and four rows fit in the height. That
+gives 32 bumps, 4 VDD over the strip and 14 VDD_PIX and 14 VSS over the pixel
+region. The static drop of the routed layout is 0.75% on VDD, 1.66% on
+VDD_PIX and 1.45% on VSS, within the aim of 1.8%.
+
+12.6 Clock plan, spare cells and targets
+----------------------------------------
+
+The clock plan of section 11.2 is kept unchanged. The tree is built of LVT
+buffers with a BUFx8 root beside the clock pins, the clock gates may be
+copied down and the leaves aim at 54 ps at SS. Each of the twelve macro
+clock pins hangs on its tree net through a BUFx4f tap and aims 20 ps ahead of
+its registers, and axi_clk arrives 25 ps after clk at FF. Hold is repaired
+only at ends that miss the margin, beyond 15 ps before routing and in two
+rounds aiming at 8 ps on the routed design, with 10 ps more at the macro clock
+pins and 6 ps more at the input registers.
+
+Unlike release 1.3, repair keeps every cell's threshold voltage and meets
+timing by size, buffers and logic alone (``REPAIR_KEEP_VT``). With the
+release's repair the first routed layout of the derivative held 21.9% SLVT,
+and with the threshold voltages kept it holds 6.7% (run r19).
+
+The spare cells are those of section 11.1, 36 cells a cluster, placed by the
+same cover at 45 um after global placement. The taller band takes 23
+clusters, 20 in the pixel region and 3 in the strip, which is 828 cells or
+1.48% of the 55,966 placed cells.
+
+Synthesis keeps each clamp of the output stage as one AND gate of its pixel
+net and the clamp enable (``KEEP_CLAMP_NETS``), which keeps 67 clamp and
+enable nets. The layout keeps the always-on cells that read the pixel domain
+out of every repair, as in release 1.3, and the domain check holds every
+layout of the derivative to the strict clamp rule of section 6.2.
+
+The derivative has 24 scan chains: 20 pixel chains of 465 or 466 flops, three
+axi_clk chains of 378 and one always-on clk chain of 52. The spare flops are
+on no chain.
+
+The targets are those of release 1.3 (section 11.3), as the table below
+gives. Power has no target until a routed layout of the derivative gives its
+figures, because the twelve macros and the 11% more registers move it.
+
+=========================================  ======================  ====================================
+Target                                     Limit                   Where it is checked
+=========================================  ======================  ====================================
+Setup slack at SS, sign-off                at least +20 ps         Goal of the sign-off configuration
+Hold slack, sign-off                       at least +5 ps          Goal of the sign-off configuration
+Hold buffers of the routed netlist         at most 1,200           ``make t5-check-clock-plan``
+Mean clk register arrival, SS              at most 330 ps          ``make t5-check-clock-plan``
+Spread of the clk registers, SS            within 40 ps            ``make t5-check-clock-plan``
+Macro clock pin less the mean of its       within +-40 ps          ``make t5-check-clock-plan``
+launching registers, SS
+SLVT share of cells                        at most 12%             ``make t5-check-clock-plan``
+Clock buffers, inverters and gates         all LVT                 ``make t5-check-clock-plan``
+Spare cells                                1 to 2%, both           ``make t5-check-spares``
+                                           domains, 50 um
+Scan chains                                at most 500 flops,      ``make t5-check-floorplan``
+                                           one domain and clock
+Static drop at the peak workload           at most 2.4%            Sign-off limit
+=========================================  ======================  ====================================

@@ -101,6 +101,14 @@ export KEEP_CLAMPS = 1
 # flow, and the release aims at 20 ps of setup slack.
 export SETUP_SLACK_MARGIN = 20
 
+# Repair keeps every cell's threshold voltage. Behind the tree of the first
+# full pass it resized 17,779 cells for 429 failing ends, 10,488 of them to
+# another Vt, and the routed layout held 21.9% SLVT against the limit of
+# 12%. Keeping the Vt, it met the same ends by size and buffers with 6.7%
+# SLVT. Changing only the cells of failing paths instead ended at +7 ps on
+# the global routes.
+export REPAIR_KEEP_VT = 1
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -108,3 +116,6 @@ export SETUP_SLACK_MARGIN = 20
 # Hold buffers, clock arrivals, macro clocks and Vt of the routed layout
 # (plan.mk, specification section 11)
 PLAN_TARGETS := 1
+
+# The isolation simulation reads the derivative's model at five taps.
+XPROP_MODEL = $(BUILD)/eco/src/model/binned_demosaic_model.sv
