@@ -1803,3 +1803,16 @@ Scan chains                                at most 500 flops,      ``make t5-che
                                            one domain and clock
 Static drop at the peak workload           at most 2.4%            Sign-off limit
 =========================================  ======================  ====================================
+
+12.7 RTL freeze
+---------------
+
+The derivative's RTL is frozen at commit c7381af, the last change of
+``t5/rtl.patch``. At that RTL the testbench passes every run at five taps with
+100% of lines and 99.69% of branches, catches 27 of 30 mutants and 19 of 20 in
+control logic (the four survivors are argued in the *Binned demosaic design
+review*, section 8), and the first full pass of the layout ended in SIGNOFF
+PASS (run r19). A later change to ``t5/rtl.patch`` needs a reason from a
+report, a review or a failing test, and is recorded in the run records. The
+derivative's outline is 377.1 by 251.4 um, 94,782 um2 of die, from its first
+synthesized netlist.
