@@ -1726,8 +1726,10 @@ the top 26 um of its pin edge, about 140 um above the band. Left open, the
 pocket draws the registers of the six eastern macros to its top, level with
 those pins and about 330 um of wire from the line buffer's issue registers,
 so the pocket takes only buffers, like the channels (``POCKET_KEEPOUT``).
-Every per-macro register then stands at its channel mouth, and its wire to the
-pins runs up the channel.
+The address, enable and write registers of every macro then stand at its
+channel mouth, with their wires to the pins up the channel. The read
+registers of the outer pairs stand 18 to 40 um from their channels toward the
+window, where the read path still keeps +344.7 ps (design review, T6).
 
 Global placement packs the pixel logic to its density of 62% in the band
 from about x = 140 um to the seam. The window of the line buffer lies under
