@@ -973,3 +973,41 @@ outputs free. The simulations ran in Verilator only, without unknown values,
 and from one random start state. The port monitor, the bounded check and the
 property checks were run for this review and are not part of the repository,
 so no target repeats them.
+
+9 Known defects of the releases
+===============================
+
+Two defects were found in released layouts after their sign-off. The
+released RTL and layouts stay as they are, and the table below gives each
+defect with the layouts that carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - ID
+     - Defect
+     - Cost
+     - Layouts
+   * - K1
+     - The always-on INVx1 ``_7881_`` reads net ``_4568_``, the output of
+       the pixel-domain AO32x2 ``u_pixel._83106_``, and drives ``_4569_``
+       into ``_7882_/C``, an OR3x1 whose other inputs carry the isolation
+       term, ahead of ``u_registers.pending``. Synthesis built it, and the
+       clamp rule of their sign-off passed it. The strict clamp rule of the
+       domain check fails on it alone (``check-domains-strict``), and their
+       own check names it as their known defect (run r18).
+     - While VDD_PIX is off the inverter's input floats, so it draws
+       short-circuit current on VDD for as long as the pipe is idle. No run
+       estimates that current.
+     - Releases 1.0 and 1.1. Not in the 1250 grade or release 1.3, whose
+       repair or synthesis left no such cell, nor in the derivative, whose
+       synthesis keeps every clamp as one AND gate.
+   * - K2
+     - The line buffer controller counts its reads from bits 11 to 1 of the
+       width, so a frame of width 4096 gets 8 reads a row and wrong output.
+       No test of the releases used a frame wider than 256 pixels.
+     - Frames of width 4096 are processed wrongly; widths up to 4094 are
+       not affected.
+     - Releases 1.0 to 1.3. The derivative reads bit 12 too, and its
+       testbench runs a 4,096-pixel line.
