@@ -655,6 +655,11 @@ Domain check, released rule     64 always-on cells read the pixel domain,   68 a
                                 1 kept as synthesized                       1 kept as synthesized
 ==============================  ==========================================  ==========================================
 
+Releases 1.0 to 1.3 also accept a frame of width 4096 but process it
+wrongly: the line buffer controller issues only 8 reads a row at that width.
+Every width up to 4094 is processed correctly. A chip that needs 4096-pixel
+lines takes the five-tap derivative, which reads the width in full.
+
 10 Spare cells
 ==============
 
