@@ -82,7 +82,9 @@ $(MACRO_LIB): $(STAMPS)/lib.sha
 NETLIST      := $(BUILD)/synth/$(TOP).v
 CONSTRAINTS  := $(sort $(wildcard constraints/*.sdc))
 # A layout that keeps its clamps in synthesis (KEEP_CLAMP_NETS) takes its
-# settings file into the synthesis inputs, where the setting is read.
+# settings file into the synthesis inputs, where the setting is read. A
+# layout may also map its logic for a shorter clock than it runs at
+# (SYNTH_PERIOD_PS), which the same settings file gives.
 SYNTH_INPUTS  = $(sort $(wildcard $(RTL_DIR)/*.v)) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIB) \
                 $(if $(KEEP_CLAMP_NETS),flow/grade_$(GRADE).mk)
 
@@ -93,7 +95,8 @@ $(STAMPS)/synth.sha: $(MACRO_LIB) $(RTL_READY) FORCE
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)/synth
-	$(SYNTHESIZE) $(RTL_DIR) $(BUILD)/synth $(MACRO_LIB) > $(BUILD)/synth/synth.log 2>&1 \
+	CORE_PERIOD_PS=$(or $(SYNTH_PERIOD_PS),$(CORE_PERIOD_PS)) \
+	    $(SYNTHESIZE) $(RTL_DIR) $(BUILD)/synth $(MACRO_LIB) > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	cat $(BUILD)/synth/results.txt
 

@@ -22,6 +22,12 @@ SOURCE_PATCHES := $(sort $(wildcard t5/*.patch))
 # net as in releases 1.0 and 1.1.
 export KEEP_CLAMP_NETS = 1
 
+# The logic is mapped for 720 ps. Mapped for the 889 ps clock, the placed
+# design missed by up to 115 ps on the demosaic's deviation adders, and 31
+# register paths by more than 5% of the period; mapped for 720 ps, the worst
+# register path read -38.5 ps at placement, for 3,081 more cells (run r21).
+SYNTH_PERIOD_PS := 720
+
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
