@@ -32,6 +32,11 @@ SYNTH_PERIOD_PS := 720
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
+# The outline that 54% gave for the first synthesized netlist (50,218
+# cells, specification section 12.5) is kept from the RTL freeze on, as 911
+# core rows, so that the bumps and the power grid stay where they are.
+export FLOORPLAN_CORE_ROWS = 911
+
 # Six facing pairs in the macro row (scripts/check_floorplan.tcl). At 54%
 # the row leaves a pocket of 18.5 um before the seam, under the release's
 # floor of 20 um, which would widen the die to 53.5% (specification,
