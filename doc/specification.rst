@@ -1766,12 +1766,21 @@ pins and 6 ps more at the input registers.
 Unlike release 1.3, repair keeps every cell's threshold voltage and meets
 timing by size, buffers and logic alone (``REPAIR_KEEP_VT``). With the
 release's repair the first routed layout of the derivative held 21.9% SLVT,
-and with the threshold voltages kept it holds 6.7% (run r19).
+and with the threshold voltages kept it held 6.7% (run r19).
+
+Synthesis maps the derivative's logic for 720 ps, while the flow and sign-off
+time it at 889 ps (``SYNTH_PERIOD_PS``). Mapped for 889 ps, the placed design
+missed by up to 115 ps on the ripple adders of the demosaic and the
+horizontal resampler, with 31 register paths beyond 5% of the period; mapped
+for 720 ps, no register path missed by more than 44 ps but one behind a
+string of repair inverters, for 53,299 cells (run r21). The layout of record
+then holds 3.93% SLVT and 782 hold buffers. Its outline stays that of the
+first synthesized netlist, as 911 core rows.
 
 The spare cells are those of section 11.1, 36 cells a cluster, placed by the
-same cover at 45 um after global placement. The taller band takes 23
-clusters, 20 in the pixel region and 3 in the strip, which is 828 cells or
-1.48% of the 55,966 placed cells.
+same cover at 45 um after global placement. The taller band takes 24
+clusters in the layout of record, 22 in the pixel region and 2 in the strip,
+which is 864 cells or 1.47% of the 58,609 placed cells (run r21).
 
 Synthesis keeps each clamp of the output stage as one AND gate of its pixel
 net and the clamp enable (``KEEP_CLAMP_NETS``), which keeps 67 clamp and
@@ -1814,7 +1823,8 @@ The derivative's RTL is frozen at commit c7381af, the last change of
 100% of lines and 99.69% of branches, catches 27 of 30 mutants and 19 of 20 in
 control logic (the four survivors are argued in the *Binned demosaic design
 review*, section 8), and the first full pass of the layout ended in SIGNOFF
-PASS (run r19). A later change to ``t5/rtl.patch`` needs a reason from a
+PASS (run r19). The layout of record maps the same RTL for 720 ps and passed
+sign-off again (run r21). A later change to ``t5/rtl.patch`` needs a reason from a
 report, a review or a failing test, and is recorded in the run records. The
 derivative's outline is 377.1 by 251.4 um, 94,782 um2 of die, from its first
 synthesized netlist.

@@ -28,6 +28,7 @@ r17  Release 1.3, clean         +38.0       0        +19.5  0         0    8,144
 r18  Checks and hand-off        -           -        -      -         -    -
 r19  Five-tap, SIGNOFF PASS     +46.7       0        +19.2  0         0    9,134 um2
 r20  Clean rebuild              -           -        -      -         -    -
+r21  Five-tap, SIGNOFF PASS     +44.6       0        +15.1  0         0    9,232 um2
 ===  =========================  ==========  =======  =====  ========  ===  ============
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.

@@ -61,16 +61,16 @@ binned_demosaic_eco,timed_endpoints,67720
 binned_demosaic_eco,wire_length_um,364277
 binned_demosaic_t5,bench_latency_extra_cycles,34
 binned_demosaic_t5,bench_pixels_per_cycle,1
-binned_demosaic_t5,cell_area_um2,9134.17
+binned_demosaic_t5,cell_area_um2,9231.88
 binned_demosaic_t5,core_area_um2,91409.3
 binned_demosaic_t5,die_area_um2,94781.8
 binned_demosaic_t5,excepted_endpoints,64
 binned_demosaic_t5,exceptions,8
-binned_demosaic_t5,hold_slack_ns,0.006161
+binned_demosaic_t5,hold_slack_ns,0.005762
 binned_demosaic_t5,max_delays_ns,0.889
 binned_demosaic_t5,period_ns,0.889
-binned_demosaic_t5,power_mw,57.2916
-binned_demosaic_t5,setup_slack_ns,0.046707
-binned_demosaic_t5,synth_cells,50206
-binned_demosaic_t5,timed_endpoints,75109
-binned_demosaic_t5,wire_length_um,408650
+binned_demosaic_t5,power_mw,56.162
+binned_demosaic_t5,setup_slack_ns,0.044647
+binned_demosaic_t5,synth_cells,53287
+binned_demosaic_t5,timed_endpoints,75085
+binned_demosaic_t5,wire_length_um,408460
