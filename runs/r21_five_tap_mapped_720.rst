@@ -91,6 +91,10 @@ Router violations, DRC markers     0, 0            0, 0
 =================================  ==============  ==============
 
 This layout, built from commit bcda8a4, is the derivative's layout of
-record. Power and drop rest on the typical-only macro model and are
+record. A fresh clone of commit 85cbe65, whose code is that of bcda8a4,
+rebuilt the four released layouts in 5.4 minutes (``make signoff-layouts``),
+and each routed DEF again equalled that of release 1.3's clean build byte for
+byte, and each GDS layer by layer (44 layers, 0 differ), so the synthesis
+period setting changed none of them. Power and drop rest on the typical-only macro model and are
 estimates. DRC ran on the windows that the command samples, and ASAP7 has no
 antenna rules or LVS deck.
