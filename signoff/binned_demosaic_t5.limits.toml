@@ -124,3 +124,11 @@ min    = 1.0
 figure = "bench_max_latency_extra_cycles"
 min    = 0
 max    = 36
+
+# Outline from 54% starting utilization: the derivative's first synthesized
+# netlist (50,218 cells) at 3:2, snapped to 911 core rows, gives a die of
+# 377.1 by 251.4 um, 94,782 um2 (specification, section 12.5); within 1%
+[[goal]]
+figure = "die_area_um2"
+min    = 93834
+max    = 95729
