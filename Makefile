@@ -289,6 +289,32 @@ ir: final
 	$(FLOW) run RUN_SCRIPT=flow/ir_drop.tcl IR_DB=$(IR_DB) IR_DIR=$(BUILD)/ir > $(BUILD)/ir/ir.log
 	cat $(BUILD)/ir/summary.txt
 
+# The sign-off configuration's feed points are the drop run's list for the
+# same layout (flow/bumps.tcl). feed-points writes them into the
+# configuration, and check-feed-points fails on any difference.
+FEED_CONFIG ?= $(SIGNOFF_CONFIG)
+FEED_IR     ?= $(BUILD)/ir
+FEED_FAULTS := $(BUILD)/verify/faults/feed_points
+
+.PHONY: feed-points check-feed-points check-feed-points-fault
+
+feed-points: $(FEED_IR)/summary.txt
+	python3 scripts/feed_points.py write $(FEED_CONFIG) $(FEED_IR)/power_sources.toml
+
+check-feed-points: $(FEED_IR)/summary.txt
+	python3 scripts/feed_points.py check $(FEED_CONFIG) $(FEED_IR)/power_sources.toml
+
+# A copy of the configuration with one pixel feed point moved 4 um along its
+# strap must fail
+check-feed-points-fault: $(FEED_IR)/summary.txt
+	@mkdir -p $(FEED_FAULTS)
+	python3 tests/faults/move_feed_point.py $(FEED_CONFIG) $(FEED_FAULTS)/moved_point.toml \
+	    --net VDD_PIX --index 8 --shift 4.0
+	! python3 scripts/feed_points.py check $(FEED_FAULTS)/moved_point.toml $(FEED_IR)/power_sources.toml \
+	    > $(FEED_FAULTS)/check.log
+	grep "^Feed points: VDD_PIX point 8 at .* differs from the drop run's" $(FEED_FAULTS)/check.log
+	grep "^Feed points FAILED: 1 differences" $(FEED_FAULTS)/check.log
+
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-source eco-synth eco eco-views eco-checks eco-check-domains eco-check-domains-fault \
-        eco-check-domains-strict eco-check-final-floorplan eco-check-vt eco-clock-figures eco-verify eco-ir signoff-eco \
+        eco-check-domains-strict eco-check-final-floorplan eco-check-vt eco-clock-figures eco-verify eco-ir eco-feed-points \
+        eco-check-feed-points signoff-eco \
         ci-eco-bench
 
 ECO           := $(BUILD)/eco
@@ -195,8 +196,17 @@ eco-ir: eco
 $(ECO)/ir/summary.txt: $(ECO_DB)
 	$(ECO_SUBMAKE) eco-ir
 
+# The ECO layout's feed points, held to its own drop run
+ECO_FEED = FEED_CONFIG=$(ECO_CONFIG) FEED_IR=$(ECO)/ir FEED_FAULTS=$(ECO_FAULTS)/feed_points
+
+eco-feed-points: eco
+	$(ECO_SUBMAKE) feed-points $(ECO_FEED)
+
+eco-check-feed-points: eco
+	$(ECO_SUBMAKE) check-feed-points check-feed-points-fault $(ECO_FEED)
+
 eco-checks: eco-check-domains eco-check-domains-fault eco-check-domains-strict eco-check-final-floorplan eco-check-vt \
-            eco-clock-figures eco-verify
+            eco-clock-figures eco-verify eco-check-feed-points
 
 # ----------------------------------------------------------------------------
 # Sign-off and CI
