@@ -1792,9 +1792,35 @@ The derivative has 24 scan chains: 20 pixel chains of 465 or 466 flops, three
 axi_clk chains of 378 and one always-on clk chain of 52. The spare flops are
 on no chain.
 
-The targets are those of release 1.3 (section 11.3), as the table below
-gives. Power has no target until a routed layout of the derivative gives its
-figures, because the twelve macros and the 11% more registers move it.
+Sign-off puts the derivative's power at 56.16 mW on the workload at TT, 7.38
+mW above release 1.3 (run r21 against run r17). The table below splits both
+by part as sign-off reports them. The figures rest on the macro's
+typical-only view and are estimates.
+
+=========================  =============  ==============  ==========
+Part                       Release 1.3    Derivative      Change
+=========================  =============  ==============  ==========
+Macros                     15.13 mW       18.12 mW        +2.99 mW
+Registers                  16.28 mW       19.31 mW        +3.03 mW
+Logic                      12.14 mW       12.49 mW        +0.35 mW
+Clock network              5.23 mW        6.24 mW         +1.01 mW
+Total                      48.78 mW       56.16 mW        +7.38 mW
+=========================  =============  ==============  ==========
+
+The two added macros take 1.5 mW each. The registers grow from 9,520 to
+10,543 (11%), and their power by 19%. The rest comes from the 720 ps mapping
+and the repair that follows it, which leave 1,293 flops at drive 2 to 4
+against 241 after placement and 281 in release 1.3. In the flow's own
+estimate these larger flops cost about 4% of the register power, roughly 0.8
+mW at sign-off. The repair's power recovery on the routed design resized
+about 9,400 cells and took setup below its 30 ps margin, so it was taken
+back, and the layout of record keeps the larger flops. The clock network
+grows with the tree, which has 368 buffers and 11 clock gates against 297 and
+6 in release 1.3, for the 11% more registers and the two added macro clock
+pins. Logic grows by 3%.
+
+The targets are those of release 1.3 (section 11.3) with power and the clock
+network held to the layout of record, as the table below gives.
 
 =========================================  ======================  ====================================
 Target                                     Limit                   Where it is checked
@@ -1812,6 +1838,8 @@ Spare cells                                1 to 2%, both           ``make t5-che
                                            domains, 50 um
 Scan chains                                at most 500 flops,      ``make t5-check-floorplan``
                                            one domain and clock
+Power on the workload, TT                  at most 56.163 mW       Goal of the sign-off configuration
+Clock network power on the workload, TT    at most 6.238 mW        Goal of the sign-off configuration
 Static drop at the peak workload           at most 2.4%            Sign-off limit
 =========================================  ======================  ====================================
 

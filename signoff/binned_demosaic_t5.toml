@@ -517,9 +517,10 @@ sources.VDD_PIX = [
 # Targets of the derivative
 # ----------------------------------------------------------------------------
 
-# The slack targets of release 1.3. Power takes no goal until a routed
-# layout of the derivative has given its figures (specification, section
-# 12.6).
+# The slack targets of release 1.3. Power and the clock network may not
+# exceed what the layout of record gave at TT on the workload (56.162 and
+# 6.238 mW, run r21; specification, section 12.6). The figures rest on the
+# macro's typical-only view.
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.020
@@ -527,3 +528,11 @@ min    = 0.020
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.005
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 6.238
+
+[[goal]]
+figure = "power_mw"
+max    = 56.163
