@@ -7,6 +7,7 @@
 ifneq ($(GRADE),)
 PICTURE_DB    ?= $(FLOW_RESULTS)/6_final.odb
 PICTURE       ?= doc/layout_$(GRADE).png
+PICTURE_FLAGS := -rd counter_title="Frame counters"
 else
 PICTURE_DB    ?= $(ECO_RESULTS)/6_final.odb
 PICTURE       ?= doc/layout.png
@@ -22,4 +23,4 @@ picture: $(PICTURE_DB)
 	    > $(PICTURE_DIR)/unit_boxes.log 2>&1 || { tail -5 $(PICTURE_DIR)/unit_boxes.log; exit 1; }
 	tail -1 $(PICTURE_DIR)/unit_boxes.log
 	klayout -zz -r flow/picture.py -rd boxes=$(PICTURE_BOXES) -rd out=$(PICTURE) \
-	    -rd width=900 -rd height=600 -rd table=$(PICTURE_DIR)/units.txt
+	    -rd width=900 -rd height=600 -rd table=$(PICTURE_DIR)/units.txt $(PICTURE_FLAGS)

@@ -24,6 +24,11 @@ units = [
 ]
 unit_names = [unit for unit, _, _ in units]
 
+# The frame counters are ECO cells only in release 1.1's layout. A fresh
+# layout synthesizes them, and its picture names them as counters.
+if "counter_title" in globals() and counter_title:
+    units = [(unit, counter_title if unit == "eco" else title, colour) for unit, title, colour in units]
+
 macro_colour = 0x5a6270
 strip_colour = 0xfff1b8
 seam_colour  = 0xd01010
