@@ -104,8 +104,9 @@ check-vt: views
 signoff-1.0: signoff-block
 
 # The layouts are built first in two lanes, release 1.0 and its ECO beside
-# the grades, each in its own build folder. Then release 1.0, its ECO and
-# each grade are signed off, one sign-off run at a time.
+# the grades and the derivative, each in its own build folder. Then release
+# 1.0, its ECO, each grade and the derivative are signed off, one sign-off
+# run at a time.
 SIGNOFF_LAYOUTS_LOG := $(BUILD)/signoff-layouts
 
 .PHONY: signoff-layouts
@@ -113,7 +114,7 @@ signoff-layouts:
 	@mkdir -p $(SIGNOFF_LAYOUTS_LOG)
 	{ $(MAKE) --no-print-directory gds views && $(MAKE) --no-print-directory eco-views; } \
 	    > $(SIGNOFF_LAYOUTS_LOG)/releases.log 2>&1 & releases=$$!; \
-	grades=0; for grade in $(GRADES); do \
+	grades=0; for grade in $(LAYOUTS); do \
 	    $(MAKE) --no-print-directory GRADE=$$grade gds views > $(SIGNOFF_LAYOUTS_LOG)/grade_$$grade.log 2>&1 \
 	        || { grades=$$?; break; }; \
 	done; \

@@ -13,6 +13,10 @@
 
 GRADES := 1250 1125
 
+# The fresh layouts that make signoff builds and signs off: the grades, then
+# the five-tap derivative (derivative.mk)
+LAYOUTS := $(GRADES) t5
+
 $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
 
 # The project's own checks of the routed layout of the build in hand, then
@@ -30,4 +34,4 @@ signoff-block: gds views check-domains check-domains-fault check-final-floorplan
 	$(MAKE) --no-print-directory timing-excerpts
 
 signoff-grades:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-block;)
+	$(foreach grade,$(LAYOUTS),$(MAKE) --no-print-directory GRADE=$(grade) signoff-block;)

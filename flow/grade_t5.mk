@@ -130,3 +130,11 @@ PLAN_TARGETS := 1
 
 # The isolation simulation reads the derivative's model at five taps.
 XPROP_MODEL = $(BUILD)/eco/src/model/binned_demosaic_model.sv
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Release 2.0 is this layout, so its sign-off in make signoff is the release
+# run, with nothing left open.
+SIGNOFF_FLAGS := --release
