@@ -37,8 +37,25 @@ check-spares-fault: place
 # Metal-only trial
 # ----------------------------------------------------------------------------
 
-SPARE_TRIAL  := $(BUILD)/spare_trial
-TRIAL_CONFIG := signoff/$(TOP)_1125_trial.toml
+SPARE_TRIAL := $(BUILD)/spare_trial
+
+# Each layout with a trial names its sign-off configuration (TRIAL_CONFIG)
+# and the spares that the trial wires (TRIAL_SPARES) in its trial settings.
+# They stay out of the layout's own settings, which every stage reads.
+include $(wildcard flow/grade_$(GRADE)_trial.mk)
+
+ifneq ($(filter spare-trial spare-trial-fault,$(MAKECMDGOALS)),)
+ifeq ($(TRIAL_CONFIG),)
+$(error This layout has no trial configuration (TRIAL_CONFIG in flow/grade_$(or $(GRADE),GRADE)_trial.mk))
+endif
+endif
+
+# Without the list, the checks on the trial's copy have nothing to hold.
+ifneq ($(filter spare-trial-checks spare-trial-checks-fault,$(MAKECMDGOALS)),)
+ifeq ($(TRIAL_SPARES),)
+$(error This layout lists no spare of its trial (TRIAL_SPARES in flow/grade_$(or $(GRADE),GRADE)_trial.mk))
+endif
+endif
 
 # Slow-corner views, from which the trial picks loads with setup slack
 TRIAL_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -47,7 +64,7 @@ TRIAL_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,AO_
               $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIB)
 
 # One spare buffer of each domain wired into a net of its own domain on a
-# copy of the routed design, then held to the release's base layers
+# copy of the routed design, then held to the layout's base layers
 spare-trial: views $(MACRO_LIB)
 	@mkdir -p $(SPARE_TRIAL) $(BUILD)/signoff
 	CHECK_DB=$(FLOW_RESULTS)/6_final.odb TRIAL_DB=$(SPARE_TRIAL)/$(TOP).odb TRIAL_DEF=$(SPARE_TRIAL)/$(TOP).def \
@@ -71,8 +88,7 @@ spare-trial-fault: spare-trial
 # The spare, chain and domain checks pass on the trial's copy with the list
 # of the spares it wires, and each fails without the list. Both read the
 # copy that spare-trial left and do not run the trial again.
-TRIAL_SPARES := spare_0_buf_1 spare_20_buf_1
-TRIAL_COPY   := $(SPARE_TRIAL)/$(TOP).odb
+TRIAL_COPY := $(SPARE_TRIAL)/$(TOP).odb
 
 spare-trial-checks: $(TRIAL_COPY)
 	CHECK_DB=$(TRIAL_COPY) USED_SPARES="$(TRIAL_SPARES)" $(LAYOUT_SCRIPT) scripts/check_spares.tcl

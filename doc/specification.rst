@@ -1782,6 +1782,13 @@ same cover at 45 um after global placement. The taller band takes 24
 clusters in the layout of record, 22 in the pixel region and 2 in the strip,
 which is 864 cells or 1.47% of the 58,609 placed cells (run r21).
 
+A metal-only trial on a copy of the layout of record wired one spare BUFx4
+of each domain into a net of its own domain (``spare_0_buf_1`` in the pixel
+region, ``spare_22_buf_1`` in the strip) with no router violation, and the
+copy passed sign-off's frozen check with the base layers kept (``make
+t5-spare-trial``). On that copy the spare, chain and domain checks pass with
+the trial's list and fail without it (``make t5-spare-trial-checks``).
+
 Synthesis keeps each clamp of the output stage as one AND gate of its pixel
 net and the clamp enable (``KEEP_CLAMP_NETS``), which keeps 67 clamp and
 enable nets. The layout keeps the always-on cells that read the pixel domain
