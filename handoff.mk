@@ -12,7 +12,7 @@ HANDOFF_WORK    ?= $(HANDOFF)-work
 # HANDOFF_IR=$(BUILD)/ir.
 # A speed grade (GRADE set) hands off its own routed layout, in its own
 # build folder. Without GRADE, handoff, handoff-check and handoff-faults do
-# release 1.1 first and then every grade.
+# release 1.1 first and then every grade and the derivative.
 ifneq ($(GRADE),)
 HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS     ?= $(FINAL_GDS)
@@ -39,6 +39,12 @@ endef
 $(BUILD)/ir/summary.txt: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir
 
+# A layout with spare cells (SPARE_CELLS = 1) reports them as the spare
+# check finds them in the routed database.
+handoff_spares = CHECK_DB=$(HANDOFF_DB) USED_SPARES="$(USED_SPARES)" $(LAYOUT_SCRIPT) scripts/check_spares.tcl \
+                     > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }; \
+                 grep "^Spare cells\|^  " $(HANDOFF_WORK)/spares.log | tee $(HANDOFF)/reports/spares.txt
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -52,6 +58,7 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 	@$(call handoff_session,netlist,flow/handoff/netlist.tcl)
 	python3 flow/handoff/supplies.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF_WORK)/supplies.txt \
 	    | tee $(HANDOFF)/reports/supplies.txt
+	python3 flow/handoff/chains.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF)/reports/scan_chains.txt
 
 # The RTL power intent places u_pixel, which the flat netlist does not hold,
 # so the hand-off's domains are listed from the layout's supply connections.
@@ -61,20 +68,30 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 	@$(call handoff_session,abstract,flow/handoff/abstract.tcl)
 	python3 flow/handoff/lef.py $(HANDOFF_WORK)/abstract.txt $(HANDOFF)/lef/$(TOP).lef
 
+# The func model of each corner is written in the session that extracts the
+# corner, as for releases 1.1 to 1.3, and the other modes' models read the
+# SPEF that it wrote.
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_session,corner_$(corner),flow/handoff/corner.tcl,HANDOFF_CORNER=$(corner));)
+	@$(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_session,model_$(mode)_$(corner),flow/handoff/model.tcl,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner));))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_session,sdc_$(mode)_$(corner),flow/handoff/sdc.tcl,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner));))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_session,timing_$(mode)_$(corner),flow/handoff/timing.tcl,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner));))
 	python3 flow/handoff/timing_summary.py $(HANDOFF)/reports/timing
 
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_session,clocks_$(corner),flow/handoff/clocks.tcl,HANDOFF_CORNER=$(corner));)
+	python3 flow/handoff/clock_summary.py $(HANDOFF_WORK) $(HANDOFF)/reports/clocks.txt --corners $(HANDOFF_CORNERS)
+	$(if $(filter 1,$(SPARE_CELLS)),$(handoff_spares))
+
 	python3 flow/handoff/ir_report.py $(HANDOFF_IR) $(HANDOFF)/reports/ir
 	{ $(TOOL_VERSIONS); } > $(HANDOFF_WORK)/versions 2>&1
 	python3 flow/handoff/manifest.py $(HANDOFF) --database $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
 	    --ir $(HANDOFF_IR) --started $(HANDOFF_WORK)/started --versions $(HANDOFF_WORK)/versions
 ifeq ($(GRADE),)
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff;)
+	$(foreach grade,$(LAYOUTS),$(MAKE) --no-print-directory GRADE=$(grade) handoff;)
 endif
 
 # ----------------------------------------------------------------------------
@@ -88,24 +105,29 @@ BUDGET_TOLERANCE := 1.0
 CHECK_LEF ?= $(HANDOFF)/lef/$(TOP).lef
 CHECK_DIR ?= $(HANDOFF)-check
 
-# integrate CORNER, LEF, FOLDER: the block's abstract and model in a test top
-integrate = $(call handoff_session,check_$(1),flow/handoff/integrate.tcl,\
-                HANDOFF_CORNER=$(1) CHECK_LEF=$(2) CHECK_TOP=$(3)/top.v CHECK_DIR=$(3),$(3)/work)
+# integrate MODE, CORNER, LEF, FOLDER: the block's abstract and model in a
+# test top
+integrate = $(call handoff_session,check_$(1)_$(2),flow/handoff/integrate.tcl,\
+                HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CHECK_LEF=$(3) CHECK_TOP=$(4)/top.v CHECK_DIR=$(4),$(4)/work)
+
+# routed MODE, CORNER, FOLDER: the same budgets on the routed netlist
+routed = $(call handoff_session,routed_$(1)_$(2),flow/handoff/routed.tcl,\
+             HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CHECK_DIR=$(3),$(3)/work)
 
 handoff-check: handoff-sdc
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)/work
 	python3 flow/handoff/check_power_intent.py $(HANDOFF)/upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v
 	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(CHECK_DIR)/top.v
-	@$(foreach corner,$(HANDOFF_CORNERS),\
-	    $(call integrate,$(corner),$(CHECK_LEF),$(CHECK_DIR)); grep "^Pin check" $(CHECK_DIR)/work/check_$(corner).log;)
-	@$(foreach corner,$(HANDOFF_CORNERS),\
-	    $(call handoff_session,routed_$(corner),flow/handoff/routed.tcl,\
-	        HANDOFF_CORNER=$(corner) CHECK_DIR=$(CHECK_DIR),$(CHECK_DIR)/work);)
-	python3 flow/handoff/compare_budgets.py $(CHECK_DIR) --corners $(HANDOFF_CORNERS) \
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call integrate,$(mode),$(corner),$(CHECK_LEF),$(CHECK_DIR)); \
+	    grep "^Pin check" $(CHECK_DIR)/work/check_$(mode)_$(corner).log;))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call routed,$(mode),$(corner),$(CHECK_DIR));))
+	python3 flow/handoff/compare_budgets.py $(CHECK_DIR) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	    --tolerance $(BUDGET_TOLERANCE)
 ifeq ($(GRADE),)
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check;)
+	$(foreach grade,$(LAYOUTS),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check;)
 endif
 
 # ----------------------------------------------------------------------------
@@ -137,17 +159,23 @@ handoff-sdc:
 
 HANDOFF_FAULTS := $(HANDOFF)-faults
 
-ARC_FAULT   := $(HANDOFF_FAULTS)/arc
+ARC_FAULT           := $(HANDOFF_FAULTS)/arc
+SHIFT_ARC_FAULT     := $(HANDOFF_FAULTS)/shift_arc
 HANDOFF_CLOCK_FAULT := $(HANDOFF_FAULTS)/clock
-PORT_FAULT  := $(HANDOFF_FAULTS)/port
+PORT_FAULT          := $(HANDOFF_FAULTS)/port
+CHAIN_FAULT         := $(HANDOFF_FAULTS)/chain
+ARRIVAL_FAULT       := $(HANDOFF_FAULTS)/arrivals
 
-# A scalar output on clk, whose model arc the budget check must catch
-FAULT_ARC_PIN := pix_out_valid
+# A scalar output on clk, whose model arc the budget check must catch, and
+# the input that only the shift model times
+FAULT_ARC_PIN   := pix_out_valid
+FAULT_SHIFT_PIN := scan_en
 
-# integrate_model CORNER, LIBERTY, FOLDER: the integrator's session on another model
-integrate_model = $(call handoff_session,check_$(1),flow/handoff/integrate.tcl,\
-                      HANDOFF_CORNER=$(1) CHECK_LEF=$(CHECK_LEF) CHECK_LIB=$(2) \
-                      CHECK_TOP=$(HANDOFF_FAULTS)/top.v CHECK_DIR=$(3),$(3)/work)
+# integrate_model MODE, CORNER, LIBERTY, FOLDER: the integrator's session on
+# another model
+integrate_model = $(call handoff_session,check_$(1)_$(2),flow/handoff/integrate.tcl,\
+                      HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CHECK_LEF=$(CHECK_LEF) CHECK_LIB=$(3) \
+                      CHECK_TOP=$(HANDOFF_FAULTS)/top.v CHECK_DIR=$(4),$(4)/work)
 
 # Each check must reject its broken input, and for the expected reason.
 handoff-faults:
@@ -155,12 +183,26 @@ handoff-faults:
 	mkdir -p $(HANDOFF_FAULTS)/work
 	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(HANDOFF_FAULTS)/top.v
 	python3 tests/faults/move_pin.py $(HANDOFF)/lef/$(TOP).lef $(HANDOFF_FAULTS)/moved_pin.lef
-	! ( $(call integrate,TT,$(HANDOFF_FAULTS)/moved_pin.lef,$(HANDOFF_FAULTS)) )
+	! ( $(call integrate,func,TT,$(HANDOFF_FAULTS)/moved_pin.lef,$(HANDOFF_FAULTS)) )
 	grep "is not on the west edge" $(HANDOFF_FAULTS)/pins_TT.txt
 	python3 tests/faults/swap_supply.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF_FAULTS)/swapped_supply.pg.v
 	! python3 flow/handoff/supplies.py $(HANDOFF_FAULTS)/swapped_supply.pg.v $(HANDOFF_WORK)/supplies.txt \
 	    > $(HANDOFF_FAULTS)/supplies.txt
 	grep "has VDD on 'VDD', expected VDD_PIX" $(HANDOFF_FAULTS)/supplies.txt
+
+	mkdir -p $(CHAIN_FAULT)
+	python3 tests/faults/cut_scan_chain.py $(HANDOFF)/netlist/$(TOP).pg.v $(CHAIN_FAULT)/cut_chain.pg.v
+	! python3 flow/handoff/chains.py $(CHAIN_FAULT)/cut_chain.pg.v $(CHAIN_FAULT)/scan_chains.txt \
+	    > $(CHAIN_FAULT)/chains.out
+	grep "chain 7 ends after [0-9]* flops at .*, short of scan_out\[7\]" $(CHAIN_FAULT)/chains.out
+	test ! -e $(CHAIN_FAULT)/scan_chains.txt
+
+	mkdir -p $(ARRIVAL_FAULT)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).tsv) $(ARRIVAL_FAULT)
+	grep -v "^axi_clk" $(HANDOFF_WORK)/clocks_FF.tsv > $(ARRIVAL_FAULT)/clocks_FF.tsv
+	! python3 flow/handoff/clock_summary.py $(ARRIVAL_FAULT) $(ARRIVAL_FAULT)/clocks.txt \
+	    --corners $(HANDOFF_CORNERS) > $(ARRIVAL_FAULT)/summary.out 2>&1
+	grep "clocks_FF.tsv gives no registers or no reference register of axi_clk" $(ARRIVAL_FAULT)/summary.out
 
 	! python3 flow/handoff/check_power_intent.py upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v \
 	    > $(HANDOFF_FAULTS)/rtl_power_intent.txt
@@ -177,12 +219,22 @@ handoff-faults:
 	mkdir -p $(ARC_FAULT)/work
 	python3 tests/faults/shift_arc.py $(HANDOFF)/lib/$(TOP)_tt.lib $(ARC_FAULT)/shifted_arc.lib \
 	    --pin $(FAULT_ARC_PIN) --related-pin clk --shift 10
-	@$(call integrate_model,TT,$(ARC_FAULT)/shifted_arc.lib,$(ARC_FAULT))
-	@$(call handoff_session,routed_TT,flow/handoff/routed.tcl,HANDOFF_CORNER=TT CHECK_DIR=$(ARC_FAULT),$(ARC_FAULT)/work)
-	! python3 flow/handoff/compare_budgets.py $(ARC_FAULT) --corners TT --tolerance $(BUDGET_TOLERANCE) \
+	@$(call integrate_model,func,TT,$(ARC_FAULT)/shifted_arc.lib,$(ARC_FAULT))
+	@$(call routed,func,TT,$(ARC_FAULT))
+	! python3 flow/handoff/compare_budgets.py $(ARC_FAULT) --modes func --corners TT --tolerance $(BUDGET_TOLERANCE) \
 	    > $(ARC_FAULT)/budgets.out
-	grep "TT: $(FAULT_ARC_PIN) clock to output, late on clk is" $(ARC_FAULT)/budgets.out
-	! grep " ps in the model" $(ARC_FAULT)/budgets.out | grep -v "TT: $(FAULT_ARC_PIN) "
+	grep "func at TT: $(FAULT_ARC_PIN) clock to output, late on clk is" $(ARC_FAULT)/budgets.out
+	! grep " ps in the model" $(ARC_FAULT)/budgets.out | grep -v "func at TT: $(FAULT_ARC_PIN) "
+
+	mkdir -p $(SHIFT_ARC_FAULT)/work
+	python3 tests/faults/shift_arc.py $(HANDOFF)/lib/$(TOP)_shift_tt.lib $(SHIFT_ARC_FAULT)/shifted_arc.lib \
+	    --pin $(FAULT_SHIFT_PIN) --related-pin clk --shift 10
+	@$(call integrate_model,shift,TT,$(SHIFT_ARC_FAULT)/shifted_arc.lib,$(SHIFT_ARC_FAULT))
+	@$(call routed,shift,TT,$(SHIFT_ARC_FAULT))
+	! python3 flow/handoff/compare_budgets.py $(SHIFT_ARC_FAULT) --modes shift --corners TT \
+	    --tolerance $(BUDGET_TOLERANCE) > $(SHIFT_ARC_FAULT)/budgets.out
+	grep "shift at TT: $(FAULT_SHIFT_PIN) setup on clk is" $(SHIFT_ARC_FAULT)/budgets.out
+	! grep " ps in the model" $(SHIFT_ARC_FAULT)/budgets.out | grep -v "shift at TT: $(FAULT_SHIFT_PIN) "
 
 	mkdir -p $(HANDOFF_CLOCK_FAULT)/work
 	python3 tests/faults/shorten_clock.py $(HANDOFF)/sdc/func_SS.sdc $(HANDOFF_CLOCK_FAULT)/func.sdc --clock clk --shorten 20
@@ -199,5 +251,5 @@ handoff-faults:
 	grep "query found nothing: get_ports .*_renamed" $(PORT_FAULT)/sdc.out
 	@echo "handoff-faults: every check rejected its broken input"
 ifeq ($(GRADE),)
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-faults;)
+	$(foreach grade,$(LAYOUTS),$(MAKE) --no-print-directory GRADE=$(grade) handoff-faults;)
 endif

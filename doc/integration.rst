@@ -23,14 +23,18 @@ changed. Release 1.2 adds a 1.25 GHz grade of the release 1.1 function, a
 layout of its own with its own hand-off (section 1.4), signed off in run r13
 and rebuilt in run r14. The rest of this document describes the 1.125 GHz
 layout of release 1.1 and holds for the grade unless section 1.4 says
-otherwise.
+otherwise. The five-tap derivative, a layout with twelve line-buffer macros
+and 24 scan chains, is described in section 11.
 
 1.2 Hand-off files
 ------------------
 
 ``make handoff`` writes the files below under ``build/handoff``, from the
 layout of release 1.1, and the same files of the 1250 grade under
-``build/grade_1250/handoff``.
+``build/grade_1250/handoff``. The views of record of releases 1.1 to 1.3
+were written from commit 10a65d1 (run r20), before the DEF, the models of the
+iso and shift modes and the chain, clock and spare reports were added, and
+hold every other file of the table.
 
 =======================================  =====================================================
 File                                     Contents
@@ -42,16 +46,28 @@ File                                     Contents
 ``upf/binned_demosaic.upf``              Power intent of the supply netlist, with the domain
                                          of every instance as in the layout
 ``lef/binned_demosaic.lef``              Outline, signal pins on their edge and layer,
-                                         obstructions over M1 to M7, supply pins on M9 where
+                                         obstructions over M1 to M8, supply pins on M9 where
                                          the bumps land
+``def/binned_demosaic.def``              The routed layout, cells, macros, wires and supply
+                                         mesh
 ``lib/binned_demosaic_ss.lib``,          Timing model of the func mode at SS, TT and FF
 ``_tt.lib``, ``_ff.lib``
+``lib/binned_demosaic_iso_ss.lib``,      Timing models of the iso and shift modes at SS, TT
+``_shift_ss.lib`` and the other corners  and FF
 ``spef/binned_demosaic_ss.spef``,        Parasitics of the routed design at SS, TT and FF
 ``_tt.spef``, ``_ff.spef``
 ``sdc/func_SS.sdc`` and the other         Constraints of each mode at each corner, each file
 modes and corners                        self-contained
 ``reports/timing/``                      Slack summary of each mode and corner, worst paths
-``reports/ir/``                          Static drop of each rail, worst instances, drop map
+``reports/clocks.txt``                   Clock arrivals at the registers and macros at each
+                                         corner, and the reference registers of the budgets
+``reports/scan_chains.txt``              Ports, supply, clock, length and polarity of every
+                                         scan chain, traced in the supply netlist
+``reports/spares.txt``                   Spare clusters by kind and domain, and their reach,
+                                         for a layout with spare cells
+``reports/supplies.txt``                 Cells on each supply, checked against their region
+``reports/ir/``                          Static drop of each rail, worst instances, drop map,
+                                         power at TT
 ``MANIFEST.txt``                         Every file with its sha256, the commit and the run
 =======================================  =====================================================
 
@@ -73,9 +89,11 @@ The timing models are written from the routed design with its own
 parasitics, one corner per session. With several corners loaded in one
 session the fast model takes the slow clock-to-output, which would hide hold
 at the top. No input driving cell, output load, clock uncertainty or derate is
-in their arcs, so the top applies its own, and ``scan_en`` is held at 0. The
-models cover the func mode only. The iso and shift modes are timed on the
-netlist with the SPEF and the SDC of the mode.
+in their arcs, so the top applies its own. The func model holds ``scan_en``
+at 0. The iso model also holds ``pwr_iso_en`` at 1, so the clamped outputs
+have no arcs, and the shift model leaves ``scan_en`` free and holds
+``pwr_iso_en`` at 0. The arcs of a model do not depend on the clock periods
+of its constraints, so the shift model serves at the shift period of 10 ns.
 
 The kit has one set of extraction rules, so the corners differ in their cells
 and not in their wires. In run r06 the sign-off extraction gave 49.4 pF of
@@ -85,8 +103,8 @@ wire capacitance at every corner.
 fails unless the primary supplies of each instance's domain, given by the
 list or by the scope, are the nets on its VDD and VSS pins, and every element
 named is an instance of the netlist. It also reads the LEF and the Liberty
-models into a fresh session with the hand-off netlist and compares their pins
-and the port budgets. It fails on any difference.
+model of each mode and corner into a fresh session with the hand-off netlist
+and compares their pins and the port budgets. It fails on any difference.
 
 ``make handoff-sdc`` reads the stand-alone SDC of each mode and corner back
 with the hand-off netlist and the SPEF of that corner. Each corner has its own
@@ -94,9 +112,11 @@ file because the port budgets count from the register clocked nearest the mean
 arrival, which differs between corners. It fails on a query that finds
 nothing, or on a worst slack more than 0.5 ps off the timing summary of the
 hand-off, and ``make handoff-check`` runs it first. ``make handoff-faults``
-gives these checks and the supply check of ``make handoff`` a broken input
-each (a pin moved off its edge, a swapped supply, the RTL power intent, a
-register bank instance added to the PD_PIX list, a shifted model arc, a
+gives these checks and the supply, chain and clock reports of ``make
+handoff`` a broken input each (a pin moved off its edge, a swapped supply, a
+scan chain cut at its 200th flop, a corner's clock arrivals without
+``axi_clk``, the RTL power intent, a register bank instance added to the
+PD_PIX list, a shifted arc of the func model and one of the shift model, a
 shortened clock and a renamed port), and fails unless every check rejects its
 input for the expected reason.
 
@@ -606,7 +626,8 @@ The figures below are estimates.
 
 The points below are known limits of the hand-off and open items.
 
-- The timing models cover the func mode only (section 1.2).
+- The views of record of releases 1.1 to 1.3 hold timing models of the func
+  mode only (section 1.2).
 - The hold slack of run r06 was +6.9 ps at FF, so the top should also time
   hold on the netlist and the SPEF, not with the models alone.
 - The drop figures hold only with each rail fed from its own bumps as in
@@ -658,7 +679,8 @@ Domain check, released rule     64 always-on cells read the pixel domain,   68 a
 Releases 1.0 to 1.3 also accept a frame of width 4096 but process it
 wrongly: the line buffer controller issues only 8 reads a row at that width.
 Every width up to 4094 is processed correctly. A chip that needs 4096-pixel
-lines takes the five-tap derivative, which reads the width in full.
+lines takes the five-tap derivative (section 11), which reads the width in
+full.
 
 10 Spare cells
 ==============
@@ -710,3 +732,261 @@ resized or moved. On the trial's layout the spare, chain and domain checks
 pass with its list (``spare_0_buf_1`` and ``spare_20_buf_1``) and each fails
 without it (``make g1125-spare-trial-checks`` and
 ``g1125-spare-trial-checks-fault``).
+
+11 Five-tap derivative
+======================
+
+11.1 Overview
+-------------
+
+The five-tap derivative is the release 1.1 function built with five
+resampler taps and twelve ``fakeram7_2048x39`` line-buffer macros
+(*Binned demosaic specification*, section 12). It keeps the clocks, modes,
+port budgets, supplies and always-on strip of release 1.3, and every port
+but the width of ``scan_in`` and ``scan_out``. ``make t5-handoff`` writes its
+views under ``build/grade_t5/handoff`` with the files of section 1.2, and
+``make t5-handoff-check`` and ``make t5-handoff-faults`` check them as
+section 1.2 describes.
+
+The layout of record is that of run r21, built from commit bcda8a4. Every
+figure of this section is taken from the hand-off views of that layout,
+among them the reports of its own drop run, or from the specification, as
+each table states. Release 1.3's figures are those of its views of record
+and of section 1.5. Power and drop rest on the typical-only macro model and
+are estimates.
+
+11.2 Function and registers
+---------------------------
+
+The items below differ from release 1.3 at the ports and for software. The
+*Binned demosaic interface*, section 6, gives the register map in full.
+
+===========================  ==========================================  ==========================================
+Item                         Derivative                                  Release 1.3
+===========================  ==========================================  ==========================================
+INFO                         0x00020C05 (TAPS 5, LINE_MEMORIES 12,       0x00020A04 (TAPS 4, LINE_MEMORIES 10,
+                             VERSION 0x0002)                             VERSION 0x0002)
+Vertical kernels             One a plane, VKERNEL_p_i at                 Two a plane, VKERNEL_p_s_i at
+                             0x100 + 0x20*p + 4i, i = 0..4               0x100 + 0x20*(2p+s) + 4i, i = 0..3
+Unmapped kernel words        0x180 to 0x1FC, and the last three words    The last four words of each block of
+                             of each block of 0x20                       0x20
+Horizontal kernels           HKERNEL_p_i, i = 0..4                       HKERNEL_p_i, i = 0..3
+Kernel reset                 256 at i = 2, 0 elsewhere                   256 at VKERNEL_p_0_2, VKERNEL_p_1_1 and
+                                                                         HKERNEL_p_1, 0 elsewhere
+Committed configuration      500 bits                                    580 bits
+Frame height H               13 to 4096                                  11 to 4096
+Frame width W                16 to 4096, each processed correctly        16 to 4096, W = 4096 processed wrongly
+Vertical blanking            Next ``pix_in_sof`` at least 8L after the   At least 7L
+                             first pixel of row H-1
+Flush after the last row     6 line periods                              5 line periods
+Output pixel (c, r)          t_in(c, r+6) + 34 cycles                    t_in(c, r+5) + 31 cycles
+Scan ports                   ``scan_in[23:0]``, ``scan_out[23:0]``       ``scan_in[20:0]``, ``scan_out[20:0]``
+===========================  ==========================================  ==========================================
+
+VERSION reads 0x0002 in both, so software tells the derivative from the
+releases by INFO.TAPS and INFO.LINE_MEMORIES. A frame start with a committed
+height below 13 sets CONFIG and is not accepted. The latency constant of 34
+cycles is the same for every pixel of every frame, from the first frame after
+a reset or a power-up on, and leaves 2 cycles below the limit of 36
+(specification, sections 12.3 and 12.4).
+
+11.3 Frame and line period
+--------------------------
+
+At five taps a frame takes (H+7)L, against (H+6)L in the releases. The
+figures below are those of a 3840 x 2160 frame at 120 frames/s, at 9,375,000
+clk cycles a frame (specification, sections 9.6 and 12.3).
+
+=====================================  ==========================  ==========================
+Figure                                 Derivative                  Release 1.3
+=====================================  ==========================  ==========================
+Shortest line period (W+16)            3,856 cycles                3,856 cycles
+Longest line period at 120 frames/s    9,375,000 / 2,167 =         9,375,000 / 2,166 =
+                                       4,326 cycles                4,328 cycles
+Latency at the longest line period     6 x 4,326 + 34 =            5 x 4,328 + 31 =
+                                       25,990 cycles, 23.1 us      21,671 cycles, 19.3 us
+=====================================  ==========================  ==========================
+
+Releases 1.0 to 1.3 process a 4,096-pixel line wrongly (section 9). The
+derivative's line buffer controller counts its reads from the whole width,
+and its testbench runs a 4,096-pixel line at the shortest line period.
+
+11.4 Physical view
+------------------
+
+The abstract of the derivative has the layers, pin layers and edges of
+section 2, on a larger outline. The figures below are read from its LEF and
+from the specification, section 12.5, for the floorplan.
+
+=============================  ==============================================  =====================================
+Item                           Derivative                                      Release 1.3
+=============================  ==============================================  =====================================
+Die                            377.058 x 251.372 um (94,782 um2)               347.895 x 231.930 um (80,687 um2)
+Macro row                      Twelve macros in six facing pairs,              Ten macros along the north edge
+                               x = 2.7 to 328.7 um, y = 82.0 to 248.7 um
+Logic band                     79.3 um high, y = 2.7 to 82.0 um                60 um high
+Always-on strip                x = 347.1 to 377.1 um, full height              East 30 um, full height
+Pixel input pins, west, M4     y = 7.2 to 77.6 um                              y = 6.5 to 58.8 um
+Pixel output pins, east, M4    y = 5.7 to 79.1 um                              y = 5.4 to 59.9 um
+South pins, M5 (113)           x = 348.2 to 376.0 um                           x = 319.0 to 346.8 um
+Scan pins, north, M5           49 ports, x = 348.3 to 375.8 um                 43 ports, x = 319.2 to 346.6 um
+Supply pin shapes on M9        VDD 12, VDD_PIX 46, VSS 46                      VDD 12, VDD_PIX 38, VSS 40
+=============================  ==============================================  =====================================
+
+The south pins are the AXI4-Lite, power control, clock and reset ports. The
+obstructions of the abstract cover the whole outline on M1 to M8, apart from
+the pins on M4 and M5, so the twelve macros are blocked with the logic. The
+top routes no signal over the block.
+
+11.5 Bumps and drop
+-------------------
+
+The bump array follows the rule of section 3.2 on the larger die, with eight
+columns and four rows, which gives 32 bumps (4 VDD, 14 VDD_PIX and 14 VSS).
+The map is below, with rows headed by the y and columns by the x of the bump
+centres, in um from the south-west corner.
+
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+y        12.058    62.058    112.058   162.058   212.058   262.058   312.058   362.058
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+200.686  VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VDD
+150.686  VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD
+100.686  VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VDD
+50.686   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+
+The power report of the drop run gives 50.5 mW at TT with the activity of
+the peak workload, and the drop run adds the 1.5 mW of each macro that its
+view lacks, 18 mW in all (release 1.3: 44.3 mW and 15 mW). The static drop of
+each rail, fed only from its own bumps, is given below against release 1.3's
+of section 1.5. The limit is 2.4% at the peak workload.
+
+=========  ===============  ============================================================  ===========
+Rail       Drop             Worst instance (location in um)                               Release 1.3
+=========  ===============  ============================================================  ===========
+VDD        1.13%, 7.92 mV   ``macro_clock_tap_57522`` (371.5, 3.0)                        0.73%
+VDD_PIX    1.50%, 10.53 mV  ``clkbuf_leaf_39_u_pixel_u_gate_horizontal_gated_clock``      1.66%
+                            (325.5, 21.3)
+VSS        1.61%, 11.27 mV  ``macro_clock_tap_57522`` (371.5, 3.2)                        1.47%
+=========  ===============  ============================================================  ===========
+
+The power intent of the views places 204,676 instances in PD_PIX on VDD_PIX
+and 31,424 in PD_TOP on VDD.
+
+11.6 Clocks and timing
+----------------------
+
+The clock arrivals below are those of the hand-off's clock report, midway
+between early and late at the reference register from which the stand-alone
+SDC counts the port budgets. The top balances its clocks to these figures as
+section 5.3 describes.
+
+===========  ========  ========  ========
+Clock        SS        TT        FF
+===========  ========  ========  ========
+``clk``      292.0 ps  220.1 ps  179.7 ps
+``axi_clk``  360.7 ps  266.9 ps  211.9 ps
+===========  ========  ========  ========
+
+At SS the clk registers are clocked from 281.7 to 314.1 ps and the twelve
+macro clock pins from 267.3 to 298.6 ps. axi_clk arrives after clk by design
+(specification, section 12.6), by 68.7 ps at SS and 32.2 ps at FF, against
+46 ps and 24 ps in release 1.3. The hand-off timing summary gives a worst
+setup slack of +37.8 ps (func and iso at SS) and a worst hold slack of
++8.0 ps (FF, every mode), against +31.7 ps and +8.2 ps in release 1.3's.
+Every arc of the models of the three modes is within 1 ps of the routed
+design at each corner.
+
+11.7 Scan
+---------
+
+The derivative has 24 scan chains, as below. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, stays within one domain and on one clock,
+and none holds more than 500 flops.
+
+===========  ========  ===================  =============  ===============================
+Chains       Domain    Clock                Flops a chain  Release 1.3
+===========  ========  ===================  =============  ===============================
+0..19        VDD_PIX   clk, through the     465 or 466     Chains 0..16, 478 or 479 flops
+                       pixel clock gates
+20..22       VDD       axi_clk              378            Chains 17..19, 431 or 432 flops
+23           VDD       clk                  52             Chain 20, 52 flops
+===========  ========  ===================  =============  ===============================
+
+The chains hold 10,495 scan flops, and the 48 spare flops are on no chain.
+Each chain of 465 flops returns its pattern inverted, and every other chain
+returns it true, as ``reports/scan_chains.txt`` gives chain by chain. The
+scan port budgets of section 7.1 apply to chains 0..19 and 23 on clk and to
+chains 20..22 on axi_clk. Chains 0..19 read 0 while the clamps are closed.
+
+11.8 Spare cells
+----------------
+
+The derivative carries the clusters of section 10, 36 cells each, in the
+numbers below, which the spare report of the views gives.
+
+==============================  ===============================  ============================
+Item                            Derivative                       Release 1.3
+==============================  ===============================  ============================
+Clusters                        24, 22 on VDD_PIX and 2 on VDD   21, 19 on VDD_PIX and 2 on
+                                                                 VDD
+Cells, share of placed cells    864, 1.47% of 58,609             756, 1.45%
+Farthest register from a        36.8 um (pixel), 33.4 um         Within 50 um
+cluster of its domain           (always-on)
+==============================  ===============================  ============================
+
+A metal-only fix of the derivative takes the steps of section 10.
+
+11.9 Power-down and power-up
+----------------------------
+
+The power control and the isolation sequencer of the derivative are those of
+the releases, with the conditions of section 4.3. The pipe is powered down in
+the steps below.
+
+1. The power controller waits until ``pwr_pix_busy`` is low and no frame
+   start is due. After the last input pixel of a frame, ``pwr_pix_busy``
+   stays high through the six flush lines and falls within 3 cycles after
+   the last output pixel, six line periods and 34 cycles later.
+2. It raises ``pwr_iso_en`` with clk running. The clamps close in the same
+   cycle and hold the 36 data bits, the valid, start and end flags, the busy
+   level, the 6 events and the 20 pixel scan outputs at 0 from the next
+   edge.
+3. It switches VDD_PIX off once a clk edge has sampled ``pwr_iso_en`` high.
+
+Each of the 66 clamps is one AND gate of its pixel net and the clamp enable
+(specification, section 12.6), so the derivative has no always-on cell ahead
+of a clamp like that of releases 1.0 and 1.1 (section 9). The pipe is powered
+up in the steps below.
+
+1. With ``pwr_iso_en`` high, the power controller switches VDD_PIX on and
+   waits until the rail is within its operating range.
+2. It lowers ``pwr_iso_en`` with clk running. The sequencer resets the pixel
+   domain and opens the clamps at the edge that section 4.2 gives, and
+   STATUS.ISOLATED reads 0 one cycle later.
+3. Frames may start. The next accepted frame start loads the committed
+   configuration, and the frame leaves with the latency of section 11.2.
+
+11.10 Known weaknesses
+----------------------
+
+The points below are known limits of the derivative and of its views.
+
+- Power and drop rest on the typical-only macro model, with each macro
+  counted at 1.5 mW, and are estimates. The derivative has no power target
+  (specification, section 12.6).
+- The macro has a typical-only timing view, so every path through a macro is
+  an estimate at SS and FF.
+- The worst hold slack of the views is +8.0 ps at FF, so the top should
+  also time hold on the netlist and the SPEF.
+- The drop figures hold only with the bump map of section 11.5. The
+  sign-off configuration copies its feed points from the drop run by hand
+  (*Binned demosaic design review*, section 8, T2).
+- The views give the power of the cells at TT and the drop of each rail, but
+  not the power of each rail.
+- VERSION is the same as in releases 1.1 to 1.3, so software that reads only
+  VERSION cannot tell the derivative from them.
+- Four mutants of the sign-off draws survive the derivative's testbench. The
+  *Binned demosaic design review*, section 8, gives the reason for each.
+- The strip holds 2 of the 24 spare clusters, 72 cells, for the register
+  bank, the output stage and the isolation logic.

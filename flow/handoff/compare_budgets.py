@@ -41,38 +41,42 @@ def read_slacks(path):
 def main():
     parser = argparse.ArgumentParser(description="Compares the model's port budgets with the routed design's.")
     parser.add_argument("folder")
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.folder)
 
     faults = []
-    table = [f"{'Corner':<6} {'Clock':<8} {'Port':<18} {'Arc':<24} {'Model':>9} {'Routed':>9} {'Diff':>7}"]
+    table = [f"{'Mode':<6} {'Corner':<6} {'Clock':<8} {'Port':<18} {'Arc':<24} {'Model':>9} {'Routed':>9} {'Diff':>7}"]
     summary = []
-    for corner in arguments.corners:
-        model = read_slacks(folder / f"model_{corner}.tsv")
-        routed = read_slacks(folder / f"routed_{corner}.tsv")
-        for key in sorted(set(routed) - set(model)):
-            faults.append(f"{corner}: the model has no arc for {' '.join(key)}")
-        for key in sorted(set(model) - set(routed)):
-            faults.append(f"{corner}: the model has an arc that the routed design lacks, {' '.join(key)}")
-        worst = (0.0, None)
-        for key in sorted(set(model) & set(routed)):
-            clock, port, direction, delay = key
-            if clock not in PERIODS:
-                sys.exit(f"budgets: unknown clock {clock}")
-            arc, budget = ARCS[(direction, delay)]
-            expected = budget(PERIODS[clock], routed[key])
-            found = budget(PERIODS[clock], model[key])
-            difference = found - expected
-            table.append(f"{corner:<6} {clock:<8} {port:<18} {arc:<24} {found:>9.2f} {expected:>9.2f} {difference:>7.2f}")
-            if abs(difference) > abs(worst[0]) or worst[1] is None:
-                worst = (difference, f"{port} {arc} on {clock}")
-            if abs(difference) > arguments.tolerance:
-                faults.append(f"{corner}: {port} {arc} on {clock} is {found:.2f} ps in the model "
-                              f"and {expected:.2f} ps in the routed design")
-        summary.append(f"{corner}: {len(set(model) & set(routed))} arcs compared, worst difference "
-                       f"{worst[0]:+.2f} ps ({worst[1]})")
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            name = f"{mode} at {corner}"
+            model = read_slacks(folder / f"model_{mode}_{corner}.tsv")
+            routed = read_slacks(folder / f"routed_{mode}_{corner}.tsv")
+            for key in sorted(set(routed) - set(model)):
+                faults.append(f"{name}: the model has no arc for {' '.join(key)}")
+            for key in sorted(set(model) - set(routed)):
+                faults.append(f"{name}: the model has an arc that the routed design lacks, {' '.join(key)}")
+            worst = (0.0, None)
+            for key in sorted(set(model) & set(routed)):
+                clock, port, direction, delay = key
+                if clock not in PERIODS:
+                    sys.exit(f"budgets: unknown clock {clock}")
+                arc, budget = ARCS[(direction, delay)]
+                expected = budget(PERIODS[clock], routed[key])
+                found = budget(PERIODS[clock], model[key])
+                difference = found - expected
+                table.append(f"{mode:<6} {corner:<6} {clock:<8} {port:<18} {arc:<24} {found:>9.2f} {expected:>9.2f} "
+                             f"{difference:>7.2f}")
+                if abs(difference) > abs(worst[0]) or worst[1] is None:
+                    worst = (difference, f"{port} {arc} on {clock}")
+                if abs(difference) > arguments.tolerance:
+                    faults.append(f"{name}: {port} {arc} on {clock} is {found:.2f} ps in the model "
+                                  f"and {expected:.2f} ps in the routed design")
+            summary.append(f"{name}: {len(set(model) & set(routed))} arcs compared, worst difference "
+                           f"{worst[0]:+.2f} ps ({worst[1]})")
 
     (folder / "budgets.txt").write_text("\n".join(table) + "\n")
     for line in summary:

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # corner.tcl
-# Parasitics and timing model of one corner
+# Parasitics and func timing model of one corner
 # ----------------------------------------------------------------------------
 
 # Runs in the flow's environment with HANDOFF_DB, HANDOFF_CORNER and
@@ -8,6 +8,7 @@
 # model takes the slow clock-to-output.
 
 source flow/handoff/libraries.tcl
+source flow/handoff/modes.tcl
 required_env {HANDOFF_DB HANDOFF_CORNER HANDOFF_DIR RCX_RULES}
 
 set corner $::env(HANDOFF_CORNER)
@@ -34,28 +35,7 @@ read_spef $spef
 # Timing model
 # ----------------------------------------------------------------------------
 
-read_sdc constraints/model.sdc
-
-set model $::env(HANDOFF_DIR)/lib/${top}_$name.lib
-file mkdir [file dirname $model]
-write_timing_model -library_name ${top}_$name -cell_name $top $model
-
-set views [lmap path [corner_libraries $corner] {file tail $path}]
-set notes [join [list \
-    "Model of $top at $corner in the func mode, from the routed design and its own extraction." \
-    "Cell views: [join [lrange $views 0 end-2] {, }]." \
-    "The line-buffer macro fakeram7_2048x39 has a typical view only, which every corner uses." \
-    "No port driver, load, clock uncertainty or on-chip derate is in the arcs; the top sets its own." \
-    "scan_en is held at 0."] " "]
-
-set file [open $model r]
-set text [read $file]
-close $file
-if {![regsub {comment : "[^"]*";} $text "comment : \"[string map {\" '} $notes]\";" text]} {
-    error "corner: no comment line in $model"
-}
-set file [open $model w]
-puts -nonewline $file $text
-close $file
+read_model_constraints func
+set model [write_model $top func $corner $::env(HANDOFF_DIR)/lib]
 
 puts "Corner $corner: [file tail $spef], [file tail $model]"

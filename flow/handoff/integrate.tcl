@@ -3,16 +3,18 @@
 # Block abstract and model in a test top
 # ----------------------------------------------------------------------------
 
-# Runs in the flow's environment with HANDOFF_DIR, HANDOFF_CORNER,
-# CHECK_LEF, CHECK_TOP and CHECK_DIR set. The session reads what an
-# integrator reads: the kit's LEF, the block's LEF and Liberty model, and a
-# top that holds one instance of the block. CHECK_LIB, when set, replaces
-# the hand-off model of the corner.
+# Runs in the flow's environment with HANDOFF_DIR, HANDOFF_MODE,
+# HANDOFF_CORNER, CHECK_LEF, CHECK_TOP and CHECK_DIR set. The session reads
+# what an integrator reads: the kit's LEF, the block's LEF and Liberty model
+# of the mode, and a top that holds one instance of the block. CHECK_LIB,
+# when set, replaces the hand-off model.
 
 source flow/handoff/libraries.tcl
 source flow/handoff/budgets.tcl
-required_env {HANDOFF_DIR HANDOFF_CORNER CHECK_LEF CHECK_TOP CHECK_DIR TECH_LEF SC_LEF}
+source flow/handoff/modes.tcl
+required_env {HANDOFF_DIR HANDOFF_MODE HANDOFF_CORNER CHECK_LEF CHECK_TOP CHECK_DIR TECH_LEF SC_LEF}
 
+set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set design $::env(DESIGN_NAME)
 
@@ -25,7 +27,7 @@ read_corner $corner
 if {[info exists ::env(CHECK_LIB)] && $::env(CHECK_LIB) ne ""} {
     read_liberty $::env(CHECK_LIB)
 } else {
-    read_liberty $::env(HANDOFF_DIR)/lib/${design}_[string tolower $corner].lib
+    read_liberty $::env(HANDOFF_DIR)/lib/[model_name $design $mode $corner].lib
 }
 read_verilog $::env(CHECK_TOP)
 link_design ${design}_top
@@ -157,15 +159,15 @@ foreach fault [lrange $faults 0 19] {
     puts "Pin check: $fault"
 }
 if {[llength $faults]} {
-    puts "Pin check FAILED at $corner: [llength $faults] faults"
+    puts "Pin check FAILED at $corner with the $mode model: [llength $faults] faults"
     exit 1
 }
-puts "Pin check passed at $corner: [llength $signals] signal pins on their edges and layers,\
+puts "Pin check passed at $corner with the $mode model: [llength $signals] signal pins on their edges and layers,\
       supplies [join [lmap {name count} $supplies {format "%s %d" $name $count}] {, }] shapes on M9"
 
 # ----------------------------------------------------------------------------
 # Budgets
 # ----------------------------------------------------------------------------
 
-read_sdc constraints/model.sdc
-port_budgets $::env(CHECK_DIR)/model_$corner.tsv
+read_model_constraints $mode
+port_budgets $::env(CHECK_DIR)/model_${mode}_$corner.tsv

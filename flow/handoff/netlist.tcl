@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # netlist.tcl
-# Routed netlists and the supply of every cell
+# Routed netlists, DEF and the supply of every cell
 # ----------------------------------------------------------------------------
 
 # Runs in the flow's environment with HANDOFF_DB, HANDOFF_DIR and
@@ -22,6 +22,9 @@ file mkdir $netlists
 
 write_verilog -remove_cells [find_physical_only_masters] $netlists/$top.v
 write_verilog -include_pwr_gnd $netlists/$top.pg.v
+
+file mkdir $::env(HANDOFF_DIR)/def
+write_def $::env(HANDOFF_DIR)/def/$top.def
 
 # ----------------------------------------------------------------------------
 # Supply of each cell by its region
