@@ -373,3 +373,4 @@ include grade.mk
 include spares.mk
 include plan.mk
 include derivative.mk
+include mutants.mk

@@ -25,6 +25,13 @@ T5_CONFIG       := signoff/$(TOP)_t5.toml
 CI_GRADES_LOG := $(BUILD)/ci-grades.log
 CI_LAYOUTS    := $(GRADES) t5
 
+# The checks of the derivative's surviving mutants (mutants.mk) run in a
+# lane of their own. They take the patched sources made before the lanes
+# start as they are (-o), so that they never rewrite a stamp that the grades
+# lane reads at the same time.
+CI_MUTANTS_LOG := $(BUILD)/ci-mutants.log
+T5_SOURCE      := build/grade_t5/eco/src/applied
+
 ci: lib eco-source
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) --no-print-directory GRADE=t5 eco-source
@@ -33,14 +40,17 @@ ci: lib eco-source
 	$(SIGNOFF) run $(T5_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci-t5-bench > $(CI_T5_BENCH_LOG) 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory ci-grades > $(CI_GRADES_LOG) 2>&1 & grades=$$!; \
+	$(MAKE) --no-print-directory GRADE=t5 -o $(T5_SOURCE) mutant-checks > $(CI_MUTANTS_LOG) 2>&1 & mutants=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-1.0 || flow=$$?; \
 	rc=0; wait $$bench || rc=$$?; \
 	derived=0; wait $$derivative || derived=$$?; \
 	graded=0; wait $$grades || graded=$$?; \
+	argued=0; wait $$mutants || argued=$$?; \
 	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
 	echo "== bench of the five-tap derivative (ci-t5-bench)"; cat $(CI_T5_BENCH_LOG); \
 	echo "== speed grades and derivative (ci-grades)"; cat $(CI_GRADES_LOG); \
-	test $$flow -eq 0 && test $$rc -eq 0 && test $$derived -eq 0 && test $$graded -eq 0
+	echo "== surviving mutants of the derivative (mutant-checks)"; cat $(CI_MUTANTS_LOG); \
+	test $$flow -eq 0 && test $$rc -eq 0 && test $$derived -eq 0 && test $$graded -eq 0 && test $$argued -eq 0
 
 # A grade's flow through placement with its floorplan and scan checks, the
 # scan shift simulation and the equivalence of its placed netlist with the

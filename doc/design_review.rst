@@ -935,8 +935,9 @@ the same harness. The table below gives each with its evidence.
        ``we_in`` high, which follows exactly the cycles of the RTL's load,
        so the extra loads change the data pins only while the macro does
        not write. A bounded check from reset to depth 40 with free inputs
-       passed; a full proof did not converge.
-     - Survives, invisible at the ports, not proved
+       passed; a full proof did not converge. The bound reaches no
+       operation of ``u_memory[9]`` (see below).
+     - Caught by the pin checks, survives the sign-off draw
    * - M2
      - ``clock_gate.v:13``, the test enable of ``u_gate_vertical`` stuck at
        1, so the vertical resampler's clock runs while its gate is closed.
@@ -946,7 +947,7 @@ the same harness. The table below gives each with its evidence.
        the first valid column, six line periods after a frame start. The
        bench's frames, taps and power runs hold 117 idle gaps of 16 to 2,862
        cycles in which the mutant acts.
-     - Survives, power only, not proved
+     - Caught by the pin checks, survives the sign-off draw
    * - M3
      - ``line_buffer_controller.v:382``, the reset of ``tail_next`` of
        ``u_memory[0]`` lost.
@@ -955,7 +956,7 @@ the same harness. The table below gives each with its evidence.
        proved the flag equal to the RTL's whenever reset is low, for resets
        of at least the specified four cycles. A sweep of one-cycle pixel
        resets over two line periods (81 frames) kept the port trace equal.
-     - Survives, proved for legal resets
+     - Survives, proved for resets of two cycles or more
    * - M4
      - ``line_buffer_controller.v:685``, ``start_delay[0]`` inverted as the
        load condition of ``source_memory`` of slot 4 (control).
@@ -968,11 +969,89 @@ the same harness. The table below gives each with its evidence.
        with free inputs and a free frame geometry.
      - Survives, proved equivalent
 
-The proofs modelled the gated clock as a flop enable and left the macro
-outputs free. The simulations ran in Verilator only, without unknown values,
-and from one random start state. The port monitor, the bounded check and the
-property checks were run for this review and are not part of the repository,
-so no target repeats them.
+The arguments are repeated by the targets in the table below, on copies of
+the patched RTL. ``scripts/apply_mutant.py`` applies each mutant from
+``tests/mutants/t5_mutants.toml`` at the file and line that the table above
+names, and stops if the line reads otherwise. Each target has a ``-fault``
+target that must fail the same check on a bad input, and ``make
+t5-mutant-checks`` runs them all in 4 to 5 minutes, in CI. The times below
+are those of one such run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 8 30
+
+   * - Target
+     - Result
+     - Time
+     - Fault run
+   * - ``t5-mutant-ports``
+     - The RTL passes all 12 runs, and M1 to M4 each pass them with the
+       port trace of the RTL.
+     - 34 s
+     - Mutant 101 of the draw (slot 6 never loads its source) changes the
+       trace in 12 of 12 runs.
+   * - ``t5-mutant-bench``
+     - The RTL passes all 12 runs with the pin checks, which catch M1 and M2
+       in 12 of 12 runs each.
+     - 20 s
+     - M1 and M2 are its bad inputs.
+   * - ``t5-mutant-m1-bound``
+     - No difference at the pins of any macro in 40 cycles from reset.
+       Macro 0 is first written in cycle 7, and macro 9 is never enabled.
+     - 164 s
+     - With the address load of macro 0 stuck, the address assertion fails.
+   * - ``t5-mutant-m3-proof``
+     - Proved by k-induction for pixel resets of four cycles or more.
+     - 2 s
+     - A pixel reset of one cycle gives a trace that breaks the property.
+   * - ``t5-mutant-m4-proof``
+     - Proved by k-induction for any pixel reset and with scan_en free.
+     - 2 s
+     - Mutant 101 on slot 6 fails the induction step of the property.
+
+The port monitor (``tests/mutants/port_monitor.sv``) hashes the 105 output
+bits, scan and AXI outputs included, and which of them are unknown, at every
+rising edge of clk. It runs in the simulator's four-state mode from one
+seed.
+
+The bounded check of M1 does not reach the mutant. Macro 9 is first enabled
+by the first read of output row 0, during input row 5, and input rows start
+at least 32 cycles apart, so that read comes more than 160 cycles after
+reset, while the bound ends at 40. The review's bounded check therefore
+showed nothing about M1.
+
+M1 and M2 are caught instead by the pin checks of
+``tests/mutants/pin_checks.sv``, which hold every run of the bench to the two
+behaviours of the specification, section 12.8. They are bound into the
+macro and clock gate models, which sign-off's design check refuses in a
+bench ("2 places where the bench reaches inside the design"). They therefore
+stay out of ``t5/tb.patch``, and the sign-off draw still counts M1 and M2 as
+survivors. With the same checks in the bench file, sign-off's bench passed
+all 12 runs in Verilator and its mutant check caught both (29 of 30 and 19
+of 20), but its design check failed.
+
+The property checks read the pixel domain with its clock gates, one clock
+phase a solver step, with free inputs and configuration and free macro
+outputs. Each keeps the RTL's register beside the mutated one, loaded from
+the same signals, and compares the two at the edges that read them, so a
+pass shows that the mutated copy acts as the RTL from its first unit reset
+on. The M4 proof needs five lemmas of the controller, which it proves with
+the property: once a frame is measured ``read_mark`` stays 7 cycles short
+of ``period``, at most one read start is in ``start_delay``, the frame and
+its rows stay open while one is, and after the last row no read starts
+until the frame ends.
+The M3 proof holds for resets of two cycles too. The fault run of M4 ends in
+a failed induction step rather than a trace from reset, because its first
+``emit_start`` lies more than 160 cycles after reset, which neither a cover
+search of 30 minutes nor an IC3 run of 20 minutes reached. A full proof of
+M1 in the same form was tried and left, because its induction needs more
+lemmas of the controller. Its first unreachable counterexample emits the
+last row while input rows still arrive.
+
+All of these run on the RTL alone. The proofs rest on the model of
+``ICGx1_ASAP7_75t_L`` and on the RTL as Yosys reads it, and no proof
+compares whole designs.
 
 9 Known defects of the releases
 ===============================

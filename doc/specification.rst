@@ -1863,3 +1863,15 @@ sign-off again (run r21). A later change to ``t5/rtl.patch`` needs a reason from
 report, a review or a failing test, and is recorded in the run records. The
 derivative's outline is 377.1 by 251.4 um, 94,782 um2 of die, from its first
 synthesized netlist.
+
+12.8 Macro write data and clock gates
+-------------------------------------
+
+Two behaviours of the derivative show at no output port. The write-data pins
+of a line memory change only at a rising edge of clk after which that macro
+writes (``ce_in`` and ``we_in`` high), or at the edge at which the line
+buffer's reset takes effect during a write, after which the macro is idle
+(``ce_in`` and ``we_in`` low). They hold through every read.
+
+With ``scan_en`` low, a pixel clock gate whose enable is low at a rising edge
+of clk passes no edge to its unit.
