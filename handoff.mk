@@ -83,7 +83,8 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_session,clocks_$(corner),flow/handoff/clocks.tcl,HANDOFF_CORNER=$(corner));)
-	python3 flow/handoff/clock_summary.py $(HANDOFF_WORK) $(HANDOFF)/reports/clocks.txt --corners $(HANDOFF_CORNERS)
+	python3 flow/handoff/clock_summary.py $(HANDOFF_WORK) $(HANDOFF)/reports/clocks.txt --corners $(HANDOFF_CORNERS) \
+	    --outputs $(HANDOFF)/reports/clock_to_output.txt
 	$(if $(filter 1,$(SPARE_CELLS)),$(handoff_spares))
 
 	python3 flow/handoff/ir_report.py $(HANDOFF_IR) $(HANDOFF)/reports/ir
@@ -118,6 +119,7 @@ handoff-check: handoff-sdc
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)/work
 	python3 flow/handoff/check_power_intent.py $(HANDOFF)/upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v
+	python3 flow/handoff/check_abstract.py $(CHECK_LEF)
 	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(CHECK_DIR)/top.v
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call integrate,$(mode),$(corner),$(CHECK_LEF),$(CHECK_DIR)); \
@@ -165,6 +167,7 @@ HANDOFF_CLOCK_FAULT := $(HANDOFF_FAULTS)/clock
 PORT_FAULT          := $(HANDOFF_FAULTS)/port
 CHAIN_FAULT         := $(HANDOFF_FAULTS)/chain
 ARRIVAL_FAULT       := $(HANDOFF_FAULTS)/arrivals
+OUTPUT_FAULT        := $(HANDOFF_FAULTS)/outputs
 
 # A scalar output on clk, whose model arc the budget check must catch, and
 # the input that only the shift model times
@@ -203,6 +206,18 @@ handoff-faults:
 	! python3 flow/handoff/clock_summary.py $(ARRIVAL_FAULT) $(ARRIVAL_FAULT)/clocks.txt \
 	    --corners $(HANDOFF_CORNERS) > $(ARRIVAL_FAULT)/summary.out 2>&1
 	grep "clocks_FF.tsv gives no registers or no reference register of axi_clk" $(ARRIVAL_FAULT)/summary.out
+
+	mkdir -p $(OUTPUT_FAULT)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).tsv) $(OUTPUT_FAULT)
+	grep -v -P "^output\tpix_out_valid\t" $(HANDOFF_WORK)/clocks_TT.tsv > $(OUTPUT_FAULT)/clocks_TT.tsv
+	! python3 flow/handoff/clock_summary.py $(OUTPUT_FAULT) $(OUTPUT_FAULT)/clocks.txt --corners $(HANDOFF_CORNERS) \
+	    --outputs $(OUTPUT_FAULT)/clock_to_output.txt > $(OUTPUT_FAULT)/summary.out 2>&1
+	grep "corner TT lacks the outputs pix_out_valid$$" $(OUTPUT_FAULT)/summary.out
+
+	python3 tests/faults/drop_obstruction.py $(HANDOFF)/lef/$(TOP).lef $(HANDOFF_FAULTS)/open_m9.lef --layer M9
+	! python3 flow/handoff/check_abstract.py $(HANDOFF_FAULTS)/open_m9.lef > $(HANDOFF_FAULTS)/abstract.txt
+	grep "Abstract check: M9 is open over (" $(HANDOFF_FAULTS)/abstract.txt
+	grep "Abstract check FAILED" $(HANDOFF_FAULTS)/abstract.txt
 
 	! python3 flow/handoff/check_power_intent.py upf/$(TOP).upf $(HANDOFF)/netlist/$(TOP).pg.v \
 	    > $(HANDOFF_FAULTS)/rtl_power_intent.txt

@@ -858,8 +858,10 @@ The findings are in the table below.
      - Medium
      - The sign-off build compares the power sources of the configuration
        with the list that the drop run writes for the same layout, and fails
-       on a difference.
-     - Sign-off drop of the derivative, open
+       on a difference. Done: ``make feed-points`` writes the lists, and
+       ``check-feed-points`` with its moved-point fault runs in every
+       layout's sign-off target (run r22).
+     - ``make t5-check-feed-points``, ``t5-check-feed-points-fault``
    * - T3
      - Section 12.6 takes release 1.3's SLVT target of 12% without a budget
        for five taps. The first routed layout holds 21.86% SLVT of 57,942
@@ -1090,3 +1092,281 @@ defect with the layouts that carry it.
        not affected.
      - Releases 1.0 to 1.3. The derivative reads bit 12 too, and its
        testbench runs a 4,096-pixel line.
+
+10 Hand-off review of the derivative
+====================================
+
+The hand-off views of the derivative (release 2.0, ``make t5-handoff``) and
+the integration notes were reviewed as an integrator uses them. The LEF, DEF,
+GDS, supply netlist, power intent, Liberty models and SDC files were read
+against each other and against the notes, the func models were timed in a
+test top at SS and FF with kit flops capturing ``pix_out_*``, and the
+derivative's RTL was simulated through a power-down and power-up and through
+frames of 4096 x 2160 and 4096 x 13 pixels. Release 1.3's views were compared
+where the notes compare them. The table below gives each finding, what was
+changed and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Integration notes, section 11.9, said that the 20 pixel scan outputs
+       go to 0 from the next edge. Each ``scan_out`` bit of a pixel chain is
+       its clamp, a buffer and the port, so it falls in the cycle in which
+       ``pwr_iso_en`` rises, as the RTL simulation showed.
+     - Low
+     - Integration notes, section 11.9, interface, section 4, and
+       specification, section 6.2, say which outputs fall at once and which
+       at the next edge.
+     - No isolation-bench assertion checks the same cycle, and none was
+       added (open).
+   * - R2
+     - The 15 ``pix_in_*`` ports drive VDD_PIX cells directly. The notes did
+       not say what the top drives on them while VDD_PIX is off, and the
+       power intent gives them no receiving supply.
+     - Low
+     - Integration notes, section 11.9: the top holds them at 0 while
+       VDD_PIX is off and takes them as inputs of PD_PIX in its own power
+       intent. The power intent of the views is unchanged, and section
+       11.10 lists the missing port attribute.
+     - None for the text. The port attribute stays open.
+   * - R3
+     - Eight of the twelve macro clock taps (``macro_clock_tap_*``) stand in
+       the strip on VDD and drive their feeds into PD_PIX, and the worst VDD
+       and VSS instance of the drop run (``macro_clock_tap_57522``) is one
+       of them. The notes did not list them with the always-on content.
+     - Low
+     - Integration notes, section 11.1, lists them with the always-on
+       content, and section 11.5 names the worst instance as one of them.
+     - None needed. The supply of each tap is that of the views' power
+       intent.
+   * - R4
+     - The release 1.3 views compared were written at commit dc73204,
+       before the power intent generator, and their power intent places
+       PD_PIX on ``u_pixel``, which the flat netlist lacks. The notes,
+       section 1.2, name the views of commit 10a65d1 as those of record.
+     - Medium
+     - Integration notes, section 1.2: release 2.0's ``make handoff``
+       writes the views of every layout afresh, the views of commit 10a65d1
+       lack the files that came later, and views written before the
+       generator must not be used.
+     - ``make handoff-check`` reads the power intent with the supply
+       netlist, and ``make handoff-faults`` gives it the RTL power intent,
+       which fails on ``u_pixel``. The views of releases 1.1 to 1.3 were
+       not written again in this review (open).
+   * - R5
+     - The LEF blocked M9 only on the straps, so the gaps between them were
+       open across the block (41,255 um2 of M9 in all, as the abstract
+       check now finds on those views), and Pad was not blocked. This
+       contradicted "the top routes no signal over the block" (integration
+       notes, sections 2.1 and 11.4).
+     - Medium
+     - ``flow/handoff/lef.py`` blocks M9 over the whole outline except the
+       supply pins, and Pad in the same way when the LEF has Pad pins. The
+       integrator's check (``flow/handoff/check_abstract.py``) fails
+       unless the obstructions and pins of M9, and of Pad when present,
+       cover the outline. Integration notes, sections 1.2, 2.1 and 11.4,
+       describe the obstruction and leave Pad to the top's bump pads.
+     - ``make t5-handoff-check`` passes (107 obstructions and 98 pin
+       shapes). ``make t5-handoff-faults`` removes the largest M9
+       obstruction, and the check fails on it.
+   * - R6
+     - The notes gave no placement rule: the bump grid (x = 12.058 um,
+       y = 50.686 um, modulo 50 um) must land on the package grid, the LEF
+       allows flips (SYMMETRY X Y), which mirror the bump map and move the
+       pins to other edges, and the pad shape and landing layer were not
+       given.
+     - Medium
+     - Integration notes, section 11.5, gives the grid offset, the 16 um
+       pads on Pad joined to the M9 pins through VIA9Pad, orientation N,
+       and what FN and FS change.
+     - None. The LEF keeps SYMMETRY X Y, and no check holds a top to N
+       (open).
+   * - R7
+     - The DEF gives each supply pin as the net's full-height M9 straps,
+       the LEF only the pieces under the bump pads. Six LEF supply shapes
+       were slivers clipped by the pad outline, 0.042, 0.058 and 0.158 um
+       wide.
+     - Low
+     - ``flow/handoff/lef.py`` leaves out landings narrower than 0.2 um,
+       which fall under the M9 obstruction, so the LEF has 12, 44 and 42
+       supply shapes on VDD, VDD_PIX and VSS. Integration notes, sections
+       3.2 and 11.4, give the rule and the difference from the DEF, which
+       is unchanged.
+     - ``make t5-handoff`` (98 supply shapes), and the pin check of ``make
+       t5-handoff-check`` at every mode and corner.
+   * - R8
+     - Integration notes, section 11.4, put the macro row top at 248.7 um,
+       where the DEF gives 248.632 um. Specification, section 12.5, gave
+       the pixel pins from 4.7 to 80.1 um, where the LEF gives 5.676 to
+       79.116 um.
+     - Low
+     - The notes give the DEF's macro row (x = 2.700 to 328.660 um, y =
+       82.032 to 248.632 um), and the specification 248.6 um and pins from
+       5.7 to 79.1 um.
+     - None needed.
+   * - R9
+     - Interface, section 6.2, gave D only as at most 36 cycles. D = 34
+       appeared only in the notes and the specification.
+     - Low
+     - Interface, section 6.2, states D = 34 cycles.
+     - None needed.
+   * - R10
+     - The interface keeps the release figures in its base sections and
+       overrides them in section 6 only, and the notes gave no programming
+       example or GEOMETRY encoding.
+     - Low
+     - Integration notes, section 11.3, programs a 4096 x 2160 frame
+       (GEOMETRY 0x0870_1000, COMMIT 1, CONTROL 1) and gives L = 4,112,
+       the first output pixel at 24,706 cycles, the last at cycle 8,906,609
+       (7.918 ms), busy one cycle later and the next frame start at cycle
+       8,910,704, about 126.2 frames/s.
+     - The review's RTL simulation with H = 2,160 and H = 13 (24,706 and
+       78,145 cycles). No target repeats it.
+   * - R11
+     - With ``pwr_pix_rst_n`` held across the release, the notes and the
+       interface said "about 5 cycles" and the specification "4 cycles
+       after the later of" the two releases. The RTL opens the clamps at
+       the 6th clk edge that samples ``pwr_pix_rst_n`` high, and in the
+       plain case at the 13th edge that samples ``pwr_iso_en`` low.
+     - Low
+     - Integration notes, sections 4.2 and 11.9, interface, section 4, and
+       specification, section 6.5, give the exact edges.
+     - Counted in the sequencer of ``rtl/output_stage.v``. No bench
+       asserts the edge (open).
+   * - R12
+     - Specification, section 6.2, counted 17 pixel scan chain outputs (the
+       derivative has 20), and section 12.6 gave 67 clamp and enable nets
+       without relating them to the notes' 66 clamps.
+     - Low
+     - Section 6.2 gives 17 for the releases and 20 for the derivative.
+       Section 12.6 splits the 67 nets into the clamp enable and the 66
+       clamp outputs, held as 64 AND2x2 and 2 AND2x4 cells on VDD.
+     - The clamp cell check of the derivative's sign-off target (66 AND
+       clamps, run r21).
+   * - R13
+     - Integration notes, section 11.9, did not say what a power-down
+       keeps.
+     - Low
+     - Section 11.9 tabulates what is kept on VDD and lost in PD_PIX, and
+       when the lost state is restored.
+     - None needed.
+   * - R14
+     - Hold at the pixel outputs is thin at FF. In the test top the earliest
+       pixel output changes 29.7 ps after the balance point (179.7 ps),
+       21.7 ps past the 8 ps hold uncertainty, and a kit flop's hold of
+       11.2 ps leaves +10.5 ps.
+     - Medium
+     - ``flow/handoff/clocks.tcl`` records the earliest and latest change
+       of every output at each corner, and ``clock_summary.py`` writes them
+       from the reference arrival into ``reports/clock_to_output.txt``.
+       Integration notes, sections 11.6 and 11.10, quote the least figures
+       per corner (33.5 ps for ``pix_out_*`` and 32.6 ps for ``axi_*`` at
+       FF).
+     - ``make t5-handoff`` writes the report, and ``make
+       t5-handoff-faults`` drops ``pix_out_valid`` from one corner's list,
+       which the summary refuses.
+   * - R15
+     - Ideal clocks are optimistic. The timer places the block's clock pin
+       at minus the model's late and early clock-tree path (312.2 and
+       253.1 ps at SS, 189.0 and 155.2 ps at FF) rather than at the balance
+       point (292.0 and 179.7 ps). In the test top hold at FF reads
+       +33.4 ps instead of +10.5 ps, at SS +87.3 ps instead of +44.0 ps,
+       and setup 10 to 22 ps too well. The notes' "puts no further latency
+       on the block's clock pins" (section 5.3) holds only with propagated
+       clocks.
+     - Medium
+     - Integration notes, sections 5.3 and 11.6, require propagated clocks
+       and give these figures.
+     - None in the repository. The figures come from the review's test top
+       (open).
+   * - R16
+     - The func models carry arcs from ``pwr_iso_en`` to ``scan_out[19:0]``
+       and the shift models from ``scan_en``. The func constraints make the
+       first a false path, but integration notes, section 7.2, named only
+       the second.
+     - Low
+     - Section 7.2 names both arcs and both false paths.
+     - None needed.
+   * - R17
+     - Specification, section 12.5, gave the drop of run r19 (0.75%, 1.66%
+       and 1.45%), the notes run r21's (1.13%, 1.50% and 1.61%).
+       Specification, section 12.6, said axi_clk arrives 25 ps after clk at
+       FF, and the views give 32.2 ps.
+     - Low
+     - Specification, section 12.5, gives run r21's drop run and run r22's
+       sign-off drop (VDD 0.56%, VDD_PIX 1.27%, VSS 1.26%), and the notes'
+       drop table adds sign-off's column. Section 12.6 and integration
+       notes, section 11.6, give 25 ps as the aim and 32.2 ps as delivered.
+     - None needed.
+   * - R18
+     - No document named release 2.0, no run record showed
+       ``t5-handoff-check`` and ``t5-handoff-faults`` passing, and the notes
+       did not tie the views to the layout.
+     - Medium
+     - Integration notes, sections 1.2 and 11.1, name release 2.0 and say
+       that ``MANIFEST.txt`` names the commit, whether it was clean, and
+       the sha256 of the routed database. The README's status and a run
+       record are written separately.
+     - ``make t5-handoff-check`` and ``t5-handoff-faults`` pass with the
+       fixes (below). The run record of release 2.0 is open.
+   * - R19
+     - The views gave no power by rail. The notes gave 50.5 mW of cells at
+       the peak workload's activity and 18 mW of macros, the specification
+       56.16 mW on the workload, and the top needs the VDD and VDD_PIX
+       currents.
+     - Medium
+     - ``flow/handoff/ir_report.py`` takes each rail's power from the drop
+       run's log into ``reports/ir/rail_power.txt``, with currents, as
+       estimates on the typical-only macro model. Integration notes,
+       section 11.5, explains the two activities and tabulates both.
+     - ``make t5-handoff`` (VDD 4.00 mW, VDD_PIX 64.3 mW, VSS 68.3 mW). The
+       report refuses a log without a rail's power, a refusal that is not
+       among the broken inputs of ``handoff-faults`` (open).
+   * - R20
+     - Integration notes, section 11.6, compared with release 1.3's hand-off
+       summary (+31.7 and +8.2 ps), while section 1.5 and the README quote
+       its sign-off (+38.0 and +6.5 ps). Section 11.8 gave "1.47% of
+       58,609", a count without the 864 spares of the 59,473 placed cells.
+     - Low
+     - Section 11.6 names each source and gives both pairs. Section 11.8
+       and specification, section 12.6, give 1.45% of the 59,473 placed
+       cells and 1.47% of the 58,609 others.
+     - None needed.
+
+The views of release 2.0 were written again with these fixes (``make
+t5-handoff t5-handoff-check t5-handoff-faults``) from the routed database of
+the layout of record, without rerunning any stage of the layout, in under 4
+minutes. The new check and reports gave the lines below, and every broken
+input was rejected. ``make -n g1125-handoff`` still parses for the other
+layouts::
+
+    LEF: 216 signal pins, 32 bumps with 98 supply shapes on M9
+    Abstract check passed: M9 closed over the 377.058 x 251.372 um outline
+    Abstract check: M9 is open over (0.0000, 208.6860) to (377.0580, 251.3720)
+    Abstract check FAILED: the top could route over the 377.058 x 251.372 um outline
+    clock summary: corner TT lacks the outputs pix_out_valid
+    Budget check passed: every model arc within 1.0 ps of the routed design
+    handoff-faults: every check rejected its broken input
+
+The review and its fixes leave the points below unchecked.
+
+- The views of releases 1.1 to 1.3 were not written again with the fixes,
+  because their layouts were not built where the fixes were run, so their
+  M9 obstruction, supply shapes and new reports have not been seen.
+- The test top timed the func models alone, at SS and FF, with one kit flop
+  at a 20 ps clock slew. The iso and shift models and TT were not timed in a
+  top, and the clock-to-output report is not compared with the models.
+- The GDS was checked for its top cell, outline and macros only, and the
+  DEF against the LEF, the power intent and the notes, not against the GDS.
+  No DRC, LVS, antenna or electromigration check ran on the views.
+- The power sequence and the 4096-pixel frames were simulated on the RTL
+  only, and no bench asserts the edges of R1 and R11.
+- Sign-off's power by rail is read from its own drop logs of run r22 and is
+  not part of the views.

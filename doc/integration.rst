@@ -23,18 +23,18 @@ changed. Release 1.2 adds a 1.25 GHz grade of the release 1.1 function, a
 layout of its own with its own hand-off (section 1.4), signed off in run r13
 and rebuilt in run r14. The rest of this document describes the 1.125 GHz
 layout of release 1.1 and holds for the grade unless section 1.4 says
-otherwise. The five-tap derivative, a layout with twelve line-buffer macros
-and 24 scan chains, is described in section 11.
+otherwise. The five-tap derivative, released as release 2.0, is a layout
+with twelve line-buffer macros and 24 scan chains, described in section 11.
 
 1.2 Hand-off files
 ------------------
 
-``make handoff`` writes the files below under ``build/handoff``, from the
-layout of release 1.1, and the same files of the 1250 grade under
-``build/grade_1250/handoff``. The views of record of releases 1.1 to 1.3
-were written from commit 10a65d1 (run r20), before the DEF, the models of the
-iso and shift modes and the chain, clock and spare reports were added, and
-hold every other file of the table.
+``make handoff`` writes the files below for every layout: release 1.1 under
+``build/handoff``, the 1250 grade under ``build/grade_1250/handoff``, release
+1.3 under ``build/grade_1125/handoff`` and the five-tap derivative under
+``build/grade_t5/handoff``. Release 2.0 is the release of the derivative, and
+its ``make handoff`` writes the views of all four layouts afresh, so the
+views of every layout are taken from release 2.0.
 
 =======================================  =====================================================
 File                                     Contents
@@ -46,8 +46,8 @@ File                                     Contents
 ``upf/binned_demosaic.upf``              Power intent of the supply netlist, with the domain
                                          of every instance as in the layout
 ``lef/binned_demosaic.lef``              Outline, signal pins on their edge and layer,
-                                         obstructions over M1 to M8, supply pins on M9 where
-                                         the bumps land
+                                         obstructions over M1 to M8 and over M9 outside the
+                                         supply pins, supply pins on M9 where the bumps land
 ``def/binned_demosaic.def``              The routed layout, cells, macros, wires and supply
                                          mesh
 ``lib/binned_demosaic_ss.lib``,          Timing model of the func mode at SS, TT and FF
@@ -61,15 +61,27 @@ modes and corners                        self-contained
 ``reports/timing/``                      Slack summary of each mode and corner, worst paths
 ``reports/clocks.txt``                   Clock arrivals at the registers and macros at each
                                          corner, and the reference registers of the budgets
+``reports/clock_to_output.txt``          Earliest and latest change of every output at each
+                                         corner, from the reference arrival of its clock
 ``reports/scan_chains.txt``              Ports, supply, clock, length and polarity of every
                                          scan chain, traced in the supply netlist
 ``reports/spares.txt``                   Spare clusters by kind and domain, and their reach,
                                          for a layout with spare cells
 ``reports/supplies.txt``                 Cells on each supply, checked against their region
 ``reports/ir/``                          Static drop of each rail, worst instances, drop map,
-                                         power at TT
+                                         power at TT, and the power and current of each rail
 ``MANIFEST.txt``                         Every file with its sha256, the commit and the run
 =======================================  =====================================================
+
+Before release 2.0, the views of record of releases 1.1 to 1.3 were written
+from commit 10a65d1 (run r20). They lack the DEF, the models of the iso and
+shift modes, the chain, clock, clock-to-output, spare and rail power reports,
+and the M9 obstruction between the straps, and hold every other file of the
+table.
+Views written before the power intent generator, such as those of release
+1.3 at its naming commit dc73204, carry the RTL power intent, which places
+PD_PIX on ``u_pixel``, an instance that the flat netlist does not hold. Such
+views must not be used.
 
 The power intent of the hand-off is written from the routed layout, because
 the RTL file ``upf/binned_demosaic.upf`` places PD_PIX on the instance
@@ -102,9 +114,12 @@ wire capacitance at every corner.
 ``make handoff-check`` reads the power intent with the supply netlist and
 fails unless the primary supplies of each instance's domain, given by the
 list or by the scope, are the nets on its VDD and VSS pins, and every element
-named is an instance of the netlist. It also reads the LEF and the Liberty
-model of each mode and corner into a fresh session with the hand-off netlist
-and compares their pins and the port budgets. It fails on any difference.
+named is an instance of the netlist. It fails unless the M9 obstructions and
+supply pins of the LEF together cover the whole outline, and those of the
+Pad layer too if the LEF has Pad shapes. It also reads the LEF and the
+Liberty model of each mode and corner into a fresh session with the hand-off
+netlist and compares their pins and the port budgets. It fails on any
+difference.
 
 ``make handoff-sdc`` reads the stand-alone SDC of each mode and corner back
 with the hand-off netlist and the SPEF of that corner. Each corner has its own
@@ -115,10 +130,11 @@ hand-off, and ``make handoff-check`` runs it first. ``make handoff-faults``
 gives these checks and the supply, chain and clock reports of ``make
 handoff`` a broken input each (a pin moved off its edge, a swapped supply, a
 scan chain cut at its 200th flop, a corner's clock arrivals without
-``axi_clk``, the RTL power intent, a register bank instance added to the
-PD_PIX list, a shifted arc of the func model and one of the shift model, a
-shortened clock and a renamed port), and fails unless every check rejects its
-input for the expected reason.
+``axi_clk``, a corner's clock-to-output list without ``pix_out_valid``, a
+LEF with its largest M9 obstruction removed, the RTL power intent, a register
+bank instance added to the PD_PIX list, a shifted arc of the func model and
+one of the shift model, a shortened clock and a renamed port), and fails
+unless every check rejects its input for the expected reason.
 
 1.3 Release 1.1
 ---------------
@@ -245,9 +261,12 @@ Supply pins            M9 straps of VDD, VDD_PIX and VSS, running north and sout
                        1.6 um wide at a 5.4 um pitch
 =====================  ===========================================================
 
-The supply mesh covers the whole block on M8 and M9. The top therefore routes
-no signal over the block on any layer and connects to its supplies only
-through the bump landings of section 3.2.
+The supply mesh covers the whole block on M8 and M9, and the abstract blocks
+M1 to M9 over the whole outline apart from the pins. The top therefore routes
+no signal over the block and connects to its supplies only through the bump
+landings of section 3.2. The block holds no shape on the Pad layer, which is
+left for the top's bump pads, and the top must route nothing else on Pad over
+the block.
 
 2.2 Pins
 --------
@@ -329,9 +348,11 @@ y        32.895    82.895    132.895   182.895   232.895   282.895   332.895
 
 This gives 4 VDD, 12 VDD_PIX and 12 VSS bumps. A bump feeds its net on every
 M9 strap of that net under its pad, and the supply pins of the abstract are
-exactly those pieces of strap. The drop analysis feeds each net at points 4 um apart along these
-pieces, which the sign-off configuration lists as its power sources (48 for
-VDD, 152 for VDD_PIX and 160 for VSS in run r06).
+those pieces of strap. A piece narrower than 0.2 um, where the pad edge clips
+the side of a strap, is left under the M9 obstruction. The drop analysis
+feeds each net at points 4 um apart along the pieces, which the sign-off
+configuration lists as its power sources (48 for VDD, 152 for VDD_PIX and
+160 for VSS in run r06).
 
 3.3 Static drop
 ---------------
@@ -393,9 +414,10 @@ The power controller turns the pixel domain on in the steps below.
 Events and frame starts that arrive before the clamps open are lost. The next
 accepted frame start loads the configuration from the committed set, so no
 software reload is needed. ``pwr_pix_rst_n`` is not required at power-up. If
-it is held low across the release of ``pwr_iso_en``, the clamps open about
-5 cycles after it rises, and every other order is given in the *Binned demosaic
-specification*, section 6.5.
+it is held low across the release of ``pwr_iso_en``, the clamps open at the
+6th clk edge that samples it high, or at the 13th edge that samples
+``pwr_iso_en`` low if that comes later. Every other order is given in the
+*Binned demosaic specification*, section 6.5.
 
 4.3 Conditions of the power controller
 --------------------------------------
@@ -479,8 +501,11 @@ insertion delay of section 5.2 at the corner, so that the block's registers
 are clocked together with the top's registers that exchange data with them.
 The port budgets of section 7 rest on this, because they count from the mean
 arrival inside the block. The Liberty models carry the insertion delay in
-their arcs, so a top timed with them puts no further latency on the block's
-clock pins.
+their arcs, so a top timed with them and with propagated clocks puts no
+further latency on the block's clock pins. The top must time the block with
+propagated clocks. With ideal clocks the timer counts the models' clock-tree
+path in place of the balance point, which reads the block's port paths as
+better than they are (section 11.6).
 
 The two ports must be reached in phase. Any difference between the arrivals at
 ``clk`` and ``axi_clk`` adds to the skew of the crossings between the two
@@ -560,6 +585,12 @@ are timed with the shift paths. The path from ``scan_en`` through the clamp
 enable to ``scan_out`` is a false path, so the top must strobe ``scan_out``
 only after ``scan_en`` has been steady for a whole shift cycle.
 
+The pixel scan outputs have two such paths through their clamps, and the
+models carry both as arcs: the func models from ``pwr_iso_en`` and the shift
+models from ``scan_en``. The block's constraints make both false paths,
+because ``scan_out`` is read only while shifting, with ``pwr_iso_en`` held
+low and ``scan_en`` steady, and the top must declare the same two.
+
 8 Scan
 ======
 
@@ -626,8 +657,8 @@ The figures below are estimates.
 
 The points below are known limits of the hand-off and open items.
 
-- The views of record of releases 1.1 to 1.3 hold timing models of the func
-  mode only (section 1.2).
+- The views of record of releases 1.1 to 1.3 before release 2.0 hold timing
+  models of the func mode only (section 1.2).
 - The hold slack of run r06 was +6.9 ps at FF, so the top should also time
   hold on the netlist and the SPEF, not with the models alone.
 - The drop figures hold only with each rail fed from its own bumps as in
@@ -748,12 +779,25 @@ views under ``build/grade_t5/handoff`` with the files of section 1.2, and
 ``make t5-handoff-check`` and ``make t5-handoff-faults`` check them as
 section 1.2 describes.
 
-The layout of record is that of run r21, built from commit bcda8a4. Every
-figure of this section is taken from the hand-off views of that layout,
-among them the reports of its own drop run, or from the specification, as
-each table states. Release 1.3's figures are those of its views of record
-and of section 1.5. Power and drop rest on the typical-only macro model and
-are estimates.
+The derivative is released as release 2.0. Its layout of record is that of
+run r21, built from commit bcda8a4, and run r22 rebuilt it with the same
+routed DEF. The views of release 2.0 are those that ``make t5-handoff``
+writes from that layout. Their ``MANIFEST.txt`` names the commit that wrote
+them, whether its checkout was clean, and the sha256 of the routed database,
+the merged GDS and the drop run's summary and log, which ties every view to
+the layout. Every figure of this section is taken from these views, among
+them the reports of the layout's own drop run, from the sign-off of run r22
+or from the specification, as each table states. Release 1.3's figures are
+those of its views of record (section 1.2) and of section 1.5. Power and
+drop rest on the typical-only macro model and are estimates.
+
+The always-on content of the derivative is that of section 3.1, with one
+addition. Each of the twelve macro clock pins is fed from the register tree
+through a tap buffer (``macro_clock_tap_*``) placed beside the driver of its
+tree net. Eight of these drivers are in the strip, so eight taps stand there
+on VDD and drive their feeds into PD_PIX. The other four taps stand in the
+pixel region on VDD_PIX. The eight keep toggling with clk while VDD_PIX is
+off.
 
 11.2 Function and registers
 ---------------------------
@@ -811,6 +855,30 @@ Releases 1.0 to 1.3 process a 4,096-pixel line wrongly (section 9). The
 derivative's line buffer controller counts its reads from the whole width,
 and its testbench runs a 4,096-pixel line at the shortest line period.
 
+The example below programs a 4096 x 2160 frame at the shortest line period
+and gives its timing in clk cycles from the first input pixel. The other
+registers keep their reset values. The figures follow from sections 11.2 and
+11.3, and an RTL simulation of the derivative reproduced every one
+(*Binned demosaic design review*, section 10, R10).
+
+=====================================  ===============================================
+Step or event                          Value
+=====================================  ===============================================
+Write GEOMETRY (0x00C)                 0x0870_1000: HEIGHT 2,160 (0x870), WIDTH 4,096
+                                       (0x1000)
+Write COMMIT (0x004)                   0x0000_0001
+Write CONTROL (0x000)                  0x0000_0001 (ENABLE)
+Line period L = W + 16                 4,112 cycles
+First output pixel                     6L + 34 = 24,706 cycles (21,963.6 ns at 889 ps)
+Last output pixel                      (H-1)L + W - 1 + 24,706 = cycle 8,906,609
+                                       (7.918 ms)
+``pwr_pix_busy`` falls                 One cycle after the last output pixel
+Earliest next ``pix_in_sof``           (H+7)L = cycle 8,910,704, about 126.2 frames/s
+=====================================  ===============================================
+
+At the least height, H = 13, the last output pixel of the same width leaves
+at cycle 78,145.
+
 11.4 Physical view
 ------------------
 
@@ -823,20 +891,32 @@ Item                           Derivative                                      R
 =============================  ==============================================  =====================================
 Die                            377.058 x 251.372 um (94,782 um2)               347.895 x 231.930 um (80,687 um2)
 Macro row                      Twelve macros in six facing pairs,              Ten macros along the north edge
-                               x = 2.7 to 328.7 um, y = 82.0 to 248.7 um
+                               x = 2.700 to 328.660 um, y = 82.032 to
+                               248.632 um
 Logic band                     79.3 um high, y = 2.7 to 82.0 um                60 um high
 Always-on strip                x = 347.1 to 377.1 um, full height              East 30 um, full height
 Pixel input pins, west, M4     y = 7.2 to 77.6 um                              y = 6.5 to 58.8 um
 Pixel output pins, east, M4    y = 5.7 to 79.1 um                              y = 5.4 to 59.9 um
 South pins, M5 (113)           x = 348.2 to 376.0 um                           x = 319.0 to 346.8 um
 Scan pins, north, M5           49 ports, x = 348.3 to 375.8 um                 43 ports, x = 319.2 to 346.6 um
-Supply pin shapes on M9        VDD 12, VDD_PIX 46, VSS 46                      VDD 12, VDD_PIX 38, VSS 40
+Supply pin shapes on M9        VDD 12, VDD_PIX 44, VSS 42                      VDD 12, VDD_PIX 38, VSS 40 (views
+                                                                               of record)
 =============================  ==============================================  =====================================
 
 The south pins are the AXI4-Lite, power control, clock and reset ports. The
 obstructions of the abstract cover the whole outline on M1 to M8, apart from
-the pins on M4 and M5, so the twelve macros are blocked with the logic. The
-top routes no signal over the block.
+the pins on M4 and M5, and on M9 apart from the supply pins, so the twelve
+macros are blocked with the logic and no track is left open between the
+straps. The top routes no signal over the block. Release 1.3's views of
+record block M9 only on the straps.
+
+The supply pins of the DEF differ from those of the LEF. The DEF gives every
+M9 strap of a net at its full height as a shape of the net's pin (4 for VDD,
+63 for VDD_PIX and 69 for VSS), as the layout's power grid writes them. The
+LEF gives only the parts of these straps under the bump pads, and leaves out
+the 6 pieces narrower than 0.2 um (0.042, 0.058 and 0.158 um wide, two of
+each) that a pad edge cuts from the side of a strap. The DEF therefore
+describes the metal, and the LEF the places where the top may connect.
 
 11.5 Bumps and drop
 -------------------
@@ -855,20 +935,58 @@ y        12.058    62.058    112.058   162.058   212.058   262.058   312.058   3
 50.686   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD_PIX   VSS       VDD
 =======  ========  ========  ========  ========  ========  ========  ========  ========
 
-The power report of the drop run gives 50.5 mW at TT with the activity of
-the peak workload, and the drop run adds the 1.5 mW of each macro that its
-view lacks, 18 mW in all (release 1.3: 44.3 mW and 15 mW). The static drop of
-each rail, fed only from its own bumps, is given below against release 1.3's
-of section 1.5. The limit is 2.4% at the peak workload.
+The block must be placed so that its bump sites land on the package's bump
+grid, that is with x = 12.058 um and y = 50.686 um of the block, modulo the
+50 um pitch, on the grid's columns and rows. Each site takes a 16 by 16 um
+pad on the Pad layer, centred on it, which the top joins to the M9 supply
+pins below through VIA9Pad cuts. The block holds no Pad shape of its own.
 
-=========  ===============  ============================================================  ===========
-Rail       Drop             Worst instance (location in um)                               Release 1.3
-=========  ===============  ============================================================  ===========
-VDD        1.13%, 7.92 mV   ``macro_clock_tap_57522`` (371.5, 3.0)                        0.73%
-VDD_PIX    1.50%, 10.53 mV  ``clkbuf_leaf_39_u_pixel_u_gate_horizontal_gated_clock``      1.66%
+The block is meant to be placed in orientation N. The LEF declares SYMMETRY
+X Y, so a placer may also flip it. A flip about the y axis (FN) moves the
+pixel inputs to the east edge, the pixel outputs and the strip to the west,
+and the VDD column to x = 15.0 um. A flip about the x axis (FS) moves the
+south pins to the north edge and the scan pins to the south, and puts VSS on
+every site that the map above gives VDD_PIX and the reverse. A flipped block
+therefore needs the package's bump map and the top's pin plan flipped with
+it.
+
+The top sizes its supplies from the power of each rail, which two
+activities give. The drop run counts the vectorless activity that stands for
+the peak workload (an activity of 0.5 at every input and 0.3 elsewhere). Its
+cells draw 50.5 mW at TT, and it adds the 1.5 mW of each macro that the
+macro view lacks, 18 mW in all (release 1.3: 44.3 mW and 15 mW). Sign-off counts the activity of the workload that the testbench
+runs and gives 56.16 mW in all (run r22, *Binned demosaic specification*,
+section 12.6). The views give the drop run's figures in
+``reports/ir/rail_power.txt``, and the table below gives both. Currents are
+at 0.70 V, VSS returns the current of both supplies, and all figures are
+estimates.
+
+=========  ====================================  ====================================
+Rail       Peak workload, drop run (views)       Workload, sign-off (run r22)
+=========  ====================================  ====================================
+VDD        4.00 mW, 5.71 mA                      1.66 mW, 2.37 mA
+VDD_PIX    64.3 mW, 91.9 mA                      54.5 mW, 77.9 mA
+VSS        68.3 mW, 97.6 mA                      56.2 mW, 80.3 mA
+=========  ====================================  ====================================
+
+At the peak each VDD_PIX bump carries about 6.6 mA, each VSS bump 7.0 mA
+and each VDD bump 1.4 mA. The static drop of each rail, fed only from its
+own bumps, is given below, from the drop run of the views at the peak
+workload and from sign-off on the workload, against release 1.3's own drop
+run of section 1.5. The limit is 2.4% at the peak workload.
+
+=========  ===============  ============================================================  =========  ===========
+Rail       Drop run         Worst instance in the drop run (location in um)               Sign-off   Release 1.3
+=========  ===============  ============================================================  =========  ===========
+VDD        1.13%, 7.92 mV   ``macro_clock_tap_57522`` (371.5, 3.0)                        0.56%      0.73%
+VDD_PIX    1.50%, 10.53 mV  ``clkbuf_leaf_39_u_pixel_u_gate_horizontal_gated_clock``      1.27%      1.66%
                             (325.5, 21.3)
-VSS        1.61%, 11.27 mV  ``macro_clock_tap_57522`` (371.5, 3.2)                        1.47%
-=========  ===============  ============================================================  ===========
+VSS        1.61%, 11.27 mV  ``macro_clock_tap_57522`` (371.5, 3.2)                        1.26%      1.47%
+=========  ===============  ============================================================  =========  ===========
+
+The worst VDD and VSS instance, ``macro_clock_tap_57522``, is one of the
+eight macro clock taps in the strip (section 11.1), at the south end of the
+strip below the lowest VDD bump.
 
 The power intent of the views places 204,676 instances in PD_PIX on VDD_PIX
 and 31,424 in PD_TOP on VDD.
@@ -889,13 +1007,51 @@ Clock        SS        TT        FF
 ===========  ========  ========  ========
 
 At SS the clk registers are clocked from 281.7 to 314.1 ps and the twelve
-macro clock pins from 267.3 to 298.6 ps. axi_clk arrives after clk by design
-(specification, section 12.6), by 68.7 ps at SS and 32.2 ps at FF, against
-46 ps and 24 ps in release 1.3. The hand-off timing summary gives a worst
-setup slack of +37.8 ps (func and iso at SS) and a worst hold slack of
-+8.0 ps (FF, every mode), against +31.7 ps and +8.2 ps in release 1.3's.
-Every arc of the models of the three modes is within 1 ps of the routed
+macro clock pins from 267.3 to 298.6 ps. axi_clk arrives after clk on
+purpose, by 68.7 ps at SS and 32.2 ps at FF, against 46 ps and 24 ps in
+release 1.3. The clock plan aims at 25 ps at FF (*Binned demosaic
+specification*, section 12.6), and the layout of record ends 7.2 ps later.
+
+The hand-off timing summary gives a worst setup slack of +37.8 ps (func and
+iso at SS) and a worst hold slack of +8.0 ps (FF, every mode), against
++31.7 ps and +8.2 ps in the same summary of release 1.3's views. Sign-off
+times on its own extraction and reference registers and gives +44.6 ps and
++5.8 ps (run r21) against release 1.3's +38.0 ps and +6.5 ps of section
+1.5. Every arc of the models of the three modes is within 1 ps of the routed
 design at each corner.
+
+The clock-to-output report of the views gives, for every output, the
+earliest and latest change after a launching edge, counted from the
+reference arrival of the output's clock. Its least earliest figures are
+below, on the routed design with the constraints' clock driver, output load
+and derate.
+
+=====================================  ========  ========  ========
+Outputs                                SS        TT        FF
+=====================================  ========  ========  ========
+``pix_out_*``                          82.8 ps   52.8 ps   33.5 ps
+``pwr_pix_busy``                       90.2 ps   58.5 ps   38.5 ps
+``axi_*``                              61.5 ps   43.7 ps   32.6 ps
+``scan_out``                           181.7 ps  126.8 ps  94.0 ps
+=====================================  ========  ========  ========
+
+The top's capturing registers must hold within these figures, less the
+top's hold uncertainty. At FF the pixel outputs leave 33.5 ps, which the
+constraints' 8 ps of hold uncertainty and the 11.2 ps hold time of a kit
+flop (``DFFHQNx1_ASAP7_75t_L``) bring down to about 14 ps. With the models in
+a test top, a 20 ps clock slew at the block's pin and that flop capturing,
+the earliest pixel output changes 29.7 ps after the balance point and the
+capture holds by +10.5 ps (*Binned demosaic design review*, section 10,
+R14).
+
+Section 5.3 requires propagated clocks at the top. With ideal clocks the
+timer puts the block's clock pin at minus the model's
+clock-tree path, 312.2 ps (late) and 253.1 ps (early) at SS and 189.0 and
+155.2 ps at FF in the func models, not at the balance point of 292.0 and
+179.7 ps. In the same test top it then reads hold at the pixel outputs as
++33.4 ps at FF where propagated clocks give +10.5 ps, +87.3 ps at SS where
+they give +44.0 ps, and setup 10 to 22 ps better than it is (design review,
+section 10, R15).
 
 11.7 Scan
 ---------
@@ -923,14 +1079,16 @@ chains 20..22 on axi_clk. Chains 0..19 read 0 while the clamps are closed.
 ----------------
 
 The derivative carries the clusters of section 10, 36 cells each, in the
-numbers below, which the spare report of the views gives.
+numbers below, which the spare report of the views gives. The report counts
+the spares' share against the placed cells other than spares.
 
 ==============================  ===============================  ============================
 Item                            Derivative                       Release 1.3
 ==============================  ===============================  ============================
 Clusters                        24, 22 on VDD_PIX and 2 on VDD   21, 19 on VDD_PIX and 2 on
                                                                  VDD
-Cells, share of placed cells    864, 1.47% of 58,609             756, 1.45%
+Cells, share of placed cells    864, 1.45% of 59,473, and 1.47%  756, 1.45% of the other cells
+                                of the 58,609 other cells
 Farthest register from a        36.8 um (pixel), 33.4 um         Within 50 um
 cluster of its domain           (always-on)
 ==============================  ===============================  ============================
@@ -949,9 +1107,10 @@ the steps below.
    stays high through the six flush lines and falls within 3 cycles after
    the last output pixel, six line periods and 34 cycles later.
 2. It raises ``pwr_iso_en`` with clk running. The clamps close in the same
-   cycle and hold the 36 data bits, the valid, start and end flags, the busy
-   level, the 6 events and the 20 pixel scan outputs at 0 from the next
-   edge.
+   cycle. The 20 pixel scan outputs, whose clamps reach ``scan_out`` through
+   a buffer alone, and the 6 events into the register bank are 0 in that
+   cycle. The 36 data bits, the valid, start and end flags and the busy
+   level pass the output registers and are 0 from the next edge.
 3. It switches VDD_PIX off once a clk edge has sampled ``pwr_iso_en`` high.
 
 Each of the 66 clamps is one AND gate of its pixel net and the clamp enable
@@ -962,10 +1121,33 @@ up in the steps below.
 1. With ``pwr_iso_en`` high, the power controller switches VDD_PIX on and
    waits until the rail is within its operating range.
 2. It lowers ``pwr_iso_en`` with clk running. The sequencer resets the pixel
-   domain and opens the clamps at the edge that section 4.2 gives, and
-   STATUS.ISOLATED reads 0 one cycle later.
+   domain and opens the clamps at the 13th clk edge that samples
+   ``pwr_iso_en`` low, and STATUS.ISOLATED reads 0 one cycle later. If
+   ``pwr_pix_rst_n`` is held low across the release, the clamps open at the
+   6th edge that samples it high, or at the 13th edge if that comes later.
 3. Frames may start. The next accepted frame start loads the committed
    configuration, and the frame leaves with the latency of section 11.2.
+
+What a power-down keeps and loses is listed below. Nothing needs to be
+programmed again after the power-up unless ``axi_rst_n`` was applied
+meanwhile, which resets the register bank, the committed set and FRAMES.
+
+==============================  ========  ==============================================================
+State                           Supply    After the power-up
+==============================  ========  ==============================================================
+Register bank, committed set    VDD       Kept: CONTROL (ENABLE), every configuration register and the
+                                          committed set
+STATUS, FRAMES, PENDING         VDD       Kept. Events raised while the clamps were closed are lost
+Configuration shadow            VDD_PIX   Lost. The next accepted frame start loads it from the
+                                          committed set
+Line buffer and pipeline        VDD_PIX   Lost. The next frame refills the macros and registers
+==============================  ========  ==============================================================
+
+The 15 ``pix_in_*`` ports drive pixel-domain cells directly, with no
+always-on cell between. While VDD_PIX is off the top must hold them at 0, so
+that no powered net drives the inputs of unpowered cells. The power intent of
+the views gives these ports no receiving supply, so a top that checks its own
+power intent must take them as inputs of PD_PIX.
 
 11.10 Known weaknesses
 ----------------------
@@ -973,20 +1155,30 @@ up in the steps below.
 The points below are known limits of the derivative and of its views.
 
 - Power and drop rest on the typical-only macro model, with each macro
-  counted at 1.5 mW, and are estimates. The derivative has no power target
-  (specification, section 12.6).
+  counted at 1.5 mW, and are estimates. The power targets hold the layout to
+  its own figures of run r21 (56.163 mW, clock network 6.238 mW), not to a
+  budget of the chip (specification, section 12.6).
 - The macro has a typical-only timing view, so every path through a macro is
   an estimate at SS and FF.
 - The worst hold slack of the views is +8.0 ps at FF, so the top should
   also time hold on the netlist and the SPEF.
 - The drop figures hold only with the bump map of section 11.5. The
-  sign-off configuration copies its feed points from the drop run by hand
-  (*Binned demosaic design review*, section 8, T2).
-- The views give the power of the cells at TT and the drop of each rail, but
-  not the power of each rail.
+  sign-off configuration takes its feed points from the drop run's list of
+  the same layout, and a check fails on any difference.
+- The rail power of the views is that of the drop run's vectorless
+  activity. Sign-off's figures by rail on the workload are quoted from run
+  r22 and are not in the views.
+- The outputs change as little as 32.6 ps (``axi_*``) and 33.5 ps
+  (``pix_out_*``) after the balance point at FF (section 11.6), so a top with
+  more hold uncertainty than 8 ps or a slow capturing flop must add delay on
+  these nets.
+- The power intent gives the ``pix_in_*`` ports no receiving supply (section
+  11.9).
 - VERSION is the same as in releases 1.1 to 1.3, so software that reads only
   VERSION cannot tell the derivative from them.
-- Four mutants of the sign-off draws survive the derivative's testbench. The
-  *Binned demosaic design review*, section 8, gives the reason for each.
+- Four mutants of the sign-off draw survive the derivative's testbench. Two
+  are proved equivalent, and two are caught only by the project's own pin
+  checks, which sign-off keeps out of its bench. The *Binned demosaic design
+  review*, section 8, gives each.
 - The strip holds 2 of the 24 spare clusters, 72 cells, for the register
   bank, the output stage and the isolation logic.

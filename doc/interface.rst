@@ -346,11 +346,13 @@ The power controller drives ``pwr_iso_en`` and ``pwr_pix_rst_n`` and watches
 - ``pwr_iso_en`` may rise only while ``pwr_pix_busy`` is low and no frame start
   is due. A frame start counts as due from the clk edge that samples it until
   ``pwr_pix_busy`` is high. It closes the clamps in the same cycle, so ``pix_out_*`` and
-  ``pwr_pix_busy`` are 0 from the next edge.
+  ``pwr_pix_busy`` are 0 from the next edge, and the ``scan_out`` bits of the
+  pixel chains at once.
 - When ``pwr_iso_en`` falls, the block resets the pixel domain itself and opens
-  the clamps about 12 cycles later, or about 5 cycles after ``pwr_pix_rst_n``
-  rises if that is later. ISOLATED reads 0 one cycle after they open. No
-  ``pwr_pix_rst_n`` pulse is needed.
+  the clamps at the 13th clk edge that samples ``pwr_iso_en`` low, or at the
+  6th edge that samples ``pwr_pix_rst_n`` high if that comes later.
+  ISOLATED reads 0 one cycle after they open. No ``pwr_pix_rst_n`` pulse is
+  needed.
 - ``pwr_pix_rst_n`` may be asserted at any time, in any order with
   ``pwr_iso_en``.
 - Status events and frame-start events that occur while the clamps are closed
@@ -448,8 +450,8 @@ pixel (c, r) of a frame that is not dropped is on ``pix_out`` exactly at::
 
     t_out(c, r) = t_in(c, r + 6) + D
 
-where D is the derivative's latency constant, at most 36 cycles and the same
-for every pixel of every frame.
+where D = 34 cycles is the derivative's latency constant, the same for every
+pixel of every frame (the limit is 36 cycles).
 
 6.3 Register map
 ----------------

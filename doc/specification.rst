@@ -684,13 +684,17 @@ domain is a full-height strip at the east edge with its own grid.
 
 Every signal from ``u_pixel`` into always-on logic passes a clamp in
 ``u_output``. That covers the pixel outputs, the six event pulses, busy and the
-17 pixel scan chain outputs. A clamp is a plain AND gate with the inverse of
-the clamp enable::
+pixel scan chain outputs, 17 in the releases and 20 in the derivative
+(section 12.1). A clamp is a plain AND gate with the inverse of the clamp
+enable::
 
     clamp_enable = pwr_iso_en | (iso_hold & ~scan_en)
 
 The clamps hold every pixel-domain output at zero, valid included, while the
-enable is high. The ``scan_en`` term keeps ``iso_hold`` from closing the clamps
+enable is high. The pixel outputs and busy pass the output registers after
+their clamps and are zero from the next clk edge, while the scan outputs leave
+through their clamps and a buffer and are zero in the cycle in which the
+enable rises. The ``scan_en`` term keeps ``iso_hold`` from closing the clamps
 on the pixel scan outputs while they shift. Configuration, ENABLE, the pixel
 reset and the scan inputs flow into ``u_pixel`` without clamps. STATUS.ISOLATED
 reads the clamp enable.
@@ -747,15 +751,17 @@ every use of it is covered by the orders below.
 =====================================================  ===============================================
 Order                                                  Outcome
 =====================================================  ===============================================
-No external reset                                      The sequencer resets the domain, and the clamps
-                                                       open about 8 + 4 cycles after ``pwr_iso_en``
-                                                       falls.
+No external reset                                      The sequencer resets the domain for 8 cycles,
+                                                       and the clamps open at the 13th clk edge that
+                                                       samples ``pwr_iso_en`` low.
 ``pwr_pix_rst_n`` pulsed during isolation              The domain is reset if powered. The sequencer
                                                        resets it again after the release.
-``pwr_pix_rst_n`` held across the release              The clamps open 4 cycles after the later of the
-                                                       sequencer pulse and ``pwr_pix_rst_n``.
-``pwr_pix_rst_n`` pulsed before the clamps open        The opening waits until 4 cycles after its
-                                                       release.
+``pwr_pix_rst_n`` held across the release              The clamps open at the 6th clk edge that samples
+                                                       ``pwr_pix_rst_n`` high, or at the 13th that
+                                                       samples ``pwr_iso_en`` low if that is later.
+``pwr_pix_rst_n`` pulsed before the clamps open        The clamps open at the 6th clk edge that samples
+                                                       it high again, or at the 13th that samples
+                                                       ``pwr_iso_en`` low if that is later.
 ``pwr_pix_rst_n`` pulsed after the clamps open         A pixel reset alone (section 5.3). The clamps
                                                        stay open.
 ``rst_n`` during isolation or the sequence             ``iso_hold`` is 1, and the sequence runs after
@@ -1711,10 +1717,10 @@ The floorplan is then as the table below gives, with x and y in um.
 ======================  ===============  ==============  ==================================================
 Area                    x                y               Content
 ======================  ===============  ==============  ==================================================
-Macro row               2.7 to 328.7     82.0 to 248.7   Twelve macros in six facing pairs, flush with
+Macro row               2.7 to 328.7     82.0 to 248.6   Twelve macros in six facing pairs, flush with
                                                          the north edge, west macro of each pair MY
-Channels                12 um each       82.0 to 248.7   Read, write and address buses, buffers only
-Pocket                  328.7 to 346.0   82.0 to 248.7   Buffers only
+Channels                12 um each       82.0 to 248.6   Read, write and address buses, buffers only
+Pocket                  328.7 to 346.0   82.0 to 248.6   Buffers only
 Logic band              2.7 to 346.0     2.7 to 82.0     Pixel logic, 79.3 um high
 Seam                    346.0 to 347.1   full height     No cells, rows cut
 Always-on strip         347.1 to 377.1   full height     Register bank, output stage, clamps, synchronizers
@@ -1740,16 +1746,19 @@ fills the band up to the seam, the demosaic stands below them in the south of
 the band and the configuration shadow at the seam.
 
 The pins stand on the edges of section 7.5. The pixel pins lie level with
-the band, between y = 4.7 and 80.1 um. The scan ports are ``scan_in[23:0]``
-and ``scan_out[23:0]``, so the north edge carries 49 ports in the strip, at a
-pitch of about 0.57 um or 11 tracks of M5.
+the band, between y = 5.7 and 79.1 um in the LEF of the layout of record.
+The scan ports are ``scan_in[23:0]`` and ``scan_out[23:0]``, so the north edge
+carries 49 ports in the strip, at a pitch of about 0.57 um or 11 tracks of
+M5.
 
 The power grid is that of section 7.6. The bump array follows from the die as
 section 9.2 describes. The always-on column stands 15 um from the east edge,
 seven columns follow westward at 50 um, and four rows fit in the height. That
 gives 32 bumps, 4 VDD over the strip and 14 VDD_PIX and 14 VSS over the pixel
-region. The static drop of the routed layout is 0.75% on VDD, 1.66% on
-VDD_PIX and 1.45% on VSS, within the aim of 1.8%.
+region. On the layout of record the flow's drop run at the peak workload gives
+1.13% on VDD, 1.50% on VDD_PIX and 1.61% on VSS (run r21), and sign-off on
+the workload 0.56%, 1.27% and 1.26% (run r22), all within the aim of 1.8%.
+These are estimates on the typical-only macro model.
 
 12.6 Clock plan, spare cells and targets
 ----------------------------------------
@@ -1758,7 +1767,8 @@ The clock plan of section 11.2 is kept unchanged. The tree is built of LVT
 buffers with a BUFx8 root beside the clock pins, the clock gates may be
 copied down and the leaves aim at 54 ps at SS. Each of the twelve macro
 clock pins hangs on its tree net through a BUFx4f tap and aims 20 ps ahead of
-its registers, and axi_clk arrives 25 ps after clk at FF. Hold is repaired
+its registers, and axi_clk aims 25 ps after clk at FF. The layout of record
+delivers it 32.2 ps after clk at FF (hand-off clock report). Hold is repaired
 only at ends that miss the margin, beyond 15 ps before routing and in two
 rounds aiming at 8 ps on the routed design, with 10 ps more at the macro clock
 pins and 6 ps more at the input registers.
@@ -1780,7 +1790,8 @@ first synthesized netlist, as 911 core rows.
 The spare cells are those of section 11.1, 36 cells a cluster, placed by the
 same cover at 45 um after global placement. The taller band takes 24
 clusters in the layout of record, 22 in the pixel region and 2 in the strip,
-which is 864 cells or 1.47% of the 58,609 placed cells (run r21).
+which is 864 cells, 1.45% of the 59,473 placed cells or 1.47% of the 58,609
+cells other than spares (run r21).
 
 A metal-only trial on a copy of the layout of record wired one spare BUFx4
 of each domain into a net of its own domain (``spare_0_buf_1`` in the pixel
@@ -1790,10 +1801,14 @@ t5-spare-trial``). On that copy the spare, chain and domain checks pass with
 the trial's list and fail without it (``make t5-spare-trial-checks``).
 
 Synthesis keeps each clamp of the output stage as one AND gate of its pixel
-net and the clamp enable (``KEEP_CLAMP_NETS``), which keeps 67 clamp and
-enable nets. The layout keeps the always-on cells that read the pixel domain
-out of every repair, as in release 1.3, and the domain check holds every
-layout of the derivative to the strict clamp rule of section 6.2.
+net and the clamp enable (``KEEP_CLAMP_NETS``), which keeps 67 nets:
+``u_output.clamp_open``, the inverse of the clamp enable, and the outputs of
+the 66 clamps (36 data bits, valid, sof, eol, busy, 6 events and 20 pixel
+scan outputs). The layout of record holds the 66 clamps as 64 AND2x2 and 2
+AND2x4 cells on VDD. The layout keeps the always-on cells that read the
+pixel domain out of every repair, as in release 1.3, and the domain check
+holds every layout of the derivative to the strict clamp rule of section
+6.2.
 
 The derivative has 24 scan chains: 20 pixel chains of 465 or 466 flops, three
 axi_clk chains of 378 and one always-on clk chain of 52. The spare flops are

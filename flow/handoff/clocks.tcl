@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clocks.tcl
-# Clock arrivals of one corner for the top's tree
+# Clock arrivals and clock to output of one corner
 # ----------------------------------------------------------------------------
 
 # Runs in the flow's environment with HANDOFF_DB, HANDOFF_CORNER,
@@ -70,6 +70,33 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set reference [dict get [at_mean_arrival $clock] -reference_pin]
     puts $file [format "%s\treference\t%s\t%.1f" $clock [get_full_name $reference] [arrival $reference]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock to output
+# ----------------------------------------------------------------------------
+
+# The earliest and the latest arrival at each output of a path launched by a
+# register, on early and late delays, with the port's clock. An output that
+# no register reaches, a tied one, is listed as untimed.
+set launches [all_registers -edge_triggered -clock_pins]
+set outputs 0
+foreach port [all_outputs] {
+    set times {}
+    foreach delay {min max} {
+        set end [lindex [find_timing_paths -from $launches -to $port -path_delay $delay] 0]
+        if {$end eq ""} {
+            break
+        }
+        set clock [get_full_name [get_property $end endpoint_clock]]
+        lappend times [get_property $end arrival]
+    }
+    if {[llength $times] == 2} {
+        puts $file [format "output\t%s\t%s\t%.1f\t%.1f" [get_full_name $port] $clock {*}$times]
+        incr outputs
+    } else {
+        puts $file "untimed\t[get_full_name $port]"
+    }
+}
 close $file
 
-puts "Clocks at $corner: [llength [all_clocks]] clocks written"
+puts "Clocks at $corner: [llength [all_clocks]] clocks and $outputs outputs written"

@@ -1,18 +1,21 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # ir_report.py
-# Drop summary, worst cells and drop map of each rail
+# Drop, power, worst cells and drop map of each rail
 # ----------------------------------------------------------------------------
 
 import argparse
 import csv
 import pathlib
+import re
 import shutil
 import struct
 import sys
+import textwrap
 import zlib
 
 RAILS = {"VDD": 0.70, "VDD_PIX": 0.70, "VSS": 0.0}
+SUPPLY_VOLTS = 0.70
 WORST_COUNT = 20
 PIXELS_PER_MICRON = 2
 GAP = 8
@@ -33,6 +36,21 @@ def read_drops(path, volts):
     if not drops:
         sys.exit(f"ir report: {path} holds no cell")
     return drops
+
+
+def read_rail_power(path):
+    # The analysis of each net reports the power that it carries.
+    try:
+        text = path.read_text()
+    except OSError as error:
+        sys.exit(f"ir report: {error}")
+    power = {}
+    for net, watts in re.findall(r"^Net\s*:\s*(\S+)\s*\n(?:.*\n)*?Total power\s*:\s*(\S+) W", text, re.M):
+        power[net] = float(watts)
+    missing = [rail for rail in RAILS if rail not in power]
+    if missing:
+        sys.exit(f"ir report: {path} gives no power for {', '.join(missing)}")
+    return power
 
 
 def colour(fraction):
@@ -69,6 +87,19 @@ def main():
         if not (source / name).is_file():
             sys.exit(f"ir report: {source / name} is missing")
         shutil.copy(source / name, out / name)
+
+    power = read_rail_power(source / "ir.log")
+    macros = re.search(r"(\d+) macros at ([\d.]+) mW each", (source / "summary.txt").read_text())
+    if not macros:
+        sys.exit(f"ir report: {source / 'summary.txt'} gives no macro power")
+    note = ("Power of each rail at TT in the static drop run, with that run's activity of the peak "
+            f"workload and each of the {macros.group(1)} macros at {macros.group(2)} mW, which the "
+            "typical-only macro model lacks. The figures are estimates. Currents are at "
+            f"{SUPPLY_VOLTS:.2f} V, and VSS returns the current of both supplies.")
+    lines = textwrap.wrap(note, 88) + ["", f"{'Rail':<8} {'Power (mW)':>11} {'Current (mA)':>13}"]
+    for rail in RAILS:
+        lines.append(f"{rail:<8} {1000 * power[rail]:>#11.3g} {1000 * power[rail] / SUPPLY_VOLTS:>#13.3g}")
+    (out / "rail_power.txt").write_text("\n".join(lines) + "\n")
 
     drops = {rail: read_drops(source / f"{rail}.voltage.csv", volts) for rail, volts in RAILS.items()}
 
@@ -108,6 +139,7 @@ def main():
         f"Each pixel is the largest drop of the cells there, from blue at 0 through green to red at "
         f"{1000 * worst:.2f} mV, the worst of all rails. Dark grey holds no cell pin.\n")
     print((source / "summary.txt").read_text(), end="")
+    print((out / "rail_power.txt").read_text(), end="")
 
 
 if __name__ == "__main__":

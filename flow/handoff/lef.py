@@ -10,10 +10,15 @@ import sys
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MESH_LAYERS = ["M8"]
 SUPPLY_LAYER = "M9"
+PAD_LAYER = "Pad"
 SUPPLIES = {"VDD": "POWER", "VDD_PIX": "POWER", "VSS": "GROUND"}
 
 # Metal of other nets keeps this far from a pin on its layer, in microns.
 PIN_CLEARANCE = 0.1
+
+# A pad that clips the side of a strap leaves a sliver, which is left out
+# of the pin and falls under the obstruction. In microns.
+MIN_LANDING_WIDTH = 0.2
 
 
 def overlap(first, second):
@@ -74,7 +79,8 @@ def landings(straps, bumps):
     for net, pad in bumps:
         covered = [overlap(box, pad) for strap_net, layer, box in straps
                    if strap_net == net and layer == SUPPLY_LAYER]
-        covered = [box for box in covered if not is_empty(box)]
+        covered = [box for box in covered
+                   if not is_empty(box) and min(box[2] - box[0], box[3] - box[1]) >= MIN_LANDING_WIDTH]
         if not covered:
             sys.exit(f"lef: the {net} bump at {pad} lands on no {SUPPLY_LAYER} strap of its net")
         found[net].extend(covered)
@@ -85,7 +91,7 @@ def rect(box):
     return "RECT {:.4f} {:.4f} {:.4f} {:.4f} ;".format(*box)
 
 
-def write_lef(path, design, die, pins, straps, supply_pins):
+def write_lef(path, design, die, pins, supply_pins):
     width, height = die[2] - die[0], die[3] - die[1]
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
              f"MACRO {design}",
@@ -112,8 +118,9 @@ def write_lef(path, design, die, pins, straps, supply_pins):
         lines += ["    END", f"  END {name}"]
 
     # Each metal below the mesh is blocked over the whole outline except
-    # around the pins on it. The mesh layer is blocked whole, and on the
-    # supply layer only the straps outside the landings are.
+    # around the pins on it, and the mesh layer is blocked whole. The supply
+    # layer, and the pad layer if a pin lies on it, are blocked everywhere
+    # but on the pins themselves, which the top reaches from above.
     lines.append("  OBS")
     for layer in SIGNAL_LAYERS + MESH_LAYERS:
         boxes = [die]
@@ -125,11 +132,18 @@ def write_lef(path, design, die, pins, straps, supply_pins):
                     boxes = subtract(boxes, hole)
         lines.append(f"    LAYER {layer} ;")
         lines += [f"      {rect(box)}" for box in boxes]
-    boxes = [box for net, layer, box in straps if layer == SUPPLY_LAYER]
-    for landing in [box for shapes in supply_pins.values() for box in shapes]:
-        boxes = subtract(boxes, landing)
-    lines.append(f"    LAYER {SUPPLY_LAYER} ;")
-    lines += [f"      {rect(box)}" for box in boxes]
+    shapes = [(layer, box) for pin in pins.values() for layer, box in pin["shapes"]]
+    shapes += [(SUPPLY_LAYER, box) for boxes in supply_pins.values() for box in boxes]
+    top_layers = [SUPPLY_LAYER]
+    if any(layer == PAD_LAYER for layer, _ in shapes):
+        top_layers.append(PAD_LAYER)
+    for layer in top_layers:
+        boxes = [die]
+        for shape_layer, box in shapes:
+            if shape_layer == layer:
+                boxes = subtract(boxes, box)
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"      {rect(box)}" for box in boxes]
     lines += ["  END", f"END {design}", "", "END LIBRARY"]
 
     with open(path, "w") as file:
@@ -145,7 +159,7 @@ def main():
 
     design, die, pins, straps, bumps = read_shapes(arguments.shapes)
     supply_pins = landings(straps, bumps)
-    landed = write_lef(arguments.lef, design, die, pins, straps, supply_pins)
+    landed = write_lef(arguments.lef, design, die, pins, supply_pins)
     print(f"LEF: {len(pins)} signal pins, {len(bumps)} bumps with {landed} supply shapes on {SUPPLY_LAYER}")
 
 

@@ -49,7 +49,8 @@ def main():
         sys.exit(f"manifest: {folder} is empty")
 
     inputs = [("Routed database", arguments.database), ("Merged GDS", arguments.gds),
-              ("Drop summary", str(pathlib.Path(arguments.ir) / "summary.txt"))]
+              ("Drop summary", str(pathlib.Path(arguments.ir) / "summary.txt")),
+              ("Drop log", str(pathlib.Path(arguments.ir) / "ir.log"))]
     lines = ["Hand-off views of binned_demosaic", "",
              f"Commit    {commit} ({state})",
              f"Started   {pathlib.Path(arguments.started).read_text().strip()}",
