@@ -23,9 +23,9 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 # Cells that a scan path may cross between two flops, and from the last flop
 # to its port, and those of them that invert. Synthesis may merge the clamp
 # of a pixel chain with other logic into an AND-OR gate.
-LINK_CELLS = re.compile(r"^(BUF|HB|INV)")
-EXIT_CELLS = re.compile(r"^(BUF|HB|INV|AND|NAND|OR|NOR|AO|OA)")
-INVERTING = re.compile(r"^(INV|NAND|NOR|AOI|OAI)")
+LINK_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
+EXIT_CELLS = re.compile(r"^(BUF|HB|INV|CKINV|AND|NAND|OR|NOR|AO|OA)")
+INVERTING = re.compile(r"^(INV|CKINV|NAND|NOR|AOI|OAI)")
 EXIT_GATES = 3
 
 
