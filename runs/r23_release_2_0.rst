@@ -91,10 +91,21 @@ in the main checkout.
 Hand-off
 --------
 
-The derivative's views of record were written by ``make t5-handoff`` from
-commit b77290f in the main checkout, whose routed DEF equals this run's
-byte for byte, and ``t5-handoff-check`` and ``t5-handoff-faults`` passed on
-them (every model arc within 0.85 ps, the abstract check and its fault,
-every broken input rejected). The views of releases 1.1 to 1.3 stay those
-of commit 10a65d1 (run r20) and were not written again with the added
-files.
+``make handoff handoff-check handoff-faults`` then ran in the same build
+from commit 39a1183, whose changes after ab50734 touch documents and the
+hand-off scripts alone, so no layout was rebuilt. It took 11.5 minutes and
+wrote the views of release 1.1, the 1250 grade, release 1.3 and the
+derivative, each manifest naming commit 39a1183 as clean. Every check
+passed on each, and every broken input was rejected::
+
+    Scan chains passed: 24 chains (20 on VDD_PIX), 10,495 flops, 52 to 466 a chain, 48 idle spare flops
+    Abstract check passed: M9 closed over the 377.058 x 251.372 um outline
+    Budget check passed: every model arc within 1.0 ps of the routed design
+    SDC check passed: every mode within 0.5 ps of the summary, every query found objects
+    handoff-faults: every check rejected its broken input
+
+The first attempt, from commit 05479fa, stopped at the chain report of
+release 1.1, whose chain 5 reaches its clamp through a CKINVDCx12 that
+repair placed in a string of inverters. The report now follows clock-tree
+inverters, and gives chain 5 as 479 flops, inverted, as the scan shift
+simulation does.
