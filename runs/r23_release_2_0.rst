@@ -84,7 +84,8 @@ CI
 
 ``.ci/run`` on a fresh clone of commit b77290f with an empty HOME passed in
 18.1 minutes. It ran at low priority beside this run's sign-off of release
-1.0, so the figure is an upper bound. Its new lane, the checks of the
+1.0, so the figure is an upper bound. On a fresh clone of commit a85646e,
+with the machine otherwise idle, it passed in 7.5 minutes. Its new lane, the checks of the
 derivative's surviving mutants (``t5-mutant-checks``), took 4 minutes alone
 in the main checkout.
 
