@@ -373,4 +373,5 @@ include grade.mk
 include spares.mk
 include plan.mk
 include derivative.mk
+include release14.mk
 include mutants.mk
