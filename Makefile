@@ -188,9 +188,13 @@ $(eval $(call flow_stage,5_route,\
     $(FLOW_RESULTS)/5_2_route.odb,\
     do-5_3_fillcell do-5_route do-5_route.sdc))
 
+# A metal-only fix (METAL_ECO_BASE set) makes its final database from the
+# routed database of another layout instead (metal_eco.mk).
+ifeq ($(METAL_ECO_BASE),)
 $(eval $(call flow_stage,6_final,\
     $(FLOW_RESULTS)/5_route.odb flow/pre_final_report.tcl flow/domains.tcl flow/constraints.tcl,\
     do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+endif
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place:     $(FLOW_RESULTS)/3_place.odb
@@ -373,5 +377,6 @@ include grade.mk
 include spares.mk
 include plan.mk
 include derivative.mk
+include metal_eco.mk
 include release14.mk
 include mutants.mk

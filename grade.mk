@@ -13,9 +13,10 @@
 
 GRADES := 1250 1125
 
-# The fresh layouts that make signoff builds and signs off: the grades, then
-# the five-tap derivative (derivative.mk)
-LAYOUTS := $(GRADES) t5
+# The layouts that make signoff builds and signs off: the grades, the
+# five-tap derivative (derivative.mk) and release 1.4, the metal-only fix of
+# release 1.3 (metal_eco.mk, release14.mk)
+LAYOUTS := $(GRADES) t5 1125_eco
 
 $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
 
@@ -30,6 +31,7 @@ signoff-block: gds views check-domains check-domains-fault check-final-floorplan
 	$(if $(filter 1,$(SPARE_CELLS)),$(MAKE) --no-print-directory check-spares check-spares-fault \
 	    CHECK_DB=$(FLOW_RESULTS)/6_final.odb)
 	$(if $(PLAN_TARGETS),$(MAKE) --no-print-directory check-clock-plan check-clock-plan-fault)
+	$(if $(METAL_ECO_BASE),$(MAKE) --no-print-directory metal-eco-fault metal-eco-spares-fault)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory timing-excerpts
 

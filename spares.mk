@@ -13,14 +13,14 @@ CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
 USED_SPARES ?=
 
 # Spare clusters held to their share, ties, supplies and reach
-check-spares: place
+check-spares: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) USED_SPARES="$(USED_SPARES)" $(LAYOUT_SCRIPT) scripts/check_spares.tcl
 
 # The same check on a copy with one spare input open, and on a copy with
 # one pixel spare on VDD, must fail
 SPARE_FAULTS := $(BUILD)/verify/faults/spares
 
-check-spares-fault: place
+check-spares-fault: $(CHECK_DB)
 	@mkdir -p $(SPARE_FAULTS)
 	CHECK_DB=$(CHECK_DB) FAULT_DB=$(SPARE_FAULTS)/floating_input.odb \
 	    $(LAYOUT_SCRIPT) tests/faults/spare_floating_input.tcl > $(SPARE_FAULTS)/floating_input.log 2>&1

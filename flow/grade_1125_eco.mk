@@ -15,10 +15,17 @@ include flow/grade_1125.mk
 SOURCE_PATCHES := $(sort $(wildcard r14/*.patch))
 
 # The layout whose routed database the change starts from, the edits
-# (flow/metal_eco.tcl) and the layers on which the new wires run
+# (flow/metal_eco_edits.tcl) and the layers on which the new wires run
 METAL_ECO_BASE   := 1125
 METAL_ECO_EDITS  := flow/grade_1125_eco.edits
 METAL_ECO_LAYERS := M2 M3
 
 # The spares that the edits wire in, for the spare, chain and domain checks
 USED_SPARES := spare_11_xnor2_1 spare_20_ao21_1
+
+# The fault test of the stage copies a wire of the first net onto the second
+METAL_ECO_FAULT_FROM := eco_read_total_11
+METAL_ECO_FAULT_TO   := u_pixel._00013_
+
+# Release 1.4 is signed off with the release bars, with nothing open
+SIGNOFF_FLAGS := --release

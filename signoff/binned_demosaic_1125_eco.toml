@@ -458,13 +458,24 @@ sources.VDD_PIX = [
 ]
 
 # ----------------------------------------------------------------------------
-# Targets of release 1.3
+# Metal-only fix
 # ----------------------------------------------------------------------------
 
-# Release 1.1 gave +20.4 ps of setup, 49.27 mW and 5.91 mW of clock network
-# at TT on the workload; release 1.3 keeps at least that with its spares in,
-# and its clock plan expects about 5.3 mW of clock network (specification,
-# section 11.3).
+# Start is the routed layout of release 1.3. The fix connects two spares by
+# metal and vias alone (specification, section 13.3): it changes Metal1
+# (via landings on pins), Via1, Metal2, Via2 and Metal3, and holds every
+# layer above.
+[frozen]
+start  = "build/grade_1125/final/binned_demosaic.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.4 rewires spare cells of release 1.3 on the lower metal masks only and must leave its base layers, cells, ports, pins, outline, clock tree and upper masks as they are"
+
+# ----------------------------------------------------------------------------
+# Targets of release 1.4
+# ----------------------------------------------------------------------------
+
+# The targets of release 1.3 hold for the fix (specification, section 11.3)
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.020
@@ -480,3 +491,25 @@ max    = 5.50
 [[goal]]
 figure = "power_mw"
 max    = 49.27
+
+# No cell is added, removed, resized or moved, and only the nets of the
+# edits are rewired (specification, section 13.3)
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 11
