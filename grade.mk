@@ -22,7 +22,7 @@ $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory G
 
 # The project's own checks of the routed layout of the build in hand, then
 # the sign-off command with the configuration of the release or the grade
-signoff-block: gds views check-domains check-domains-fault check-final-floorplan ir check-feed-points check-feed-points-fault \
+signoff-block: synth gds views check-domains check-domains-fault check-final-floorplan ir check-feed-points check-feed-points-fault \
                check-vt clock-figures \
                clock-slew clock-slew-fault port-registers port-registers-fault
 	$(MAKE) --no-print-directory scan-sim-final xprop-sim-final verify-faults-final

@@ -9,7 +9,7 @@
 # views, the own checks, sign-off, hand-off) then serves it as any layout.
 # Nothing is written into the base layout's build folder but by its own make.
 
-.PHONY: metal-eco-base metal-eco metal-eco-fault metal-eco-spares-fault
+.PHONY: metal-eco-base metal-eco metal-eco-fault metal-eco-spares-fault metal-eco-paths
 
 ifneq ($(METAL_ECO_BASE),)
 
@@ -78,6 +78,20 @@ metal-eco-fault: $(METAL_ECO)/$(TOP).odb
 	    METAL_ECO_DB=$(METAL_ECO_FAULTS)/shorted.odb $(LAYOUT_SCRIPT) flow/metal_eco_apply.tcl \
 	    > $(METAL_ECO_FAULTS)/apply.log 2>&1
 	grep "^Metal ECO FAILED: [1-9][0-9]* routing violations" $(METAL_ECO_FAULTS)/apply.log
+
+# ----------------------------------------------------------------------------
+# Paths through the spares
+# ----------------------------------------------------------------------------
+
+# Worst setup slack at the slow corner and hold slack at the fast one of the
+# paths through each pin of the spares in use, from the flow's own timing of
+# the final database
+metal-eco-paths: final
+	@mkdir -p $(METAL_ECO)
+	$(FLOW) run RUN_SCRIPT=flow/metal_eco_paths.tcl CHECK_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	    USED_SPARES="$(USED_SPARES)" REPORT=$(abspath $(METAL_ECO)/paths.txt) > $(METAL_ECO)/paths.log 2>&1 \
+	    || { tail -20 $(METAL_ECO)/paths.log; exit 1; }
+	cat $(METAL_ECO)/paths.txt
 
 # ----------------------------------------------------------------------------
 # Spares in use

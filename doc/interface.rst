@@ -197,7 +197,9 @@ The registers are listed below. The configuration registers are those at
 0x00C to 0x2FF. INFO and FRAMES are read-only and are not part of the
 configuration. Release 1.0 (VERSION 0x0001) has no FRAMES register, and 0x01C
 reads 0 there. The 1250 grade of release 1.2 and release 1.3 are layouts of
-the release 1.1 RTL and read VERSION 0x0002 like release 1.1.
+the release 1.1 RTL and read VERSION 0x0002 like release 1.1. Release 1.4
+reads VERSION 0x0003 (INFO 0x00030A04) and is the only four-tap release that
+processes rows of 4,096 pixels correctly.
 
 ==============================  =================  ======  ===========  ==========================================
 Address                         Name               Access  Reset        Description

@@ -105,9 +105,11 @@ new flops. Release 1.0 has no FRAMES register, and the address reads 0 there.
 Release 1.2 adds a 1.25 GHz grade of the release 1.1 RTL, laid out afresh in
 the same outline (section 10), beside the 1.125 GHz layout of release 1.1.
 Release 1.3 lays the release 1.1 RTL out afresh at 1.125 GHz in the same
-outline, with spare cells and a rebuilt clock tree (section 11), and is the
-1.125 GHz layout of record. This document describes release 1.1 and, in
-sections 10 and 11, the grade and release 1.3.
+outline, with spare cells and a rebuilt clock tree (section 11). Release 1.4
+(design version 0x0003) corrects its reads of 4,096-pixel rows by a change of
+metal and vias alone on its routed layout (section 13), and is the 1.125 GHz
+four-tap layout of record. This document describes release 1.1 and, in
+sections 10, 11 and 13, the grade, release 1.3 and release 1.4.
 
 2 Algorithm
 ===========
@@ -1890,3 +1892,179 @@ buffer's reset takes effect during a write, after which the macro is idle
 
 With ``scan_en`` low, a pixel clock gate whose enable is low at a rising edge
 of clk passes no edge to its unit.
+
+13 Release 1.4
+==============
+
+Release 1.4 corrects defect K2 of releases 1.0 to 1.3 (*Binned demosaic design
+review*, section 9) on the routed layout of release 1.3, by a change of metal
+and vias alone. It keeps the cells, placement, ports, pins, outline, clock
+tree and upper metal of release 1.3, and it becomes the 1.125 GHz four-tap
+layout of record. Its settings are ``flow/grade_1125_eco.mk`` and it builds
+in its own folder (``make r14-TARGET``), from release 1.3's routed database as
+``make`` rebuilds it. The sections before section 12 hold for it except where
+this section says otherwise.
+
+13.1 Defect and RTL change
+--------------------------
+
+The line buffer controller counts the macro reads of each row against
+``read_total``, which it loads at every clk edge from the frame width W in the
+shadow. Releases 1.0 to 1.3 load ``{1'b0, W[11:1]} + 8``. At W = 4,096 only
+bit 12 is set, so a row gets 8 reads instead of 2,056, and the output of the
+frame is wrong. Every legal width below 4,096 has bit 12 at 0 and is not
+affected. Release 1.4 loads ``W[12:1] + 8``. The change is ``r14/rtl.patch``,
+applied after the patches of release 1.1 (``eco/``), so the locked RTL and the
+release 1.1 patches stay as they are. The model's output at W = 4,096 follows
+the algorithm of section 2 and needs no patch (run r24).
+
+13.2 Version
+------------
+
+Release 1.4 reads INFO.VERSION 0x0003, and INFO reads 0x00030A04, so a
+driver can tell it from the releases before it. The design versions are given
+below.
+
+========================  =========  ====  ==========  ===========================
+Release                   VERSION    TAPS  INFO        Rows of 4,096 pixels
+========================  =========  ====  ==========  ===========================
+1.0                       0x0001     4     0x00010A04  Wrong (K2)
+1.1, 1.2, 1.3             0x0002     4     0x00020A04  Wrong (K2)
+2.0 (derivative)          0x0002     5     0x00020C05  Correct
+1.4                       0x0003     4     0x00030A04  Correct
+========================  =========  ====  ==========  ===========================
+
+13.3 Gate-level change
+----------------------
+
+The change is made on release 1.3's routed netlist, whose names are used
+below, and is listed in ``flow/grade_1125_eco.edits``. Two spares are used,
+one in each domain, each in the cluster nearest to the register that it
+feeds. The distances are between cell centres, in um, against the 50 um reach
+of a cluster (section 11.1).
+
+================================  ==========  ====  ===============================  ===========================================  ========
+Spare                             Cluster     Pin   Net                              Cell at the other end                        Distance
+================================  ==========  ====  ===============================  ===========================================  ========
+``spare_11_xnor2_1`` (XNOR2x2)    11, PD_PIX  A     ``u_pixel._13966_``              ``u_pixel._54857_`` (AND3x1), driver         23.8
+                                              B     ``u_pixel._00013_``              shadow ``configuration_out[12]``, QN         20.6
+                                              Y     ``eco_read_total_11`` (new)      ``u_pixel.u_line_buffer.read_total[11]``, D  31.8
+``spare_20_ao21_1`` (AO21x1)      20, strip   A1    ``net6838``                      ``rebuffer6948`` (INVx1), driver             36.0
+                                              A2    ``_2198_``                       ``_5626_`` (INVxp33), driver                 25.0
+                                              B     ``_3640_``                       ``_7094_`` (AO32x1), driver                  36.9
+                                              Y     ``eco_info_version_0`` (new)     ``u_registers.axi_rdata[16]``, D             38.5
+================================  ==========  ====  ===============================  ===========================================  ========
+
+Each spare input leaves its tie net (``spare_11_low_4``, ``spare_11_high_1``,
+``spare_20_low_0`` for A1 and A2, ``spare_20_low_1``). The D pins of
+``read_total[11]`` and ``axi_rdata[16]`` leave their nets. ``_13966_`` also
+feeds ``u_pixel._54858_`` and ``u_pixel._54899_``, so only the D pin moves
+and those loads keep the old value. ``_3640_`` keeps its driver and feeds
+the AO21 alone. No chain, clock net or other pin changes.
+
+The register ``read_total[11]`` is bit 11 of the sum. In the sum
+``{0, W[11:1]} + 8`` and in ``W[12:1] + 8`` the operands agree in bits 0 to
+10, so bits 0 to 10 of the two sums are equal, and so are the carries into
+bit 11, which is the AND of W[11:4] (c11). Bit 11 is c11 in the old sum and
+W[12] XOR c11 in the new. Net ``_13966_`` carries c11 (the AND3 of W[11],
+W[10] and a term that is the AND of W[9:4]), and the shadow flop of W[12] drives
+``_00013_`` with its complement from QN, so the XNOR gives W[12] XOR c11.
+This holds for each of the 8,192 values of the 13-bit register, odd and
+out-of-range widths included, since no term depends on legality. The 12-bit
+register wraps in both designs alike.
+
+``axi_rdata[16]`` loads ``read_value[16]`` when ``read_ready`` is high and
+holds otherwise. Its old data input ``_3640_`` is the AO32 of ``read_ready``
+with ``read_value[16]`` and of its inverse with the register's own output.
+``net6838`` is ``read_ready`` (the flop's QN through three inverters), and
+``_2198_`` is the decode of word 6 (INFO) from ``read_address[9:0]``, which
+also feeds the other INFO terms of the read data. The new data input is
+``_3640_ OR (read_ready AND INFO)``, which equals the old one except when
+INFO is read, where it loads 1. Bit 16 of every other word is unchanged, and
+the other bits of INFO keep their values, so INFO reads 0x00030A04.
+
+13.4 Masks
+----------
+
+Every changed layer is a mask. The metal-only trial (``make
+g1125-spare-trial``), which wired two spare buffers and let the router route
+their nets anew, and a first form of this change built the same way, showed
+why the router alone cannot hold masks: a net whose pins change is routed
+anew on every layer that it used, up to Metal7 for ``u_pixel._00013_``, and
+the router moves the wires of other nets to make way, a scan enable net and
+a clock net among them. The first form changed Metal1 to Metal7 and Via1 to
+Via6 (run r24).
+
+The change is therefore made in three steps (``metal_eco.mk``).
+
+1. In a scratch copy of release 1.3's database, the edits are applied and
+   every wire within 15 um of a new route becomes an obstruction of its own
+   shape, so the router can neither use nor move it. Each spare input that
+   joins a net is routed to the nearest pin of that net, and each new net is
+   routed whole, on Metal2 and Metal3 with their landings
+   (``flow/metal_eco_route.tcl``).
+2. The wiring of each touched net is written: release 1.3's wires, less the
+   via that reached a pin leaving the net, plus the new routes
+   (``flow/metal_eco_splice.py``). A cut removes the lowest via on the pin
+   (Via1 on a Metal1 pin, Via2 on the Metal2 pin of a flop's D) and leaves
+   the rest of that branch as wire that ends open, connected to its driver.
+3. Release 1.3's database takes the edits again and that wiring, the
+   router's checker counts the violations of the whole layout, and the
+   flow's final steps extract and stream it (``flow/metal_eco_apply.tcl``).
+
+The change touches Metal1 (the via landings on the pins), Via1, Metal2, Via2
+and Metal3, five masks. Metal4 to Metal9 and Via3 to Via8 are held, and the
+sign-off configuration lists those twelve layers as frozen. The cut branches
+leave 30 open wire ends, which the router's own checker marks and which no
+rule of the kit or of sign-off's routing check forbids. They load their
+drivers as before the change.
+
+13.5 Timing, scan and test
+--------------------------
+
+The change adds three paths and lengthens two, each through one pin of a
+spare. The table gives the worst slack through each pin in func mode, from
+the flow's own timing of the changed layout on its extracted wires without
+derates (``make r14-metal-eco-paths``, run r24). Every one stays far from the
+targets, because the XNOR's inputs come from the shadow and the AO21 runs on
+axi_clk.
+
+==============================================================  ==========  ==========
+Path, through                                                   SS setup    FF hold
+==============================================================  ==========  ==========
+Shadow W[12] to ``read_total[11]``, XNOR B (added)              +611.1 ps   +44.1 ps
+Shadow W[11:4] to ``read_total[11]``, XNOR A (lengthened)       +328.8 ps   +60.3 ps
+``read_ready`` to ``axi_rdata[16]``, AO21 A1 (added)            +1430.3 ps  +123.4 ps
+``read_address`` to ``axi_rdata[16]``, AO21 A2 (added)          +1201.9 ps  +136.2 ps
+Read data of bit 16 to ``axi_rdata[16]``, AO21 B (lengthened)   +1125.2 ps  +80.0 ps
+==============================================================  ==========  ==========
+
+No scan chain changes: both spares are combinational, and ``read_total[11]``
+and ``axi_rdata[16]`` keep their scan inputs and places on their chains. The
+new gates lie in the capture cones of those two flops, so their stuck-at
+faults are observable in capture. The block has no pattern generation, so no
+coverage figure is given. The XNOR sits in PD_PIX and reads only PD_PIX nets.
+The AO21 sits in the strip and reads only always-on nets of the register
+bank, so it needs no clamp, and the strict clamp rule holds.
+
+13.6 Targets
+------------
+
+The targets of release 1.3 hold for release 1.4, with those of the change
+below. The sign-off configuration is ``signoff/binned_demosaic_1125_eco.toml``.
+
+=========================================  ======================  ====================================
+Target                                     Limit                   Where
+=========================================  ======================  ====================================
+Setup slack at SS                          at least +20 ps         Goal of the sign-off configuration
+Hold slack                                 at least +5 ps          Goal of the sign-off configuration
+Clock network power, TT, workload          at most 5.5 mW          Goal of the sign-off configuration
+Power at TT on the workload                at most 49.27 mW        Goal of the sign-off configuration
+Static drop, each rail                     at most 2.4%            Sign-off limit
+Cells added, removed, resized or moved     none                    Goals, sign-off's frozen figures
+Nets rerouted                              at most 11              Goal, sign-off's frozen figure
+Layers held                                Metal4 to Metal9,       Sign-off's frozen layers
+                                           Via3 to Via8
+Spares in use                              listed in               Spare, chain and domain checks,
+                                           ``USED_SPARES``         each failing without the list
+=========================================  ======================  ====================================
