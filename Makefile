@@ -368,6 +368,7 @@ FORCE:
 
 include tools/equivalence.mk
 include tests/tests.mk
+include tests/release14_bench.mk
 include ci.mk
 include eco.mk
 include figures.mk

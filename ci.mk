@@ -32,13 +32,23 @@ CI_LAYOUTS    := $(GRADES) t5
 CI_MUTANTS_LOG := $(BUILD)/ci-mutants.log
 T5_SOURCE      := build/grade_t5/eco/src/applied
 
+# Release 1.4's bench, coverage and mutants run in a lane of their own too.
+# Its width-4096 test on release 1.3's RTL and the version check run once
+# the lanes have ended, since they make release 1.3's sources, which the
+# grades lane also makes.
+CI_R14_BENCH_LOG := $(BUILD)/ci-r14-bench.log
+R14_CONFIG       := signoff/$(TOP)_1125_eco.toml
+
 ci: lib eco-source
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) --no-print-directory GRADE=t5 eco-source
+	$(MAKE) --no-print-directory GRADE=1125_eco lib eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci-eco-bench > $(CI_ECO_BENCH_LOG) 2>&1 & bench=$$!; \
 	$(SIGNOFF) run $(T5_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci-t5-bench > $(CI_T5_BENCH_LOG) 2>&1 & derivative=$$!; \
+	$(SIGNOFF) run $(R14_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci-r14-bench > $(CI_R14_BENCH_LOG) 2>&1 & fixed=$$!; \
 	$(MAKE) --no-print-directory ci-grades > $(CI_GRADES_LOG) 2>&1 & grades=$$!; \
 	$(MAKE) --no-print-directory GRADE=t5 -o $(T5_SOURCE) mutant-checks > $(CI_MUTANTS_LOG) 2>&1 & mutants=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-1.0 || flow=$$?; \
@@ -46,11 +56,15 @@ ci: lib eco-source
 	derived=0; wait $$derivative || derived=$$?; \
 	graded=0; wait $$grades || graded=$$?; \
 	argued=0; wait $$mutants || argued=$$?; \
+	corrected=0; wait $$fixed || corrected=$$?; \
 	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
 	echo "== bench of the five-tap derivative (ci-t5-bench)"; cat $(CI_T5_BENCH_LOG); \
+	echo "== bench of release 1.4 (ci-r14-bench)"; cat $(CI_R14_BENCH_LOG); \
 	echo "== speed grades and derivative (ci-grades)"; cat $(CI_GRADES_LOG); \
 	echo "== surviving mutants of the derivative (mutant-checks)"; cat $(CI_MUTANTS_LOG); \
-	test $$flow -eq 0 && test $$rc -eq 0 && test $$derived -eq 0 && test $$graded -eq 0 && test $$argued -eq 0
+	test $$flow -eq 0 && test $$rc -eq 0 && test $$derived -eq 0 && test $$graded -eq 0 && test $$argued -eq 0 \
+	    && test $$corrected -eq 0
+	$(MAKE) --no-print-directory k2-check version-check
 
 # A grade's flow through placement with its floorplan and scan checks, the
 # scan shift simulation and the equivalence of its placed netlist with the

@@ -65,7 +65,8 @@
       "+test=axi",
       "+test=power",
       "+test=disable",
-      "+test=frames"
+      "+test=frames",
+      "+test=wide"
     ]
   },
   "spec": "doc/specification.rst",

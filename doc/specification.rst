@@ -1987,13 +1987,14 @@ the other bits of INFO keep their values, so INFO reads 0x00030A04.
 ----------
 
 Every changed layer is a mask. The metal-only trial (``make
-g1125-spare-trial``), which wired two spare buffers and let the router route
-their nets anew, and a first form of this change built the same way, showed
-why the router alone cannot hold masks: a net whose pins change is routed
-anew on every layer that it used, up to Metal7 for ``u_pixel._00013_``, and
-the router moves the wires of other nets to make way, a scan enable net and
-a clock net among them. The first form changed Metal1 to Metal7 and Via1 to
-Via6 (run r24).
+g1125-spare-trial``) wired two spare buffers and let the router route the six
+touched nets anew. It changed Metal1 to Metal5 and Via1 to Via4, nine masks.
+A first form of this change built the same way changed Metal4 to Metal7 and
+Via3 to Via6 besides the lower layers, and 15 nets (run r24). The router
+alone cannot hold masks: a net whose pins change is routed anew on every
+layer that it used, up to Metal7 for ``u_pixel._00013_``, and the router moves
+the wires of other nets to make way, a scan enable net and a clock net among
+them, even where they are marked dont_touch.
 
 The change is therefore made in three steps (``metal_eco.mk``).
 
