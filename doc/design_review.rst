@@ -1370,3 +1370,90 @@ The review and its fixes leave the points below unchecked.
   only, and no bench asserts the edges of R1 and R11.
 - Sign-off's power by rail is read from its own drop logs of run r22 and is
   not part of the views.
+
+11 Review of release 1.4
+========================
+
+The plan of release 1.4 (specification, section 13) was reviewed against the
+requirements and defect K2 before it was signed off. The reviewer read the
+RTL and the routed netlists of releases 1.3 and 1.4, evaluated the D cones of
+``read_total`` and of ``axi_rdata[16]`` in both netlists over every state of
+their inputs, and simulated the RTL and the routed netlist of release 1.4
+through frames of width 4,096 at the shortest and longer line periods, with
+heights from 11 to 4,096. The findings are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Release 1.4's testbench was release 1.1's, which expects INFO to read
+       0x00020A04. On the release 1.4 RTL and routed netlist the axi and
+       resets runs failed (``register 018 reads 00030a04, expected
+       00020a04``), so the release bars could not pass.
+     - High
+     - ``r14/tb.patch`` expects 0x00030A04 and checks each INFO field
+       (VERSION, LINE_MEMORIES, TAPS) in the axi run.
+     - Sign-off's bench and gatesim on release 1.4; ``make version-check``
+       runs the axi test on release 1.3's RTL and requires ``INFO.VERSION
+       reads 0002, expected 0003``.
+   * - S2
+     - No run of the bench used a frame wider than 256 pixels, so the
+       bench passed on release 1.4's RTL with the release 1.3 line put back.
+       A frame of width 4,096 at L = 4,112 fails there and passes on release
+       1.4, on the RTL and the routed netlists.
+     - High
+     - The wide test (``+test=wide``) plays frames of width 4,096 at L = W +
+       16 and at a longer period, then 4,094 and 16 pixels, each pixel
+       against the model, and is one of the design's bench runs.
+     - ``make k2-check`` requires the test to fail on release 1.3's RTL with
+       pixel mismatches only and to pass on release 1.4's, in CI. Sign-off's
+       gatesim runs it on the routed netlist.
+   * - S3
+     - The interface gave INFO's reset value as 0x00020A04 and VERSION as
+       0x0002 with no word on release 1.4, and the integration notes did not
+       mention release 1.4 and still sent a chip with rows of 4,096 pixels to
+       the derivative, though ``make handoff`` writes release 1.4's views.
+     - Low
+     - Interface, section 3, gives INFO and VERSION for each release.
+       Integration notes, section 12, describes release 1.4, its views and
+       which layout a chip takes.
+     - None (documents).
+   * - S4
+     - The report of the paths through the spares printed the slack a
+       thousand times too large under a ps label.
+     - Low
+     - ``flow/metal_eco_paths.tcl`` prints the timer's slack, which is in ps.
+       Its figure through XNOR A (+328.8 ps) lies within 9 ps of sign-off's
+       slack at ``read_total[11]/D`` with derates (+337.6 ps).
+     - ``make r14-metal-eco-paths``, run r25.
+   * - S5
+     - The specification cited run r25 for the model, the first form of the
+       change and the slack, and no such record existed.
+     - Low
+     - Run record r25 and the run table.
+     - None.
+
+The review found the change itself sound. Both D cones equal the patched
+RTL for every state: ``read_total`` for all 8,192 widths, and
+``axi_rdata[16]`` over the 16,384 states of its 14 leaf flops. The release
+1.3 cones differ from the patched RTL at exactly the 4,096 widths with bit 12
+set. The DEF of release 1.4 differs from release 1.3's in exactly 11 nets,
+with no component or supply net changed and no shape above Metal3 added. The
+AO21 reads no pixel net, directly or through the XNOR. The controller has no
+other 12-bit quantity that is wrong at 4,096 (``half_last`` wraps to 2,047 as
+it must), and 16-million-pixel frames of 4,096 by 4,096 pass on the RTL.
+
+The review leaves these points unchecked.
+
+- The DRC ran on 168 of the 840 windows, and its markers in the rules that
+  sign-off does not judge were not compared with release 1.3's.
+- Gate-level runs were without delays, and the frame of 4,096 by 4,096
+  pixels ran on the RTL only.
+- The four mutants that survive the draw are those of release 1.3, argued in
+  section 4. They were not run again on release 1.4's RTL.

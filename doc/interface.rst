@@ -210,7 +210,7 @@ Address                         Name               Access  Reset        Descript
 0x00C                           GEOMETRY           RW      0x08700F00   Frame width and height
 0x010                           CFA                RW      0x00000000   Bayer phase
 0x014                           STEER              RW      0x00000404   Steering shifts
-0x018                           INFO               R       0x00020A04   Build parameters
+0x018                           INFO               R       0x00020A04   Build parameters (1.4: 0x00030A04)
 0x01C                           FRAMES             R       0x00000000   Accepted and dropped frame counts
 0x020 + 4p                      OFFSET_p           RW      0x00000000   Plane offsets, p = 0 R, 1 Gr, 2 Gb, 3 B
 0x100 + 0x20*(2p+s) + 4i        VKERNEL_p_s_i      RW      See 3.3      Vertical coefficient, s = 0 up, 1 down,
@@ -251,7 +251,7 @@ STEER       3:0      V_SHIFT        RW      4        Steering shift SV of the ve
 STEER       11:8     H_SHIFT        RW      4        Steering shift SH of the horizontal resampler
 INFO        3:0      TAPS           R       4        Resampler taps in each direction
 INFO        11:8     LINE_MEMORIES  R       10       Line buffer macros
-INFO        31:16    VERSION        R       0x0002   Design version
+INFO        31:16    VERSION        R       0x0002   Design version, 0x0003 in release 1.4
 FRAMES      15:0     ACCEPTED       R       0        Frame starts accepted, section 3.5
 FRAMES      31:16    DROPPED        R       0        Accepted frames dropped by a stream error,
                                                      section 3.5

@@ -1916,7 +1916,7 @@ frame is wrong. Every legal width below 4,096 has bit 12 at 0 and is not
 affected. Release 1.4 loads ``W[12:1] + 8``. The change is ``r14/rtl.patch``,
 applied after the patches of release 1.1 (``eco/``), so the locked RTL and the
 release 1.1 patches stay as they are. The model's output at W = 4,096 follows
-the algorithm of section 2 and needs no patch (run r24).
+the algorithm of section 2 and needs no patch (run r25).
 
 13.2 Version
 ------------
@@ -1990,7 +1990,7 @@ Every changed layer is a mask. The metal-only trial (``make
 g1125-spare-trial``) wired two spare buffers and let the router route the six
 touched nets anew. It changed Metal1 to Metal5 and Via1 to Via4, nine masks.
 A first form of this change built the same way changed Metal4 to Metal7 and
-Via3 to Via6 besides the lower layers, and 15 nets (run r24). The router
+Via3 to Via6 besides the lower layers, and 15 nets (run r25). The router
 alone cannot hold masks: a net whose pins change is routed anew on every
 layer that it used, up to Metal7 for ``u_pixel._00013_``, and the router moves
 the wires of other nets to make way, a scan enable net and a clock net among
@@ -2013,9 +2013,11 @@ The change is therefore made in three steps (``metal_eco.mk``).
    router's checker counts the violations of the whole layout, and the
    flow's final steps extract and stream it (``flow/metal_eco_apply.tcl``).
 
-The change touches Metal1 (the via landings on the pins), Via1, Metal2, Via2
-and Metal3, five masks. Metal4 to Metal9 and Via3 to Via8 are held, and the
-sign-off configuration lists those twelve layers as frozen. The cut branches
+The change touches Via1, Metal2, Via2 and Metal3, four masks, and places via
+landings on Metal1 within the pins, which leave the merged Metal1 of the GDS
+as it was (run r25). Metal4 to Metal9 and Via3 to Via8 are held, and the
+sign-off configuration lists those twelve layers as frozen. Metal1 stays off
+that list, because its check compares the routed shapes, landings included. The cut branches
 leave 30 open wire ends, which the router's own checker marks and which no
 rule of the kit or of sign-off's routing check forbids. They load their
 drivers as before the change.
@@ -2026,7 +2028,7 @@ drivers as before the change.
 The change adds three paths and lengthens two, each through one pin of a
 spare. The table gives the worst slack through each pin in func mode, from
 the flow's own timing of the changed layout on its extracted wires without
-derates (``make r14-metal-eco-paths``, run r24). Every one stays far from the
+derates (``make r14-metal-eco-paths``, run r25). Every one stays far from the
 targets, because the XNOR's inputs come from the shadow and the AO21 runs on
 axi_clk.
 
