@@ -1433,8 +1433,8 @@ heights from 11 to 4,096. The findings are in the table below.
        slack at ``read_total[11]/D`` with derates (+337.6 ps).
      - ``make r14-metal-eco-paths``, run r25.
    * - S5
-     - The specification cited run r25 for the model, the first form of the
-       change and the slack, and no such record existed.
+     - The specification cited a run record for the model, the first form
+       of the change and the slack, and no such record existed.
      - Low
      - Run record r25 and the run table.
      - None.
