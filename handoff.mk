@@ -3,7 +3,7 @@
 # Hand-off views of the signed-off block and the integrator's check
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-check handoff-sdc handoff-faults
+.PHONY: handoff handoff-check handoff-sdc handoff-faults handoff-test-top
 
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK    ?= $(HANDOFF)-work
@@ -61,9 +61,10 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_IR)/summary.txt
 	python3 flow/handoff/chains.py $(HANDOFF)/netlist/$(TOP).pg.v $(HANDOFF)/reports/scan_chains.txt
 
 # The RTL power intent places u_pixel, which the flat netlist does not hold,
-# so the hand-off's domains are listed from the layout's supply connections.
+# so the hand-off's domains are listed from the layout's supply connections,
+# and each input takes the supply of the cells it drives.
 	python3 flow/handoff/power_intent.py upf/$(TOP).upf $(HANDOFF_WORK)/supply_nets.txt \
-	    --database $(HANDOFF_DB) --output $(HANDOFF)/upf/$(TOP).upf
+	    --inputs $(HANDOFF_WORK)/input_loads.txt --database $(HANDOFF_DB) --output $(HANDOFF)/upf/$(TOP).upf
 
 	@$(call handoff_session,abstract,flow/handoff/abstract.tcl)
 	python3 flow/handoff/lef.py $(HANDOFF_WORK)/abstract.txt $(HANDOFF)/lef/$(TOP).lef
@@ -156,6 +157,31 @@ handoff-sdc:
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance $(SDC_TOLERANCE)
 
 # ----------------------------------------------------------------------------
+# Test top with registers on the pixel outputs
+# ----------------------------------------------------------------------------
+
+# Kit registers capture pix_out_* from the func model of each corner, clocked
+# at the balance point of the views' clock report, once with propagated and
+# once with ideal clocks. Each corner is timed in a session of its own.
+TEST_TOP_DIR     ?= $(HANDOFF)-test-top
+TEST_TOP_CORNERS := SS FF
+TEST_TOP_FLOP    := DFFHQNx1_ASAP7_75t_L
+
+handoff-test-top:
+	rm -rf $(TEST_TOP_DIR)
+	mkdir -p $(TEST_TOP_DIR)/work
+	python3 flow/handoff/top.py $(HANDOFF)/netlist/$(TOP).v $(TEST_TOP_DIR)/top.v \
+	    --capture 'pix_out_*' --flop $(TEST_TOP_FLOP) --capture-clock capture_clk
+	@$(foreach corner,$(TEST_TOP_CORNERS),\
+	    $(call handoff_session,test_top_$(corner),flow/handoff/test_top.tcl,\
+	        HANDOFF_CORNER=$(corner) CHECK_TOP=$(TEST_TOP_DIR)/top.v CHECK_DIR=$(TEST_TOP_DIR),$(TEST_TOP_DIR)/work);)
+	python3 flow/handoff/test_top_summary.py $(TEST_TOP_DIR) $(HANDOFF)/MANIFEST.txt --corners $(TEST_TOP_CORNERS) \
+	    --flop $(TEST_TOP_FLOP) | tee $(TEST_TOP_DIR)/figures.txt
+ifeq ($(GRADE),)
+	$(foreach grade,$(LAYOUTS),$(MAKE) --no-print-directory GRADE=$(grade) handoff-test-top;)
+endif
+
+# ----------------------------------------------------------------------------
 # Broken inputs
 # ----------------------------------------------------------------------------
 
@@ -168,6 +194,7 @@ PORT_FAULT          := $(HANDOFF_FAULTS)/port
 CHAIN_FAULT         := $(HANDOFF_FAULTS)/chain
 ARRIVAL_FAULT       := $(HANDOFF_FAULTS)/arrivals
 OUTPUT_FAULT        := $(HANDOFF_FAULTS)/outputs
+RAIL_POWER_FAULT    := $(HANDOFF_FAULTS)/rail_power
 
 # A scalar output on clk, whose model arc the budget check must catch, and
 # the input that only the shift model times
@@ -230,6 +257,24 @@ handoff-faults:
 	grep "u_registers\..* is on VDD in the netlist, but its domain PD_PIX is on VDD_PIX" \
 	    $(HANDOFF_FAULTS)/moved_element.txt
 	grep "FAILED: instances off their domain's power: 1 (" $(HANDOFF_FAULTS)/moved_element.txt
+	python3 tests/faults/receiver_supply.py $(HANDOFF)/upf/$(TOP).upf $(HANDOFF_FAULTS)/no_receiver.upf --drop pix_in_valid
+	! python3 flow/handoff/check_power_intent.py $(HANDOFF_FAULTS)/no_receiver.upf \
+	    $(HANDOFF)/netlist/$(TOP).pg.v > $(HANDOFF_FAULTS)/no_receiver.txt
+	grep "input pix_in_valid drives cells on VDD_PIX but has no receiving supply" $(HANDOFF_FAULTS)/no_receiver.txt
+	grep "FAILED: inputs without their receiving supply: 1 (" $(HANDOFF_FAULTS)/no_receiver.txt
+	python3 tests/faults/receiver_supply.py $(HANDOFF)/upf/$(TOP).upf $(HANDOFF_FAULTS)/other_receiver.upf \
+	    --supply PD_TOP.primary
+	! python3 flow/handoff/check_power_intent.py $(HANDOFF_FAULTS)/other_receiver.upf \
+	    $(HANDOFF)/netlist/$(TOP).pg.v > $(HANDOFF_FAULTS)/other_receiver.txt
+	grep "input pix_in_valid is received on VDD (PD_TOP.primary), but it drives cells on VDD_PIX" \
+	    $(HANDOFF_FAULTS)/other_receiver.txt
+	grep "FAILED: inputs on another receiving supply: 15 (" $(HANDOFF_FAULTS)/other_receiver.txt
+
+	python3 tests/faults/drop_rail_power.py $(HANDOFF_IR) $(RAIL_POWER_FAULT)/ir --net VDD_PIX
+	! python3 flow/handoff/ir_report.py $(RAIL_POWER_FAULT)/ir $(RAIL_POWER_FAULT)/reports \
+	    > $(RAIL_POWER_FAULT)/report.out 2>&1
+	grep "ir report: .*ir.log gives no power for VDD_PIX$$" $(RAIL_POWER_FAULT)/report.out
+	test ! -e $(RAIL_POWER_FAULT)/reports/rail_power.txt
 
 	mkdir -p $(ARC_FAULT)/work
 	python3 tests/faults/shift_arc.py $(HANDOFF)/lib/$(TOP)_tt.lib $(ARC_FAULT)/shifted_arc.lib \

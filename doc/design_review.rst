@@ -1124,18 +1124,32 @@ changed and what covers it.
      - Integration notes, section 11.9, interface, section 4, and
        specification, section 6.2, say which outputs fall at once and which
        at the next edge.
-     - No isolation-bench assertion checks the same cycle, and none was
-       added (open).
+     - The isolation simulation (``tests/isolation_tb.sv``, ``make
+       xprop-sim`` and ``xprop-sim-final``) forces the pixel nets into the
+       scan clamps high and fails unless the pixel scan outputs fall in the
+       cycle in which ``pwr_iso_en`` rises. Run r24 passed it on the RTL,
+       the synthesized and the routed netlist of release 1.3 and the
+       derivative (17 and 20 outputs). ``make verify-faults-final`` expects
+       the fall a cycle later, and ``make verify-faults`` gives the RTL a
+       scan clamp that closes a cycle late; both fail on the message
+       "pixel scan outputs fell to 0 in cycle".
    * - R2
      - The 15 ``pix_in_*`` ports drive VDD_PIX cells directly. The notes did
        not say what the top drives on them while VDD_PIX is off, and the
        power intent gives them no receiving supply.
      - Low
      - Integration notes, section 11.9: the top holds them at 0 while
-       VDD_PIX is off and takes them as inputs of PD_PIX in its own power
-       intent. The power intent of the views is unchanged, and section
-       11.10 lists the missing port attribute.
-     - None for the text. The port attribute stays open.
+       VDD_PIX is off. ``flow/handoff/power_intent.py`` gives every input
+       the supply of the cells it drives in the layout, so the 15 ports
+       get ``set_port_attributes -receiver_supply PD_PIX.primary``
+       (integration notes, section 1.2).
+     - ``make handoff-check`` (``flow/handoff/check_power_intent.py``)
+       fails unless every input is received on the supply of its loads in
+       the supply netlist. ``make handoff-faults`` drops ``pix_in_valid``
+       from the attribute and names ``PD_TOP.primary`` in it, and the
+       check fails on each ("has no receiving supply", "is received on
+       VDD"). In run r24 the check passed and both broken inputs failed
+       for release 1.3 and the derivative.
    * - R3
      - Eight of the twelve macro clock taps (``macro_clock_tap_*``) stand in
        the strip on VDD and drive their feeds into PD_PIX, and the worst VDD
@@ -1238,8 +1252,13 @@ changed and what covers it.
      - Low
      - Integration notes, sections 4.2 and 11.9, interface, section 4, and
        specification, section 6.5, give the exact edges.
-     - Counted in the sequencer of ``rtl/output_stage.v``. No bench
-       asserts the edge (open).
+     - The isolation simulation fails unless the clamps open at the 13th
+       edge that samples ``pwr_iso_en`` low and, with ``pwr_pix_rst_n``
+       held 10 cycles past the release, at the 6th edge that samples it
+       high. Run r24 passed it on the RTL and the netlists of release 1.3
+       and the derivative. ``make verify-faults-final`` expects each edge a
+       cycle later, and ``make verify-faults`` gives the RTL a release
+       count one shorter; both fail on the message "clamps opened at the".
    * - R12
      - Specification, section 6.2, counted 17 pixel scan chain outputs (the
        derivative has 20), and section 12.6 gave 67 clamp and enable nets
@@ -1284,8 +1303,11 @@ changed and what covers it.
      - Medium
      - Integration notes, sections 5.3 and 11.6, require propagated clocks
        and give these figures.
-     - None in the repository. The figures come from the review's test top
-       (open).
+     - ``make handoff-test-top`` (``flow/handoff/test_top.tcl``) times
+       the func models in a test top with kit registers on ``pix_out_*`` at
+       SS and FF, one corner a session, with propagated and with ideal
+       clocks. In run r24 ``make t5-handoff-test-top`` gave the figures
+       above, and the notes quote the target (sections 5.3 and 11.6).
    * - R16
      - The func models carry arcs from ``pwr_iso_en`` to ``scan_out[19:0]``
        and the shift models from ``scan_en``. The func constraints make the
@@ -1326,9 +1348,12 @@ changed and what covers it.
        run's log into ``reports/ir/rail_power.txt``, with currents, as
        estimates on the typical-only macro model. Integration notes,
        section 11.5, explains the two activities and tabulates both.
-     - ``make t5-handoff`` (VDD 4.00 mW, VDD_PIX 64.3 mW, VSS 68.3 mW). The
-       report refuses a log without a rail's power, a refusal that is not
-       among the broken inputs of ``handoff-faults`` (open).
+     - ``make t5-handoff`` (VDD 4.00 mW, VDD_PIX 64.3 mW, VSS 68.3 mW).
+       ``make handoff-faults`` gives the report a log without the power of
+       VDD_PIX, and it fails with "gives no power for VDD_PIX" (run r24).
+       The report now reads each rail's power only within that rail's
+       part of the log. Before, a rail without its line took the next
+       rail's figure, and the refusal named the wrong rail.
    * - R20
      - Integration notes, section 11.6, compared with release 1.3's hand-off
        summary (+31.7 and +8.2 ps), while section 1.5 and the README quote
@@ -1366,8 +1391,8 @@ The review and its fixes leave the points below unchecked.
 - The GDS was checked for its top cell, outline and macros only, and the
   DEF against the LEF, the power intent and the notes, not against the GDS.
   No DRC, LVS, antenna or electromigration check ran on the views.
-- The power sequence and the 4096-pixel frames were simulated on the RTL
-  only, and no bench asserts the edges of R1 and R11.
+- The 4096-pixel frames were simulated on the RTL only. The edges of R1 and
+  R11 are asserted by the isolation simulation since run r24.
 - Sign-off's power by rail is read from its own drop logs of run r22 and is
   not part of the views.
 

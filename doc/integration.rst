@@ -97,6 +97,14 @@ instances and PD_TOP holds the other 30,059. The list names taps, decaps and
 fillers, which only the supply netlist contains, so the power intent must be
 read with ``netlist/binned_demosaic.pg.v`` and not with the plain netlist.
 
+The generator also gives each input the supply of the cells that it drives
+in the layout. The 15 ``pix_in_*`` inputs drive only VDD_PIX cells, so the
+file gives them PD_PIX's supply as their receiving supply, with the standard
+port attribute below. Every other input is received on VDD, the supply of
+PD_TOP, which holds the top scope::
+
+    set_port_attributes -ports {pix_in_data pix_in_eol pix_in_sof pix_in_valid} -receiver_supply PD_PIX.primary
+
 The timing models are written from the routed design with its own
 parasitics, one corner per session. With several corners loaded in one
 session the fast model takes the slow clock-to-output, which would hide hold
@@ -114,7 +122,9 @@ wire capacitance at every corner.
 ``make handoff-check`` reads the power intent with the supply netlist and
 fails unless the primary supplies of each instance's domain, given by the
 list or by the scope, are the nets on its VDD and VSS pins, and every element
-named is an instance of the netlist. It fails unless the M9 obstructions and
+named is an instance of the netlist. It also fails unless every input that
+drives cells is received on their supply, by its receiving supply or, where
+it has none, by PD_TOP's. It fails unless the M9 obstructions and
 supply pins of the LEF together cover the whole outline, and those of the
 Pad layer too if the LEF has Pad shapes. It also reads the LEF and the
 Liberty model of each mode and corner into a fresh session with the hand-off
@@ -132,9 +142,11 @@ handoff`` a broken input each (a pin moved off its edge, a swapped supply, a
 scan chain cut at its 200th flop, a corner's clock arrivals without
 ``axi_clk``, a corner's clock-to-output list without ``pix_out_valid``, a
 LEF with its largest M9 obstruction removed, the RTL power intent, a register
-bank instance added to the PD_PIX list, a shifted arc of the func model and
-one of the shift model, a shortened clock and a renamed port), and fails
-unless every check rejects its input for the expected reason.
+bank instance added to the PD_PIX list, ``pix_in_valid`` without its
+receiving supply, the ``pix_in_*`` inputs received by PD_TOP, a drop-run log
+without the power of VDD_PIX, a shifted arc of the func model and one of the
+shift model, a shortened clock and a renamed port), and fails unless every
+check rejects its input for the expected reason.
 
 1.3 Release 1.1
 ---------------
@@ -230,6 +242,9 @@ Scan                        Chains of 478 to 479 (pixel), 431 to 432 (register) 
 Power and drop, estimates   48.78 mW at TT on the workload, 5.23 mW of it the clock
                             network (macros at 1.5 mW); drop 1.24% in sign-off, and VDD
                             0.73%, VDD_PIX 1.66%, VSS 1.47% in ``make g1125-ir``
+Capture of ``pix_out_*``    Hold +43.8 ps (SS) and +13.9 ps (FF) at kit registers with
+at the top                  propagated clocks, +101.2 and +35.7 ps read with ideal clocks
+                            (``make g1125-handoff-test-top``, run r24, section 5.3)
 ==========================  ================================================================
 
 The clk tree of release 1.3 is about 60 ps shorter than release 1.1's at
@@ -385,8 +400,9 @@ The power controller turns the pixel domain off in the steps below.
 1. It waits until ``pwr_pix_busy`` is low and no frame start is due, which
    means that the camera is idle or ENABLE is 0.
 2. It raises ``pwr_iso_en``, synchronous to clk. The clamps close in the same
-   cycle. ``pix_out_*`` and ``pwr_pix_busy`` are 0 from the next edge, at
-   which ``iso_hold`` is set.
+   cycle. The pixel scan outputs, each a clamp, a buffer and the port, are 0
+   in that cycle. ``pix_out_*`` and ``pwr_pix_busy`` are 0 from the next
+   edge, at which ``iso_hold`` is set.
 3. It switches VDD_PIX off once at least one clk edge has sampled
    ``pwr_iso_en`` high.
 
@@ -418,6 +434,13 @@ it is held low across the release of ``pwr_iso_en``, the clamps open at the
 6th clk edge that samples it high, or at the 13th edge that samples
 ``pwr_iso_en`` low if that comes later. Every other order is given in the
 *Binned demosaic specification*, section 6.5.
+
+The isolation simulation of the RTL and of each routed netlist (``make
+xprop-sim`` and ``xprop-sim-final``) asserts these edges. It forces the
+pixel nets into the scan output clamps high, so that the pixel scan outputs
+show the clamp enable, and fails unless they fall in the cycle in which
+``pwr_iso_en`` rises and rise again at the 13th edge after a plain release
+and at the 6th after a pixel reset held 10 cycles past the release.
 
 4.3 Conditions of the power controller
 --------------------------------------
@@ -505,7 +528,35 @@ their arcs, so a top timed with them and with propagated clocks puts no
 further latency on the block's clock pins. The top must time the block with
 propagated clocks. With ideal clocks the timer counts the models' clock-tree
 path in place of the balance point, which reads the block's port paths as
-better than they are (section 11.6).
+better than they are.
+
+``make handoff-test-top`` (``make g1125-handoff-test-top`` or ``make
+t5-handoff-test-top`` for one layout) measures the difference on the views.
+In a test top, ``DFFHQNx1_ASAP7_75t_L`` registers capture every
+``pix_out_*`` bit from the func model, under the block's clock uncertainty
+and derate and with a 20 ps clock slew at the block's pin and at the
+registers. With propagated clocks the registers are clocked at the balance
+point, the reference arrival of clk in ``reports/clocks.txt``. With ideal
+clocks they take the ideal edge, as does the block's clock pin. Each corner
+is timed in a session of its own, and the figures are written to
+``figures.txt`` in the folder ``handoff-test-top`` beside the views. The
+table below gives those of run r24 at SS and FF. The earliest change is the
+earliest arrival at a register after the balance point, with propagated
+clocks.
+
+===========  ======  ========  ==========  ==========  ========  =============
+Layout       Corner  Balance   Hold,       Hold,       Earliest  Setup read
+                     point     propagated  ideal       change    better, ideal
+===========  ======  ========  ==========  ==========  ========  =============
+Release 1.3  SS      291.7 ps  +43.8 ps    +101.2 ps   70.2 ps   14.4 ps
+Release 1.3  FF      176.3 ps  +13.9 ps    +35.7 ps    32.9 ps   4.2 ps
+Derivative   SS      292.0 ps  +44.0 ps    +87.3 ps    70.2 ps   21.8 ps
+Derivative   FF      179.7 ps  +10.5 ps    +33.4 ps    29.7 ps   10.0 ps
+===========  ======  ========  ==========  ==========  ========  =============
+
+With ideal clocks, hold at FF reads 21.8 ps (release 1.3) and 22.9 ps
+(derivative) better than it is. Releases 1.1 and 1.2 were not timed in run
+r24.
 
 The two ports must be reached in phase. Any difference between the arrivals at
 ``clk`` and ``axi_clk`` adds to the skew of the crossings between the two
@@ -1038,20 +1089,17 @@ Outputs                                SS        TT        FF
 The top's capturing registers must hold within these figures, less the
 top's hold uncertainty. At FF the pixel outputs leave 33.5 ps, which the
 constraints' 8 ps of hold uncertainty and the 11.2 ps hold time of a kit
-flop (``DFFHQNx1_ASAP7_75t_L``) bring down to about 14 ps. With the models in
-a test top, a 20 ps clock slew at the block's pin and that flop capturing,
-the earliest pixel output changes 29.7 ps after the balance point and the
-capture holds by +10.5 ps (*Binned demosaic design review*, section 10,
-R14).
+flop (``DFFHQNx1_ASAP7_75t_L``) bring down to about 14 ps. In the test top of
+``make t5-handoff-test-top`` (section 5.3, run r24), where that flop captures
+from the func models with propagated clocks, the earliest pixel output
+changes 29.7 ps after the balance point at FF and the capture holds by
++10.5 ps, and by +44.0 ps at SS.
 
 Section 5.3 requires propagated clocks at the top. With ideal clocks the
-timer puts the block's clock pin at minus the model's
-clock-tree path, 312.2 ps (late) and 253.1 ps (early) at SS and 189.0 and
-155.2 ps at FF in the func models, not at the balance point of 292.0 and
-179.7 ps. In the same test top it then reads hold at the pixel outputs as
-+33.4 ps at FF where propagated clocks give +10.5 ps, +87.3 ps at SS where
-they give +44.0 ps, and setup 10 to 22 ps better than it is (design review,
-section 10, R15).
+timer puts the block's clock pin at minus the model's clock-tree path, not
+at the balance point of 292.0 and 179.7 ps. The same target then reads hold
+at the pixel outputs as +33.4 ps at FF and +87.3 ps at SS, and setup 10.0 ps
+(FF) and 21.8 ps (SS) better than with propagated clocks (run r24).
 
 11.7 Scan
 ---------
@@ -1146,8 +1194,9 @@ Line buffer and pipeline        VDD_PIX   Lost. The next frame refills the macro
 The 15 ``pix_in_*`` ports drive pixel-domain cells directly, with no
 always-on cell between. While VDD_PIX is off the top must hold them at 0, so
 that no powered net drives the inputs of unpowered cells. The power intent of
-the views gives these ports no receiving supply, so a top that checks its own
-power intent must take them as inputs of PD_PIX.
+the views gives them ``PD_PIX.primary`` as their receiving supply (section
+1.2), and ``make t5-handoff-check`` fails unless every input is received on
+the supply of the cells it drives.
 
 11.10 Known weaknesses
 ----------------------
@@ -1172,8 +1221,6 @@ The points below are known limits of the derivative and of its views.
   (``pix_out_*``) after the balance point at FF (section 11.6), so a top with
   more hold uncertainty than 8 ps or a slow capturing flop must add delay on
   these nets.
-- The power intent gives the ``pix_in_*`` ports no receiving supply (section
-  11.9).
 - VERSION is the same as in releases 1.1 to 1.3, so software that reads only
   VERSION cannot tell the derivative from them.
 - Four mutants of the sign-off draw survive the derivative's testbench. Two

@@ -31,6 +31,7 @@ r20  Clean rebuild              -           -        -      -         -    -
 r21  Five-tap, SIGNOFF PASS     +44.6       0        +15.1  0         0    9,232 um2
 r22  Five-tap, release bars     +44.6       0        +15.1  0         0    9,232 um2
 r23  Release 2.0, clean         +44.6       0        +15.1  0         0    9,232 um2
+r24  Hand-off review items      -           -        -      -         -    -
 ===  =========================  ==========  =======  =====  ========  ===  ============
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.

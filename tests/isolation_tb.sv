@@ -227,6 +227,115 @@ module isolation_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Clamp edges
+    // ------------------------------------------------------------------------
+
+    // Each pixel scan output is its clamp, a buffer and the port. While the
+    // pixel nets into these clamps are forced high in a power cycle, the
+    // outputs show the clamp enable itself.
+    localparam int CLOSE_CYCLES     = 0;
+    localparam int OPEN_ISO_EDGES   = 13;
+    localparam int OPEN_RESET_EDGES = 6;
+
+    // Broken-input runs expect an edge whole cycles later
+    int close_offset = 0;
+    int open_offset  = 0;
+
+    initial begin
+        void'($value$plusargs("clamp_close_offset=%d", close_offset));
+        void'($value$plusargs("clamp_open_offset=%d", open_offset));
+    end
+
+    // Edges that sampled pwr_iso_en low and pwr_pix_rst_n high since each
+    // last changed
+    int iso_low_edges    = 0;
+    int reset_high_edges = 0;
+
+    always @(posedge clk) begin
+        iso_low_edges    = pwr_iso_en === 1'b0 ? iso_low_edges + 1 : 0;
+        reset_high_edges = pwr_pix_rst_n === 1'b1 ? reset_high_edges + 1 : 0;
+    end
+
+    typedef enum {CLAMPS_IDLE, CLAMPS_OPEN, CLAMPS_CLOSING, CLAMPS_CLOSED, CLAMPS_OPENED} clamp_state_t;
+
+    clamp_state_t clamp_state = CLAMPS_IDLE;
+    string        clamp_what;
+    longint       iso_rise_cycle;
+    int           clamp_cycles = 0;
+
+    function automatic string ordinal(int number);
+        string suffix = "th";
+        if (number % 100 < 11 || number % 100 > 13)
+            case (number % 10)
+                1: suffix = "st";
+                2: suffix = "nd";
+                3: suffix = "rd";
+                default: ;
+            endcase
+        return $sformatf("%0d%s", number, suffix);
+    endfunction
+
+    // The clamps close on pwr_iso_en without a register, so the outputs fall
+    // in the cycle of its rise. They open at the 13th edge that samples
+    // pwr_iso_en low, or at the 6th that samples pwr_pix_rst_n high if that
+    // is later, which it is when the first of those comes after the 8th.
+    task automatic check_opening();
+        bit    held = iso_low_edges - reset_high_edges > OPEN_ISO_EDGES - OPEN_RESET_EDGES;
+        int    actual   = held ? reset_high_edges : iso_low_edges;
+        int    expected = (held ? OPEN_RESET_EDGES : OPEN_ISO_EDGES) + open_offset;
+        string sampled  = held ? "pwr_pix_rst_n high" : "pwr_iso_en low";
+        if (actual != expected)
+            fail($sformatf("%s: clamps opened at the %s clk edge that sampled %s, expected at the %s",
+                           clamp_what, ordinal(actual), sampled, ordinal(expected)));
+        else
+            $display("isolation: %s, clamps opened at the %s clk edge that sampled %s",
+                     clamp_what, ordinal(actual), sampled);
+    endtask
+
+    // Sampled a quarter period before each rising edge, once the inputs
+    // have changed on the falling one
+    always @(negedge clk) begin
+        logic [SCAN_CHAINS-1:0] pixel_scan;
+        #(CLOCK_PERIOD / 4);
+        pixel_scan = scan_out & PIXEL_SCAN_OUTPUTS;
+        if (clamp_state == CLAMPS_OPEN && pwr_iso_en === 1'b1) begin
+            iso_rise_cycle = cycle;
+            clamp_state    = CLAMPS_CLOSING;
+        end
+        case (clamp_state)
+            CLAMPS_OPEN:
+                if (pixel_scan !== PIXEL_SCAN_OUTPUTS) begin
+                    fail($sformatf("%s: pixel scan outputs %h with their pixel nets high and the clamps open",
+                                   clamp_what, pixel_scan));
+                    clamp_state = CLAMPS_IDLE;
+                end
+            CLAMPS_CLOSING:
+                if (pixel_scan === '0) begin
+                    if (cycle != iso_rise_cycle + CLOSE_CYCLES + close_offset)
+                        fail($sformatf("%s: pixel scan outputs fell to 0 in cycle %0d, pwr_iso_en rose in cycle %0d, expected cycle %0d",
+                                       clamp_what, cycle, iso_rise_cycle, iso_rise_cycle + CLOSE_CYCLES + close_offset));
+                    else
+                        $display("isolation: %s, %0d pixel scan outputs fell to 0 in the cycle in which pwr_iso_en rose",
+                                 clamp_what, PIXEL_CHAINS);
+                    clamp_state = CLAMPS_CLOSED;
+                end else if (cycle > iso_rise_cycle + 4) begin
+                    fail($sformatf("%s: pixel scan outputs %h four cycles after pwr_iso_en rose", clamp_what, pixel_scan));
+                    clamp_state = CLAMPS_IDLE;
+                end
+            CLAMPS_CLOSED:
+                if (pixel_scan === PIXEL_SCAN_OUTPUTS) begin
+                    check_opening();
+                    clamp_state = CLAMPS_OPENED;
+                    clamp_cycles++;
+                end else if (pixel_scan !== '0) begin
+                    fail($sformatf("%s: pixel scan outputs %h while the clamps are closed", clamp_what, pixel_scan));
+                    clamp_state = CLAMPS_IDLE;
+                end
+            default: ;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
     // AXI4-Lite
     // ------------------------------------------------------------------------
 
@@ -400,13 +509,21 @@ module isolation_tb;
 
     localparam int OFF_CYCLES = 24;
 
+    // The pixel reset is held past the sequencer's own 8 cycles, so that
+    // the clamps open on its count and not on that of pwr_iso_en.
+    localparam int RESET_HELD_CYCLES = 10;
+
     task automatic power_cycle(bit pixel_reset, string what);
         logic [31:0] status;
 
-        // Isolate once idle
+        // Isolate once idle, with the pixel scan outputs high in the cycle before
         while (pwr_pix_busy !== 1'b0)
             @(negedge clk);
         axi_read(ADDRESS_STATUS, status);
+        @(negedge clk);
+        pixel_scan_force();
+        clamp_what  = what;
+        clamp_state = CLAMPS_OPEN;
         @(negedge clk);
         pwr_iso_en      = 1'b1;
         check_always_on = 1'b1;
@@ -426,6 +543,7 @@ module isolation_tb;
         rail_off_hold();
         @(negedge clk);
         rail_off_release();
+        pixel_scan_force();
         repeat (8) @(negedge clk);
 
         if (pixel_reset) begin
@@ -435,11 +553,15 @@ module isolation_tb;
         check_always_on = 1'b0;
         pwr_iso_en = 1'b0;
         if (pixel_reset) begin
-            repeat (3) @(negedge clk);
+            repeat (RESET_HELD_CYCLES) @(negedge clk);
             pwr_pix_rst_n = 1'b1;
         end
 
         wait_isolation_released(what);
+        pixel_scan_release();
+        if (clamp_state != CLAMPS_OPENED)
+            fail($sformatf("%s: the clamp edges were not seen", what));
+        clamp_state = CLAMPS_IDLE;
         $display("isolation: %s, clamps open again", what);
     endtask
 
@@ -482,9 +604,11 @@ module isolation_tb;
         repeat (20) @(negedge clk);
 
         // Summary
-        if (PIXEL_OUTPUTS == 0 || isolated_cycles == 0 || pixels_compared == 0)
+        if (PIXEL_OUTPUTS == 0 || isolated_cycles == 0 || pixels_compared == 0 || clamp_cycles == 0)
             fail("nothing forced, checked or compared");
         $display("isolation: %0d pixel-domain outputs forced unknown in each power cycle", PIXEL_OUTPUTS);
+        $display("isolation: both clamp edges seen on %0d pixel scan outputs in %0d power cycles",
+                 PIXEL_CHAINS, clamp_cycles);
         $display("isolation: %0d block output bits and %0d always-on signals checked in %0d isolated cycles, unknown in %0d and %0d",
                  output_bits, WATCHED, isolated_cycles, unknown_outputs, unknown_always_on);
         $display("isolation: %0d pixels compared with the model after the rail returned, %0d mismatches",

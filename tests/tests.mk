@@ -74,13 +74,14 @@ scan-sim: $(SCAN_NETLIST)
 # Unknown values after resets and around pixel power-down
 # ----------------------------------------------------------------------------
 
-XPROP_RTL     ?= $(RTL_DIR)
-XPROP_NETLIST ?= $(NETLIST)
-XPROP_DEF     ?=
-XPROP_VIEWS   ?= rtl netlist
-XPROP_DIR     ?= $(VERIFY)/xprop
-XPROP_MODEL   ?= model/binned_demosaic_model.sv
-XPROP_BENCH   := $(XPROP_MODEL) tests/isolation_tb.sv
+XPROP_RTL      ?= $(RTL_DIR)
+XPROP_NETLIST  ?= $(NETLIST)
+XPROP_DEF      ?=
+XPROP_VIEWS    ?= rtl netlist
+XPROP_DIR      ?= $(VERIFY)/xprop
+XPROP_MODEL    ?= model/binned_demosaic_model.sv
+XPROP_BENCH    := $(XPROP_MODEL) tests/isolation_tb.sv
+XPROP_PLUSARGS ?=
 
 # The RTL view takes its pixel flops from the equivalence reference, the
 # netlist view from the cell names, or from the DEF's groups where one is
@@ -91,7 +92,8 @@ xprop-sim: $(RTL_READY) $(XPROP_RTL)/output_stage.v $(XPROP_NETLIST) $(XPROP_DEF
 ifneq ($(filter rtl,$(XPROP_VIEWS)),)
 	$(call equivalence_reference,$(XPROP_RTL),$(XPROP_DIR)/rtl/reference.v) \
 	    > $(XPROP_DIR)/rtl/reference.log 2>&1 || { tail -20 $(XPROP_DIR)/rtl/reference.log; exit 1; }
-	python3 tests/cases/power_domain.py --reference $(XPROP_DIR)/rtl/reference.v $(XPROP_DIR)/rtl/power_domain.svh
+	python3 tests/cases/power_domain.py --reference $(XPROP_DIR)/rtl/reference.v --output-stage $(XPROP_RTL)/output_stage.v \
+	    $(XPROP_DIR)/rtl/power_domain.svh
 endif
 ifneq ($(filter netlist,$(XPROP_VIEWS)),)
 	python3 tests/cases/power_domain.py --netlist $(XPROP_NETLIST) $(if $(XPROP_DEF),--def $(XPROP_DEF)) \
@@ -103,11 +105,11 @@ endif
 	    start=$$EPOCHREALTIME; \
 	    case $$view in \
 	    rtl) $(call simulate,isolation_tb,$(XPROP_DIR)/rtl,\
-	             $(sort $(wildcard $(XPROP_RTL)/*.v)) $(filter sim/%,$(OWN_CELL_MODELS)) $(XPROP_BENCH),\
+	             $(sort $(wildcard $(XPROP_RTL)/*.v)) $(filter sim/%,$(OWN_CELL_MODELS)) $(XPROP_BENCH) $(XPROP_PLUSARGS),\
 	             $(XPROP_DIR)/rtl/sim.log) || status=1;; \
 	    netlist) $(call simulate_netlist,isolation_tb,$(XPROP_DIR)/netlist,\
 	                 $(KIT_CELL_MODELS) $(XPROP_DIR)/netlist/flavours.v $(OWN_CELL_MODELS) \
-	                 $(XPROP_DIR)/netlist/binned_demosaic.v $(XPROP_BENCH),\
+	                 $(XPROP_DIR)/netlist/binned_demosaic.v $(XPROP_BENCH) $(XPROP_PLUSARGS),\
 	                 $(XPROP_DIR)/netlist/sim.log) || status=1;; \
 	    *) echo "xprop-sim: no view $$view" > $(XPROP_DIR)/$$view/sim.log; status=1;; \
 	    esac; \
@@ -149,6 +151,12 @@ $(FAULTS)/cut_chain.v: $(PLACED_NETLIST) tests/faults/cut_scan_chain.py
 $(FAULTS)/unclamped/output_stage.v: $(wildcard $(RTL_DIR)/*.v) tests/faults/remove_clamp.py
 	python3 tests/faults/remove_clamp.py $(RTL_DIR) $(FAULTS)/unclamped
 
+$(FAULTS)/late_close/output_stage.v: $(wildcard $(RTL_DIR)/*.v) tests/faults/move_clamp_edge.py
+	python3 tests/faults/move_clamp_edge.py $(RTL_DIR) $(FAULTS)/late_close --edge close
+
+$(FAULTS)/early_open/output_stage.v: $(wildcard $(RTL_DIR)/*.v) tests/faults/move_clamp_edge.py
+	python3 tests/faults/move_clamp_edge.py $(RTL_DIR) $(FAULTS)/early_open --edge open
+
 $(FAULTS)/stuck_bit.v: $(NETLIST) tests/faults/stuck_pixel_bit.py
 	python3 tests/faults/stuck_pixel_bit.py $< $@
 
@@ -159,7 +167,8 @@ $(FINAL_VERIFY)/faults/stuck_bit.v: $(FINAL_NETLIST) tests/faults/stuck_pixel_bi
 	python3 tests/faults/stuck_pixel_bit.py $< $@
 
 # Each check must reject its broken input, and for the expected reason.
-verify-faults: $(FAULTS)/flipped_gate.v $(FAULTS)/cut_chain.v $(FAULTS)/unclamped/output_stage.v $(FAULTS)/stuck_bit.v
+verify-faults: $(FAULTS)/flipped_gate.v $(FAULTS)/cut_chain.v $(FAULTS)/unclamped/output_stage.v $(FAULTS)/stuck_bit.v \
+               $(FAULTS)/late_close/output_stage.v $(FAULTS)/early_open/output_stage.v
 	! $(SUBMAKE) equiv EQUIV_NETLIST=$(FAULTS)/flipped_gate.v EQUIV_DIR=$(FAULTS)/equiv
 	$(call EQUIV_REJECTED,$(FAULTS)/equiv)
 	! $(SUBMAKE) scan-sim SCAN_NETLIST=$(FAULTS)/cut_chain.v SCAN_DIR=$(FAULTS)/scan
@@ -168,6 +177,14 @@ verify-faults: $(FAULTS)/flipped_gate.v $(FAULTS)/cut_chain.v $(FAULTS)/unclampe
 	grep -q "scan shift: scan_out strobed .* after scan_en changed" $(FAULTS)/strobe/sim.log
 	! $(SUBMAKE) xprop-sim XPROP_RTL=$(FAULTS)/unclamped XPROP_DIR=$(FAULTS)/xprop
 	grep -q "always-on signals unknown during isolation" $(FAULTS)/xprop/rtl/sim.log
+	! $(SUBMAKE) xprop-sim XPROP_RTL=$(FAULTS)/late_close XPROP_VIEWS=rtl XPROP_DIR=$(FAULTS)/late_close_xprop
+	grep -q "isolation alone: pixel scan outputs fell to 0 in cycle [0-9]*, pwr_iso_en rose in cycle [0-9]*, expected cycle" \
+	    $(FAULTS)/late_close_xprop/rtl/sim.log
+	! $(SUBMAKE) xprop-sim XPROP_RTL=$(FAULTS)/early_open XPROP_VIEWS=rtl XPROP_DIR=$(FAULTS)/early_open_xprop
+	grep -q "isolation alone: clamps opened at the 12th clk edge that sampled pwr_iso_en low, expected at the 13th" \
+	    $(FAULTS)/early_open_xprop/rtl/sim.log
+	grep -q "isolation with pixel reset: clamps opened at the 5th clk edge that sampled pwr_pix_rst_n high, expected at the 6th" \
+	    $(FAULTS)/early_open_xprop/rtl/sim.log
 	! $(SUBMAKE) xprop-sim XPROP_NETLIST=$(FAULTS)/stuck_bit.v XPROP_VIEWS=netlist XPROP_DIR=$(FAULTS)/stuck
 	grep -Eq "^isolation: [0-9]+ pixels compared .*, [1-9][0-9]* mismatches" $(FAULTS)/stuck/netlist/sim.log
 	@echo "verify-faults: every check rejected its broken input"
@@ -182,4 +199,16 @@ verify-faults-final: $(FINAL_VERIFY)/faults/cut_chain.v $(FINAL_VERIFY)/faults/s
 	! $(SUBMAKE) xprop-sim XPROP_NETLIST=$(FINAL_VERIFY)/faults/stuck_bit.v XPROP_DEF=$(FINAL_DEF) \
 	    XPROP_VIEWS=netlist XPROP_DIR=$(FINAL_VERIFY)/faults/stuck
 	grep -Eq "^isolation: [0-9]+ pixels compared .*, [1-9][0-9]* mismatches" $(FINAL_VERIFY)/faults/stuck/netlist/sim.log
+
+# The bench expects each clamp edge one cycle later than the design gives it.
+	! $(SUBMAKE) xprop-sim XPROP_NETLIST=$(FINAL_NETLIST) XPROP_DEF=$(FINAL_DEF) XPROP_VIEWS=netlist \
+	    XPROP_PLUSARGS=+clamp_close_offset=1 XPROP_DIR=$(FINAL_VERIFY)/faults/close
+	grep -q "isolation alone: pixel scan outputs fell to 0 in cycle [0-9]*, pwr_iso_en rose in cycle [0-9]*, expected cycle" \
+	    $(FINAL_VERIFY)/faults/close/netlist/sim.log
+	! $(SUBMAKE) xprop-sim XPROP_NETLIST=$(FINAL_NETLIST) XPROP_DEF=$(FINAL_DEF) XPROP_VIEWS=netlist \
+	    XPROP_PLUSARGS=+clamp_open_offset=1 XPROP_DIR=$(FINAL_VERIFY)/faults/open
+	grep -q "isolation alone: clamps opened at the 13th clk edge that sampled pwr_iso_en low, expected at the 14th" \
+	    $(FINAL_VERIFY)/faults/open/netlist/sim.log
+	grep -q "isolation with pixel reset: clamps opened at the 6th clk edge that sampled pwr_pix_rst_n high, expected at the 7th" \
+	    $(FINAL_VERIFY)/faults/open/netlist/sim.log
 	@echo "verify-faults-final: every check rejected its broken input"

@@ -120,6 +120,7 @@ def read_power_intent(path):
     domains = {}
     ports = []
     nets = set()
+    receivers = []
     for line, words in commands(text):
         command, rest = words[0], words[1:]
         if command == "create_power_domain":
@@ -153,6 +154,12 @@ def read_power_intent(path):
             if rest[0] not in domains:
                 raise Unreadable(f"line {line}: supply of {rest[0]}, which is not created")
             domains[rest[0]]["supply"] = (settings["-primary_power_net"], settings["-primary_ground_net"])
+        elif command == "set_port_attributes":
+            settings = dict(zip(rest[0::2], rest[1::2]))
+            if len(rest) != 4 or set(settings) != {"-ports", "-receiver_supply"}:
+                raise Unreadable(f"line {line}: only -ports and -receiver_supply of set_port_attributes are read")
+            for port in list_elements(settings["-ports"], line):
+                receivers.append((port, settings["-receiver_supply"], line))
         elif command in PASSIVE:
             if command == "create_supply_port" and rest:
                 ports.append(rest[0])
@@ -164,7 +171,7 @@ def read_power_intent(path):
             raise Unreadable(f"line {line}: command {command} is not read")
     if not domains:
         raise Unreadable("no power domain")
-    return domains, ports, nets
+    return domains, ports, nets, receivers
 
 
 # ----------------------------------------------------------------------------
@@ -172,6 +179,7 @@ def read_power_intent(path):
 # ----------------------------------------------------------------------------
 
 INSTANCE = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)", re.S)
+INPUT = re.compile(r"input\s*(?:\[(\d+):(\d+)\])?\s*([A-Za-z_][\w$]*)")
 PIN = re.compile(r"\.\s*(\\\S+\s|[A-Za-z_][\w$]*)\s*\(\s*([^()]*?)\s*\)")
 DECLARATIONS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"}
 
@@ -188,9 +196,20 @@ def read_netlist(path, nets):
     if len(body) != 2:
         raise Unreadable(f"{path} has no endmodule")
 
+    statements = [statement.strip() for statement in body[0].split(";")]
+    loads = {}
+    for statement in statements:
+        declared = INPUT.fullmatch(statement)
+        if declared:
+            high, low, name = declared.groups()
+            if high is None:
+                loads[name] = []
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    loads[f"{name}[{bit}]"] = []
+
     instances = {}
-    for statement in body[0].split(";"):
-        statement = statement.strip()
+    for statement in statements:
         if not statement or statement.split(None, 1)[0] in DECLARATIONS:
             continue
         match = INSTANCE.fullmatch(statement)
@@ -201,11 +220,14 @@ def read_netlist(path, nets):
             name = name[1:]
         if name in instances:
             raise Unreadable(f"{path} holds instance {name} twice")
-        instances[name] = {pin.strip().lstrip("\\"): net for pin, net in PIN.findall(match.group(3))
-                           if net in nets}
+        pins = PIN.findall(match.group(3))
+        instances[name] = {pin.strip().lstrip("\\"): net for pin, net in pins if net in nets}
+        for _, net in pins:
+            if net in loads:
+                loads[net].append(name)
     if not instances:
         raise Unreadable(f"{path} holds no instance")
-    return ports, instances
+    return ports, instances, loads
 
 
 # ----------------------------------------------------------------------------
@@ -263,6 +285,54 @@ def bind(domains, ports, netlist_ports, instances):
     return faults, counts
 
 
+# Every input that drives cells must be received on their supply: by its
+# receiver_supply attribute, or by the scope's domain where it has none.
+def bind_receivers(domains, receivers, loads, instances):
+    faults = collections.defaultdict(list)
+    scopes = [name for name, domain in domains.items() if domain["scope"]]
+    declared = {}
+    for port, handle, line in receivers:
+        domain = handle[:-len(".primary")] if handle.endswith(".primary") else None
+        if domain not in domains or domains[domain]["supply"] is None:
+            faults["receiving supplies of no domain"].append(
+                f"receiver supply {handle} of {port} (line {line}) is no domain's primary supply set")
+            continue
+        bits = [port] if port in loads else [bit for bit in loads if bit.startswith(port + "[")]
+        if not bits:
+            faults["receiving supplies of no input"].append(
+                f"port {port} of set_port_attributes (line {line}) is no input of the netlist")
+        for bit in bits:
+            if bit in declared:
+                faults["inputs named twice"].append(f"input {bit} is given a receiving supply twice")
+            declared[bit] = (domain, handle)
+
+    powers = {domain["supply"][0] for domain in domains.values() if domain["supply"]}
+    counts = collections.Counter()
+    for bit, cells in loads.items():
+        found = sorted({net for cell in cells for net in instances[cell].values() if net in powers})
+        if not cells:
+            continue
+        if len(found) != 1:
+            faults["inputs without one supply of their loads"].append(
+                f"input {bit} drives cells on {' and '.join(found) or 'no supply'}")
+            continue
+        domain, handle = declared.get(bit, (scopes[0] if len(scopes) == 1 else None, None))
+        if domain is None or domains[domain]["supply"] is None:
+            continue
+        expected = domains[domain]["supply"][0]
+        counts[domain] += 1
+        if found[0] == expected:
+            continue
+        if handle is None:
+            faults["inputs without their receiving supply"].append(
+                f"input {bit} drives cells on {found[0]} but has no receiving supply, "
+                f"so it is taken on {expected} of {domain}")
+        else:
+            faults["inputs on another receiving supply"].append(
+                f"input {bit} is received on {expected} ({handle}), but it drives cells on {found[0]}")
+    return faults, counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks that every instance's domain is its supply.")
     parser.add_argument("power_intent")
@@ -270,14 +340,16 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        domains, ports, nets = read_power_intent(arguments.power_intent)
-        netlist_ports, instances = read_netlist(arguments.netlist, nets)
+        domains, ports, nets, receivers = read_power_intent(arguments.power_intent)
+        netlist_ports, instances, loads = read_netlist(arguments.netlist, nets)
     except (OSError, UnicodeDecodeError, Unreadable) as error:
         print(f"Power intent: cannot be checked: {error}")
         print(f"Power intent FAILED: {arguments.power_intent} not checked")
         sys.exit(1)
 
     faults, counts = bind(domains, ports, netlist_ports, instances)
+    input_faults, inputs = bind_receivers(domains, receivers, loads, instances)
+    faults.update(input_faults)
     if faults:
         for kind in faults:
             for fault in faults[kind][:10]:
@@ -287,8 +359,10 @@ def main():
         sys.exit(1)
     held = ", ".join(f"{domain} holds {counts[domain]} on {domains[domain]['supply'][0]}" for domain in domains)
     named = sum(len(domain["elements"]) for domain in domains.values())
+    received = ", ".join(f"{inputs[domain]} on {domains[domain]['supply'][0]}" for domain in domains if inputs[domain])
     print(f"Power intent passed: {held}, every instance on its domain's supply, "
           f"and each of the {named} elements named is an instance of the netlist")
+    print(f"Power intent passed: every input received on the supply of the cells it drives ({received})")
 
 
 if __name__ == "__main__":

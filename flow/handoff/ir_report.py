@@ -39,14 +39,26 @@ def read_drops(path, volts):
 
 
 def read_rail_power(path):
-    # The analysis of each net reports the power that it carries.
+    # The analysis of each net reports the power that it carries. A power
+    # line counts only for the net named last before it, so a net without
+    # one never takes the next net's figure.
     try:
-        text = path.read_text()
+        lines = path.read_text().splitlines()
     except OSError as error:
         sys.exit(f"ir report: {error}")
     power = {}
-    for net, watts in re.findall(r"^Net\s*:\s*(\S+)\s*\n(?:.*\n)*?Total power\s*:\s*(\S+) W", text, re.M):
-        power[net] = float(watts)
+    net = None
+    for line in lines:
+        named = re.match(r"Net\s*:\s*(\S+)\s*$", line)
+        total = re.match(r"Total power\s*:\s*(\S+) W\s*$", line)
+        if named:
+            net = named.group(1)
+        elif total and net is not None:
+            try:
+                power[net] = float(total.group(1))
+            except ValueError:
+                sys.exit(f"ir report: {path} gives '{total.group(1)}' as the power of {net}")
+            net = None
     missing = [rail for rail in RAILS if rail not in power]
     if missing:
         sys.exit(f"ir report: {path} gives no power for {', '.join(missing)}")

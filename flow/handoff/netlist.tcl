@@ -78,3 +78,28 @@ foreach inst [$block getInsts] {
     puts $file "[$inst getName] [supply_net $inst VDD] [supply_net $inst VSS]"
 }
 close $file
+
+# ----------------------------------------------------------------------------
+# Supplies of the cells that each input drives
+# ----------------------------------------------------------------------------
+
+# The power intent gives an input the supply of its loads as its receiving
+# supply. An input without loads is written alone on its line.
+
+set file [open $::env(HANDOFF_WORK)/input_loads.txt w]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set supplies {}
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend supplies [supply_net [$iterm getInst] VDD]
+            }
+        }
+    }
+    puts $file [join [concat [list [$bterm getName]] [lsort -unique $supplies]]]
+}
+close $file

@@ -127,6 +127,48 @@ def read_connections(path, supplies):
 
 
 # ----------------------------------------------------------------------------
+# Receiving supplies of the inputs
+# ----------------------------------------------------------------------------
+
+def read_inputs(path, supplies, scope):
+    domain_of = {power: domain for domain, (power, _) in supplies.items()}
+    received = {}
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(str(error))
+    for number, line in enumerate(lines, start=1):
+        words = line.split()
+        if not words:
+            fail(f"{path}:{number}: empty line")
+        port, powers = words[0], words[1:]
+        unknown = [power for power in powers if power not in domain_of]
+        if unknown:
+            fail(f"input {port} drives a cell on {unknown[0]}, which is no domain's primary power")
+        if len(powers) > 1:
+            fail(f"input {port} drives cells on {' and '.join(powers)}, so it has no single receiving supply")
+        base = port.split("[")[0]
+        received.setdefault(base, {})[port] = domain_of[powers[0]] if powers else None
+    if not received:
+        fail(f"{path} lists no input")
+
+    # A bus whose bits all drive one domain is named whole, else bit by bit.
+    ports = {}
+    for base, bits in received.items():
+        domains = set(bits.values())
+        if len(domains) == 1:
+            ports.setdefault(domains.pop(), []).append(base)
+            continue
+        for port, domain in bits.items():
+            ports.setdefault(domain, []).append(port)
+    ports.pop(None, None)
+    ports.pop(scope, None)
+    counts = {domain: sum(1 for bits in received.values() for found in bits.values() if found == domain)
+              for domain in ports}
+    return ports, counts
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -147,12 +189,14 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the power intent of the hand-off netlist.")
     parser.add_argument("template", help="power intent of the RTL")
     parser.add_argument("connections", help="lines of instance, power net and ground net")
+    parser.add_argument("--inputs", required=True, help="lines of input port and the power nets of its loads")
     parser.add_argument("--database", required=True, help="routed database the connections come from")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     body, domains, supplies, scope = read_template(arguments.template)
     members = read_connections(arguments.connections, supplies)
+    receivers, received = read_inputs(arguments.inputs, supplies, scope)
 
     output = pathlib.Path(arguments.output)
     lines = ["# " + "-" * 76, f"# {output.name}", "# Power intent of the flat hand-off netlist",
@@ -173,10 +217,20 @@ def main():
                   f"create_power_domain {name} -elements {{"]
         lines += wrapped(members[name])
         lines.append("}")
+
+    if receivers:
+        lines += ["", "# " + "-" * 76, "# Receiving supplies", "# " + "-" * 76, ""]
+    for domain, ports in sorted(receivers.items()):
+        power = supplies[domain][0]
+        lines += [f"# These inputs drive only cells on {power} in the layout. The top holds them",
+                  f"# at 0 while {power} is off.",
+                  f"set_port_attributes -ports {{{' '.join(sorted(ports))}}} -receiver_supply {domain}.primary"]
     output.write_text("\n".join(lines) + "\n")
 
     counts = [f"{domain} {len(members[domain])} on {supplies[domain][0]}" for domain in supplies]
-    print(f"Power intent: {', '.join(counts)} ({scope} by scope), written to {output}")
+    inputs = [f"{received[domain]} inputs received on {supplies[domain][0]}" for domain in sorted(received)]
+    print(f"Power intent: {', '.join(counts)} ({scope} by scope){''.join(', ' + text for text in inputs)}, "
+          f"written to {output}")
 
 
 if __name__ == "__main__":

@@ -37,6 +37,8 @@ ESCAPED = re.compile(r"\\(\S+)\s")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(INV|BUF|HB|CKINV)")
 SCAN_INPUT = re.compile(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;", re.M)
+SCAN_CLAMPED = re.compile(r"^\s*output\s+wire\s*\[(\d+):0\]\s*scan_out_pixel\s*,", re.M)
+NON_INVERTING = re.compile(r"^(BUF|HB)")
 
 
 # The simulator does not follow escaped identifiers in hierarchical paths,
@@ -90,6 +92,11 @@ def split_bits(text):
 
 def rtl_view(arguments):
     text = arguments.reference.read_text()
+    if not arguments.output_stage:
+        sys.exit("power_domain: --reference needs --output-stage")
+    clamped = SCAN_CLAMPED.search(arguments.output_stage.read_text())
+    if not clamped:
+        sys.exit(f"power_domain: no scan_out_pixel output in {arguments.output_stage}")
     flops = set(re.findall(r"\.Q\((\\u_pixel\.\S+) \)", text))
     if not flops:
         sys.exit(f"power_domain: no pixel flops in {arguments.reference}")
@@ -121,7 +128,10 @@ def rtl_view(arguments):
     watched += [f"dut.u_output.{port}" for port in OUTPUT_STAGE_PORTS]
     counts = {"registers": len(flops), "gates": len(GATES), "memories": MEMORIES, "outputs": len(PIXEL_OUTPUTS),
               "behind": 0, "chains": scan_chains(text, arguments.reference)}
-    return force, hold, release, watched, counts
+    pixel_chains = list(range(int(clamped.group(1)) + 1))
+    scan = {"chains": pixel_chains, "force": ["    force dut.u_pixel.scan_out = '1;"],
+            "release": ["    release dut.u_pixel.scan_out;"]}
+    return force, hold, release, watched, counts, scan
 
 
 def netlist_view(arguments):
@@ -157,6 +167,9 @@ def netlist_view(arguments):
     readers = {}
     cells = []
     buffers = {}
+    driving_cell = {}
+    inputs = {}
+    reads = {}
     for match in INSTANCE.finditer(text):
         master, name, body = match.groups()
         if master == "module" or PHYSICAL.match(master):
@@ -173,8 +186,11 @@ def netlist_view(arguments):
                     continue
                 if pin in OUTPUT_PINS:
                     drivers[bit] = pixel
+                    driving_cell[bit] = (master, name)
                 else:
                     readers.setdefault(bit, set()).add(pixel)
+                    inputs.setdefault(name, []).append(bit)
+                    reads[bit] = reads.get(bit, 0) + 1
     if arguments.layout and outside:
         sys.exit(f"power_domain: {len(outside)} cells in no group of {arguments.layout}, first {outside[0]}")
 
@@ -231,7 +247,36 @@ def netlist_view(arguments):
         if False in pixels and drivers.get(net) is not True:
             always_on.add(net)
     watched = [f"dut.{net}" for net in sorted(always_on - behind)]
-    return force, hold, release, watched, counts
+
+    scan = pixel_scan_nets(counts["chains"], drivers, driving_cell, inputs, reads)
+    return force, hold, release, watched, counts, scan
+
+
+# Each pixel chain leaves through an always-on AND clamp and buffers to its
+# scan_out port. The pixel net into the clamp is forced, never the chain's
+# last flop, so that the pixel logic does not see the forced value.
+def pixel_scan_nets(chains, drivers, driving_cell, inputs, reads):
+    pixel_chains, force, release = [], [], []
+    for chain in range(chains):
+        net = f"scan_out[{chain}]"
+        while net in driving_cell and NON_INVERTING.match(driving_cell[net][0]) and not drivers[net]:
+            net = inputs[driving_cell[net][1]][0]
+        if net not in driving_cell:
+            continue
+        if drivers[net]:
+            sys.exit(f"power_domain: scan_out[{chain}] is driven from the pixel domain without a clamp")
+        master, name = driving_cell[net]
+        pixel_nets = [bit for bit in inputs.get(name, []) if drivers.get(bit)]
+        if not pixel_nets:
+            continue
+        if not master.startswith("AND") or len(pixel_nets) != 1:
+            sys.exit(f"power_domain: scan_out[{chain}] leaves through {master} {name}, not one AND clamp")
+        if reads[pixel_nets[0]] != 1:
+            sys.exit(f"power_domain: the pixel net {pixel_nets[0]} of scan_out[{chain}] has other readers")
+        pixel_chains.append(chain)
+        force.append(f"    force dut.{pixel_nets[0]} = 1'b1;")
+        release.append(f"    release dut.{pixel_nets[0]};")
+    return {"chains": pixel_chains, "force": force, "release": release}
 
 
 def main():
@@ -241,6 +286,7 @@ def main():
     view.add_argument("--netlist", type=Path, help="flat netlist")
     parser.add_argument("--simulated", type=Path, help="netlist copy with plain names")
     parser.add_argument("--def", dest="layout", type=Path, help="DEF whose groups give each cell's domain")
+    parser.add_argument("--output-stage", type=Path, help="RTL output stage, for its pixel scan clamps")
     parser.add_argument("output", type=Path)
     arguments = parser.parse_args()
     if arguments.netlist and not arguments.simulated:
@@ -249,11 +295,16 @@ def main():
         parser.error("--def needs --netlist")
 
     if arguments.reference:
-        force, hold, release, watched, counts = rtl_view(arguments)
+        force, hold, release, watched, counts, scan = rtl_view(arguments)
     else:
-        force, hold, release, watched, counts = netlist_view(arguments)
+        force, hold, release, watched, counts, scan = netlist_view(arguments)
+    if not scan["chains"]:
+        sys.exit("power_domain: no scan_out port leaves through a pixel clamp")
+    mask = sum(1 << chain for chain in scan["chains"])
 
     lines = [f"localparam int SCAN_CHAINS     = {counts['chains']};",
+             f"localparam int PIXEL_CHAINS    = {len(scan['chains'])};",
+             f"localparam logic [SCAN_CHAINS-1:0] PIXEL_SCAN_OUTPUTS = {counts['chains']}'h{mask:x};",
              f"localparam int PIXEL_REGISTERS = {counts['registers']};",
              f"localparam int PIXEL_GATES     = {counts['gates']};",
              f"localparam int PIXEL_MEMORIES  = {counts['memories']};",
@@ -262,6 +313,8 @@ def main():
     lines += ["task automatic rail_off_force();"] + force + ["endtask", ""]
     lines += ["task automatic rail_off_hold();"] + hold + ["endtask", ""]
     lines += ["task automatic rail_off_release();"] + release + ["endtask", ""]
+    lines += ["task automatic pixel_scan_force();"] + scan["force"] + ["endtask", ""]
+    lines += ["task automatic pixel_scan_release();"] + scan["release"] + ["endtask", ""]
     lines += ["function automatic int always_on_unknown(output string first);",
               "    int count = 0;",
               "    first = \"\";"]
@@ -271,8 +324,8 @@ def main():
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text("\n".join(lines))
-    print(f"power_domain: {counts['outputs']} pixel outputs, {counts['registers']} registers, "
-          f"{counts['gates']} clock gates and {counts['memories']} memories forced, "
+    print(f"power_domain: {len(scan['chains'])} pixel scan outputs, {counts['outputs']} pixel outputs, "
+          f"{counts['registers']} registers, {counts['gates']} clock gates and {counts['memories']} memories forced, "
           f"{len(watched)} always-on signals watched, {counts['behind']} always-on buffer outputs behind pixel outputs left out")
 
 
