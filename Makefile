@@ -380,4 +380,5 @@ include plan.mk
 include derivative.mk
 include metal_eco.mk
 include release14.mk
+include layout_records.mk
 include mutants.mk

@@ -148,6 +148,7 @@ signoff-layouts:
 
 signoff:
 	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory check-layout-records check-layout-records-fault
 	$(MAKE) --no-print-directory signoff-1.0
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-grades
