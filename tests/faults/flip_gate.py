@@ -1,4 +1,3 @@
-# deliberate test bug: one always-on AND gate of the netlist becomes an OR gate
 # ----------------------------------------------------------------------------
 # flip_gate.py
 # Netlist copy with one gate of another function
