@@ -31,10 +31,11 @@ with twelve line-buffer macros and 24 scan chains, described in section 11.
 
 ``make handoff`` writes the files below for every layout: release 1.1 under
 ``build/handoff``, the 1250 grade under ``build/grade_1250/handoff``, release
-1.3 under ``build/grade_1125/handoff`` and the five-tap derivative under
-``build/grade_t5/handoff``. Release 2.0 is the release of the derivative, and
-its ``make handoff`` writes the views of all four layouts afresh, so the
-views of every layout are taken from release 2.0.
+1.3 under ``build/grade_1125/handoff``, the five-tap derivative under
+``build/grade_t5/handoff`` and release 1.4 under
+``build/grade_1125_eco/handoff``. Release 1.4's ``make handoff`` writes the
+views of all five layouts afresh, so the views of every layout are taken from
+release 1.4.
 
 =======================================  =====================================================
 File                                     Contents
@@ -250,6 +251,63 @@ at the top                  propagated clocks, +101.2 and +35.7 ps read with ide
 The clk tree of release 1.3 is about 60 ps shorter than release 1.1's at
 SS, and axi_clk now arrives after clk, so a top that takes release 1.3 in
 place of 1.1 must balance its clocks to the new figures (section 5.3).
+
+
+1.6 Release 1.4
+---------------
+
+Release 1.4 is release 1.3's routed layout with two spare cells wired in by
+metal and vias alone (*Binned demosaic specification*, section 13). It
+processes rows of 4,096 pixels correctly, which releases 1.0 to 1.3 do not
+(section 9), and reads INFO.VERSION 0x0003, so a driver can tell it from
+every earlier release. Its cells, placement, pins, outline, supplies, bumps,
+modes, port budgets, clock tree and scan chains are release 1.3's, and so
+are its figures above. It hands off views of the same names from its own
+folder (``build/grade_1125_eco/handoff``). The differences from release 1.3
+are listed below.
+
+==========================  ================================================================
+Item                        Release 1.4
+==========================  ================================================================
+Function                    Rows of 4,096 pixels processed correctly; every other width as
+                            in release 1.3
+INFO                        0x00030A04, VERSION 0x0003 (release 1.3: 0x00020A04)
+Spares in use               ``spare_11_xnor2_1`` (XNOR2x2, pixel cluster 11, PD_PIX) ahead
+                            of ``u_pixel.u_line_buffer.read_total[11]``, and
+                            ``spare_20_ao21_1`` (AO21x1, strip cluster 20, VDD) ahead of
+                            ``u_registers.axi_rdata[16]``
+Spares left                 752 of 754: 35 cells in clusters 11 and 20, 36 in each of the
+                            other 19; the strip keeps 71, its 4 spare flops among them
+Masks                       Via1, Metal2, Via2 and Metal3 differ in the GDS; Metal1 and
+                            every layer from Via3 up are release 1.3's
+Wiring                      11 nets rewired (2 new, 5 that gain a spare input, 4 tie nets
+                            that lose one); 7 vias cut at pins that left their nets, whose
+                            branches end open
+Timing                      Setup +38.0 ps (func, SS), hold +6.5 ps (FF) in sign-off, as
+                            release 1.3; the views' timing summary equals release 1.3's
+Power and drop, estimates   48.78 mW at TT on the workload, as release 1.3; drop VDD
+                            0.73%, VDD_PIX 1.66%, VSS 1.48% in ``make r14-ir``
+Scan                        Chains, their order and lengths unchanged
+==========================  ================================================================
+
+A top that holds release 1.3 can take release 1.4 with no change to its
+floorplan, power grid, clocks or constraints, and only the four masks above
+change. Software that uses rows of 4,096 pixels must check that VERSION is at
+least 0x0003, or that TAPS is 5.
+
+1.7 Which layout a chip takes
+-----------------------------
+
+The layouts of record are given below for each clock and number of taps.
+
+===============  ====  ===========================  ====================================================
+Core clock       Taps  Layout                       Rows of 4,096 pixels
+===============  ====  ===========================  ====================================================
+1.125 GHz        4     Release 1.4                  Correct
+1.25 GHz         4     Grade 1250 of release 1.2    Wrong (K2): a chip that needs them at 1.25 GHz has
+                                                    no layout yet
+1.125 GHz        5     Release 2.0 (derivative)     Correct
+===============  ====  ===========================  ====================================================
 
 2 Physical view
 ===============
@@ -761,8 +819,8 @@ Domain check, released rule     64 always-on cells read the pixel domain,   68 a
 Releases 1.0 to 1.3 also accept a frame of width 4096 but process it
 wrongly: the line buffer controller issues only 8 reads a row at that width.
 Every width up to 4094 is processed correctly. A chip that needs 4096-pixel
-lines takes the five-tap derivative (section 11), which reads the width in
-full.
+lines takes release 1.4 (section 1.6) or the five-tap derivative (section
+11), which read the width in full. The 1250 grade keeps the defect.
 
 10 Spare cells
 ==============
