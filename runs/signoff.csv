@@ -29,6 +29,21 @@ binned_demosaic_1125,setup_slack_ns,0.038046
 binned_demosaic_1125,synth_cells,48114
 binned_demosaic_1125,timed_endpoints,67724
 binned_demosaic_1125,wire_length_um,360934
+binned_demosaic_1125_eco,bench_latency_extra_cycles,31
+binned_demosaic_1125_eco,bench_pixels_per_cycle,1
+binned_demosaic_1125_eco,cell_area_um2,8143.78
+binned_demosaic_1125_eco,core_area_um2,77579.3
+binned_demosaic_1125_eco,die_area_um2,80687.3
+binned_demosaic_1125_eco,excepted_endpoints,58
+binned_demosaic_1125_eco,exceptions,8
+binned_demosaic_1125_eco,hold_slack_ns,0.006492
+binned_demosaic_1125_eco,max_delays_ns,0.889
+binned_demosaic_1125_eco,period_ns,0.889
+binned_demosaic_1125_eco,power_mw,48.7789
+binned_demosaic_1125_eco,setup_slack_ns,0.038046
+binned_demosaic_1125_eco,synth_cells,48816
+binned_demosaic_1125_eco,timed_endpoints,67724
+binned_demosaic_1125_eco,wire_length_um,361160
 binned_demosaic_1250,bench_latency_extra_cycles,31
 binned_demosaic_1250,bench_pixels_per_cycle,1
 binned_demosaic_1250,cell_area_um2,8486.96
