@@ -8,6 +8,32 @@ of release 2.0 (run r23), so its start database is release 1.3's as ``make``
 rebuilds it. Figures are from the checkout of commit 72ac711 and later
 commits that changed no input of the layout.
 
+Function
+--------
+
+The model reads the width as a whole integer with no 11- or 12-bit slice,
+so it needs no patch. An evaluation of the algorithm of specification
+section 2, written for this check and not kept, matched the model on 440
+pixels of a frame of width 4,096 (columns 0 to 11, 2,040 to 2,055 and 4,084
+to 4,095 of 11 rows, under two configurations), and a wrong configuration
+differed on all of them.
+
+The wide test of ``r14/tb.patch`` plays frames of 64 x 11 at L = 80, 4,096
+x 11 at L = 4,112, 4,096 x 13 at L = 4,157, then 4,094 x 11 and 16 x 11,
+about 222,000 cycles. ``make k2-check`` ran it on release 1.3's RTL, where
+only the two 4,096-wide frames differ from the model, and on release 1.4's,
+where it passes::
+
+    ERROR cycle 22667: frame 2 pixel (2,0): data bdc285548 sof 0 eol 0, expected bdf285548 sof 0 eol 0
+    ERROR cycle 93116: frame 3 pixel (4,0): data b1bb16b1d sof 0 eol 0, expected b1db16b1d sof 0 eol 0
+    BENCH PASS
+
+``make version-check`` failed the axi test on release 1.3's RTL with
+``INFO.VERSION reads 0002, expected 0003``. Sign-off's bench, coverage and
+mutant checks of release 1.4 passed at release 1.3's bars: 100% of lines and
+99.69% of branches, 27 of 30 mutants and 19 of 20 in control logic, the
+same four survivors as release 1.3.
+
 First form: the router alone
 ----------------------------
 
