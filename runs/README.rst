@@ -33,6 +33,7 @@ r22  Five-tap, release bars     +44.6       0        +15.1  0         0    9,232
 r23  Release 2.0, clean         +44.6       0        +15.1  0         0    9,232 um2
 r24  Hand-off review items      -           -        -      -         -    -
 r25  Release 1.4, SIGNOFF PASS  +38.0       0        +19.5  0         0    8,144 um2
+r26  Release 1.4, clean         +38.0       0        +19.5  0         0    8,144 um2
 ===  =========================  ==========  =======  =====  ========  ===  ============
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.
