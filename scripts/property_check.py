@@ -13,7 +13,9 @@ import sys
 import time
 from pathlib import Path
 
-LINE = re.compile(r"^SBY \d+:\d+:\d+ \[[^\]]+\] (.*)$")
+# The solver pads the hour of its time stamp to two places, so a line
+# before 10:00 has two spaces after SBY.
+LINE = re.compile(r"^SBY\s+\d+:\d+:\d+ \[[^\]]+\] (.*)$")
 DONE = re.compile(r"^DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT), rc=(\d+)\)$")
 STEP = re.compile(r"engine_\d+(\.basecase)?: ##\s+\S+\s+Checking (assertions|cover reachability) in step (\d+)\.\.$")
 FAILED = re.compile(r"summary:\s+failed assertion \S+ at (\S+?):(\d+)\.\d+-\d+\.\d+( step (\d+))?$")
