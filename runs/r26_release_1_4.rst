@@ -89,6 +89,21 @@ The test top of release 1.4's func models gave the figures of release 1.3's
 (setup +667.1 ps at SS, hold +43.8 ps at SS and +13.9 ps at FF with
 propagated clocks).
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a fresh clone of commit 7b44ea9, alone on
+the machine, failed after 9 minutes in the lane of the derivative's
+mutants::
+
+    property check m1_bound bound: the solver run ended without a DONE line
+
+The solver had passed (``DONE (PASS, rc=0)``), but it pads the hour of its
+time stamps to two places, and the check's pattern took one space after
+``SBY``, so at 02:29 it read no line of the log. The runs before had been
+after 10:00. Commit 9ad2c08 takes any spaces there, and ``.ci/run`` on a
+fresh clone of it passed in 9.0 minutes, at 02:36.
+
 Not checked
 -----------
 
