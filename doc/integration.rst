@@ -456,7 +456,8 @@ rail from fewer bumps, or through other layers, must analyse the drop again.
 The power controller turns the pixel domain off in the steps below.
 
 1. It waits until ``pwr_pix_busy`` is low and no frame start is due, which
-   means that the camera is idle or ENABLE is 0.
+   means that the camera is idle or ENABLE is 0. A frame start counts as due
+   from the clk edge that samples it through the third clk edge after it.
 2. It raises ``pwr_iso_en``, synchronous to clk. The clamps close in the same
    cycle. The pixel scan outputs, each a clamp, a buffer and the port, are 0
    in that cycle. ``pix_out_*`` and ``pwr_pix_busy`` are 0 from the next
@@ -509,12 +510,13 @@ are listed below.
 ===============================  ===============================================================
 Action                           Condition
 ===============================  ===============================================================
-Raise ``pwr_iso_en``             ``pwr_pix_busy`` low and no frame start due
+Raise ``pwr_iso_en``             ``pwr_pix_busy`` low and no frame start due (due from the clk
+                                 edge that samples it through the third edge after it)
 Switch VDD_PIX off               At least one clk edge has sampled ``pwr_iso_en`` high
 Switch VDD_PIX on                VDD on and ``pwr_iso_en`` high
 Lower ``pwr_iso_en``             VDD_PIX within its operating range, clk running
-Start a frame                    13 clk edges have sampled ``pwr_iso_en`` low, or ISOLATED
-                                 reads 0
+Start a frame                    13 clk edges have sampled ``pwr_iso_en`` low and 6 have sampled
+                                 ``pwr_pix_rst_n`` high, or ISOLATED reads 0
 ===============================  ===============================================================
 
 Raising ``pwr_iso_en`` while a frame is in flight is not allowed. The output is

@@ -144,9 +144,9 @@ accepting the new one.
 No further output pixels of a dropped frame are started. Pixels already in the
 pipe may still appear, each correct for its position and at its time, so the
 last output line of a dropped frame can end without ``pix_out_eol``.
-``pwr_pix_busy`` falls 64 cycles after the frame stops, plus the output
-register, unless a new frame was accepted. The next accepted frame starts
-afresh.
+``pwr_pix_busy`` falls at the 66th clk edge after X (section 3.5), or after E
+for a SOF_EARLY that accepts no new frame, unless a new frame was accepted.
+The next accepted frame starts afresh.
 
 2.4 Output timing
 -----------------
@@ -183,6 +183,8 @@ The bank is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and
   seen high while no read data is outstanding. RVALID rises in the cycle after
   the handshake and is held until RREADY. RDATA is the register value at the
   handshake edge, before any write at that edge.
+- A response counts as outstanding at the edge at which it is taken, so
+  AWREADY and WREADY (ARREADY) rise at the earliest at the next axi_clk edge.
 - BRESP and RRESP are always OKAY.
 - Address bits 1:0 are ignored.
 - WSTRB is honoured per byte. A byte whose strobe is low keeps its value.
@@ -307,6 +309,9 @@ SOF_EARLY                         DROPPED +1    E+2, E+3             The axi_clk
 LINE_LENGTH, LINE_PERIOD          DROPPED +1    X+2, X+3             The axi_clk edge after G
 ================================  ============  ===================  ==============================
 
+STRAY and CONFIG set only their STATUS bits. Their pulses are high at X+2 and
+X+3, X being the edge that samples the stray pixel, and at E+2 and E+3.
+
 F and G are the axi_clk edges among the two at which the pulse is high. A read
 whose handshake falls at the edge at which a count moves returns the count
 before it moved. The one pixel that drops two frames is an accepted
@@ -346,10 +351,10 @@ The power controller drives ``pwr_iso_en`` and ``pwr_pix_rst_n`` and watches
   within 3 cycles after the frame's last pixel was on ``pix_out``. It reads 0
   while the clamps are closed.
 - ``pwr_iso_en`` may rise only while ``pwr_pix_busy`` is low and no frame start
-  is due. A frame start counts as due from the clk edge that samples it until
-  ``pwr_pix_busy`` is high. It closes the clamps in the same cycle, so ``pix_out_*`` and
-  ``pwr_pix_busy`` are 0 from the next edge, and the ``scan_out`` bits of the
-  pixel chains at once.
+  is due. A frame start counts as due from the clk edge that samples it
+  through the third clk edge after it. ``pwr_iso_en`` closes the clamps in the
+  same cycle, so ``pix_out_*`` and ``pwr_pix_busy`` are 0 from the next edge,
+  and the ``scan_out`` bits of the pixel chains at once.
 - When ``pwr_iso_en`` falls, the block resets the pixel domain itself and opens
   the clamps at the 13th clk edge that samples ``pwr_iso_en`` low, or at the
   6th edge that samples ``pwr_pix_rst_n`` high if that comes later.
@@ -358,7 +363,9 @@ The power controller drives ``pwr_iso_en`` and ``pwr_pix_rst_n`` and watches
 - ``pwr_pix_rst_n`` may be asserted at any time, in any order with
   ``pwr_iso_en``.
 - Status events and frame-start events that occur while the clamps are closed
-  are lost. A frame should start only after ISOLATED reads 0.
+  are lost. A frame whose ``pix_in_sof`` is sampled at the clk edge that first
+  samples ``pwr_iso_en`` high is lost, with its events. A frame should start
+  only after ISOLATED reads 0.
 
 The sequences and the outcome of every order of isolation and reset are given
 in the *Binned demosaic specification*, section 6.5.
@@ -407,8 +414,8 @@ outside a frame
 ``pix_in_sof`` during a frame with legal geometry   The open frame is dropped and the new one accepted in one
 (SOF_EARLY)                                         cycle. ACCEPTED moves at the axi_clk edge after F, and
                                                     DROPPED at that edge or at the next one.
-Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high.
-frame
+Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high, except that a frame start
+frame                                               sampled at the edge at which it falls leaves it low for one cycle.
 ``axi_rst_n`` during an AXI transfer                The transfer is lost without a response and must be issued
                                                     again after the reset.
 AXI request in the first cycle after ``axi_rst_n``  The bank leaves reset four axi_clk edges after the release
@@ -419,7 +426,11 @@ Pixels in the first cycles after ``pwr_pix_rst_n``  Pixels sampled before the pi
 rises                                               edges after the release, are ignored without an error. Later
                                                     pixels of an interrupted frame set STRAY.
 Pixel reset during a frame                          The frame stops, the output falls to 0 without an eol and
-                                                    ``pwr_pix_busy`` falls. The register bank is unaffected.
+                                                    ``pwr_pix_busy`` falls. The register bank is unaffected. The
+                                                    pixel domain takes the reset at the third clk edge after
+                                                    ``pwr_pix_rst_n`` is first sampled low, and the frame takes
+                                                    the pixels sampled before that edge. ``pix_out_*`` and
+                                                    ``pwr_pix_busy`` are 0 from the fourth edge.
 ``pwr_iso_en`` and a pixel reset in any order       The clamps open only after the whole pixel domain has been
                                                     reset with isolation low, in every order.
 ``scan_en`` high while ``iso_hold`` is set          The hold no longer closes the clamps, so the pixel scan chains

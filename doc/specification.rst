@@ -741,8 +741,9 @@ given in the *Binned demosaic interface*, section 4.
 
 To power the pixel domain down, the power controller waits until
 ``pwr_pix_busy`` is low and no frame start is due (camera idle or ENABLE 0),
-raises ``pwr_iso_en`` and then drops VDD_PIX. The clamps close in the cycle in
-which ``pwr_iso_en`` rises, and ``iso_hold`` is set.
+raises ``pwr_iso_en`` and then drops VDD_PIX. A frame start counts as due from
+the clk edge that samples it through the third clk edge after it. The clamps
+close in the cycle in which ``pwr_iso_en`` rises, and ``iso_hold`` is set.
 
 To power up, it restores VDD_PIX, waits for the rail, and lowers
 ``pwr_iso_en``. The sequencer resets the domain and opens the clamps as in
