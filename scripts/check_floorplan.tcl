@@ -339,7 +339,7 @@ if {$plain_flops > 0} {
 }
 
 # The next scan flop on a net, looked for through the buffers, hold cells and
-# inverter pairs of repair.
+# inverter pairs of repair, whose inverters can be clock inverters (CKINVDC).
 proc next_scan_flop {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -349,7 +349,7 @@ proc next_scan_flop {net {depth 0}} {
     if {$depth < 64} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
                 if {$found ne "NULL"} {
                     return $found
