@@ -368,7 +368,7 @@ FORCE:
 
 include tools/equivalence.mk
 include tests/tests.mk
-include tests/release14_bench.mk
+include tests/release15_bench.mk
 include ci.mk
 include eco.mk
 include figures.mk
@@ -378,7 +378,6 @@ include grade.mk
 include spares.mk
 include plan.mk
 include derivative.mk
-include metal_eco.mk
-include release14.mk
+include release15.mk
 include layout_records.mk
 include mutants.mk

@@ -15,15 +15,15 @@ PLACED_DEF     := $(BUILD)/place/$(TOP).def
 # two never write the same stamp. Its log is shown when both have ended.
 CI_ECO_BENCH_LOG := $(BUILD)/ci-eco-bench.log
 
-# The five-tap derivative's bench, coverage and mutants run the same way on
-# its own patched sources.
-CI_T5_BENCH_LOG := $(BUILD)/ci-t5-bench.log
-T5_CONFIG       := signoff/$(TOP)_t5.toml
+# The bench, coverage and mutants of release 2.1, the five-tap RTL, run the
+# same way on its own patched sources.
+CI_T21_BENCH_LOG := $(BUILD)/ci-t21-bench.log
+T21_CONFIG       := signoff/$(TOP)_t21.toml
 
-# The placement checks of the speed grades and of the derivative run beside
-# them too, each layout in its own build folder.
+# The placement checks of the speed grades, the derivative and releases 1.5
+# and 2.1 run beside them too, each layout in its own build folder.
 CI_GRADES_LOG := $(BUILD)/ci-grades.log
-CI_LAYOUTS    := $(GRADES) t5
+CI_LAYOUTS    := $(GRADES) t5 r15 t21
 
 # The checks of the derivative's surviving mutants (mutants.mk) run in a
 # lane of their own. They take the patched sources made before the lanes
@@ -32,23 +32,25 @@ CI_LAYOUTS    := $(GRADES) t5
 CI_MUTANTS_LOG := $(BUILD)/ci-mutants.log
 T5_SOURCE      := build/grade_t5/eco/src/applied
 
-# Release 1.4's bench, coverage and mutants run in a lane of their own too.
-# Its width-4096 test on release 1.3's RTL and the version check run once
-# the lanes have ended, since they make release 1.3's sources, which the
-# grades lane also makes.
-CI_R14_BENCH_LOG := $(BUILD)/ci-r14-bench.log
-R14_CONFIG       := signoff/$(TOP)_1125_eco.toml
+# Release 1.5's bench, coverage and mutants run in a lane of their own too.
+# The bench runs of both releases on the RTL before their mends (the
+# width-4096, version, dropped-frame and reset checks) run once the lanes
+# have ended, since they read the patched sources that the grades lane also
+# makes.
+CI_R15_BENCH_LOG := $(BUILD)/ci-r15-bench.log
+R15_CONFIG       := signoff/$(TOP)_r15.toml
 
 ci: lib eco-source
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) --no-print-directory GRADE=t5 eco-source
-	$(MAKE) --no-print-directory GRADE=1125_eco lib eco-source
+	$(MAKE) --no-print-directory GRADE=t21 lib eco-source
+	$(MAKE) --no-print-directory GRADE=r15 lib eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci-eco-bench > $(CI_ECO_BENCH_LOG) 2>&1 & bench=$$!; \
-	$(SIGNOFF) run $(T5_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci-t5-bench > $(CI_T5_BENCH_LOG) 2>&1 & derivative=$$!; \
-	$(SIGNOFF) run $(R14_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci-r14-bench > $(CI_R14_BENCH_LOG) 2>&1 & fixed=$$!; \
+	$(SIGNOFF) run $(T21_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci-t21-bench > $(CI_T21_BENCH_LOG) 2>&1 & derivative=$$!; \
+	$(SIGNOFF) run $(R15_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci-r15-bench > $(CI_R15_BENCH_LOG) 2>&1 & fixed=$$!; \
 	$(MAKE) --no-print-directory ci-grades > $(CI_GRADES_LOG) 2>&1 & grades=$$!; \
 	$(MAKE) --no-print-directory GRADE=t5 -o $(T5_SOURCE) mutant-checks > $(CI_MUTANTS_LOG) 2>&1 & mutants=$$!; \
 	flow=0; $(MAKE) --no-print-directory ci-1.0 || flow=$$?; \
@@ -58,13 +60,13 @@ ci: lib eco-source
 	argued=0; wait $$mutants || argued=$$?; \
 	corrected=0; wait $$fixed || corrected=$$?; \
 	echo "== bench of the patched RTL (ci-eco-bench)"; cat $(CI_ECO_BENCH_LOG); \
-	echo "== bench of the five-tap derivative (ci-t5-bench)"; cat $(CI_T5_BENCH_LOG); \
-	echo "== bench of release 1.4 (ci-r14-bench)"; cat $(CI_R14_BENCH_LOG); \
-	echo "== speed grades and derivative (ci-grades)"; cat $(CI_GRADES_LOG); \
+	echo "== bench of release 2.1 (ci-t21-bench)"; cat $(CI_T21_BENCH_LOG); \
+	echo "== bench of release 1.5 (ci-r15-bench)"; cat $(CI_R15_BENCH_LOG); \
+	echo "== speed grades, derivative and releases 1.5 and 2.1 (ci-grades)"; cat $(CI_GRADES_LOG); \
 	echo "== surviving mutants of the derivative (mutant-checks)"; cat $(CI_MUTANTS_LOG); \
 	test $$flow -eq 0 && test $$rc -eq 0 && test $$derived -eq 0 && test $$graded -eq 0 && test $$argued -eq 0 \
 	    && test $$corrected -eq 0
-	$(MAKE) --no-print-directory k2-check version-check
+	$(MAKE) --no-print-directory k2-check version-check mend-checks
 
 # A grade's flow through placement with its floorplan and scan checks, the
 # scan shift simulation and the equivalence of its placed netlist with the

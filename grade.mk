@@ -14,9 +14,9 @@
 GRADES := 1250 1125
 
 # The layouts that make signoff builds and signs off: the grades, the
-# five-tap derivative (derivative.mk) and release 1.4, the metal-only fix of
-# release 1.3 (metal_eco.mk, release14.mk)
-LAYOUTS := $(GRADES) t5 1125_eco
+# five-tap derivative of release 2.0 (derivative.mk), and releases 1.5 and
+# 2.1, the four-tap and five-tap layouts of the mended RTL (release15.mk)
+LAYOUTS := $(GRADES) t5 r15 t21
 
 $(foreach grade,$(GRADES),$(eval g$(grade)-%: ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
 
@@ -31,6 +31,7 @@ signoff-block: synth gds views check-domains check-domains-fault check-final-flo
 	$(if $(filter 1,$(SPARE_CELLS)),$(MAKE) --no-print-directory check-spares check-spares-fault \
 	    CHECK_DB=$(FLOW_RESULTS)/6_final.odb)
 	$(if $(PLAN_TARGETS),$(MAKE) --no-print-directory check-clock-plan check-clock-plan-fault)
+	$(if $(PLAN_MISSES),$(MAKE) --no-print-directory check-clock-plan-misses check-clock-plan-misses-fault check-clock-plan-fault)
 	$(if $(METAL_ECO_BASE),$(MAKE) --no-print-directory metal-eco-fault metal-eco-spares-fault)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory timing-excerpts

@@ -11,12 +11,15 @@
 
 # One line a release: its number and the folder of its routed DEF, netlist
 # and GDS in the build. Its record is layouts/records/release_N_M.txt.
+# Release 1.4's record stays in that folder, but its layout is built only at
+# the commit that made it.
 RECORD_RELEASES += 1.0:final
 RECORD_RELEASES += 1.1:eco/final
 RECORD_RELEASES += 1.2:grade_1250/final
 RECORD_RELEASES += 1.3:grade_1125/final
 RECORD_RELEASES += 2.0:grade_t5/final
-RECORD_RELEASES += 1.4:grade_1125_eco/final
+RECORD_RELEASES += 1.5:grade_r15/final
+RECORD_RELEASES += 2.1:grade_t21/final
 
 LAYOUT_RECORDS := layouts/records
 RECORD_BUILD   ?= build

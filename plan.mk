@@ -3,7 +3,7 @@
 # Clock, hold and flavour targets of the routed layout
 # ----------------------------------------------------------------------------
 
-.PHONY: check-clock-plan check-clock-plan-fault
+.PHONY: check-clock-plan check-clock-plan-fault check-clock-plan-misses check-clock-plan-misses-fault
 
 HOLD_BUFFER_LIMIT     ?= 1200
 CLOCK_MEAN_LIMIT_PS   ?= 330
@@ -33,6 +33,35 @@ check-clock-plan:
 	$(call hold_count,$(PLAN_NETLIST)) || status=1; \
 	$(call clock_flavour,$(PLAN_NETLIST)) 2>&1 || status=1; \
 	exit $$status
+
+# A layout that misses some of the targets lists each miss by the start of
+# its FAIL line (PLAN_MISSES). The check must then fail with those misses
+# and no other, so that a new miss still stops the sign-off.
+PLAN_MISS_LOG := $(FIGURES)/clock_plan_misses.log
+PLAN_UNLISTED := $(FIGURES)/clock_plan_unlisted.txt
+
+check-clock-plan-misses:
+	! $(MAKE) --no-print-directory check-clock-plan > $(PLAN_MISS_LOG) 2>&1
+	grep "^FAIL: " $(PLAN_MISS_LOG)
+	for miss in $(PLAN_MISSES); do \
+	    grep -q "^FAIL: $$(echo $$miss | tr _ ' ')" $(PLAN_MISS_LOG) \
+	        || { echo "check-clock-plan-misses: the listed miss $$miss is gone"; exit 1; }; \
+	done
+	grep "^FAIL: " $(PLAN_MISS_LOG) | grep -v -e "^FAIL: listed$$" $(foreach miss,$(PLAN_MISSES),-e "^FAIL: $(subst _, ,$(miss))") \
+	    > $(PLAN_UNLISTED) || true
+	@if test -s $(PLAN_UNLISTED); then echo "check-clock-plan-misses: misses not listed:"; cat $(PLAN_UNLISTED); exit 1; fi
+	@echo "check-clock-plan-misses: only the listed misses: $(PLAN_MISSES)"
+
+# The same check must fail with one listed miss left out, and with a miss
+# listed that the layout does not have.
+check-clock-plan-misses-fault:
+	! $(MAKE) --no-print-directory check-clock-plan-misses PLAN_MISSES="$(wordlist 2,99,$(PLAN_MISSES))" \
+	    > $(FIGURES)/clock_plan_misses_short.log 2>&1
+	grep "^FAIL: $(subst _, ,$(firstword $(PLAN_MISSES)))" $(PLAN_UNLISTED)
+	! $(MAKE) --no-print-directory check-clock-plan-misses PLAN_MISSES="$(PLAN_MISSES) hold_buffers" \
+	    > $(FIGURES)/clock_plan_misses_long.log 2>&1
+	grep "the listed miss hold_buffers is gone" $(FIGURES)/clock_plan_misses_long.log
+	@echo "check-clock-plan-misses-fault: a short and a long list of misses were refused"
 
 # ----------------------------------------------------------------------------
 # Broken copies
