@@ -1058,7 +1058,7 @@ compares whole designs.
 9 Known defects of the releases
 ===============================
 
-Two defects were found in released layouts after their sign-off. The
+Four defects were found in released layouts after their sign-off. The
 released RTL and layouts stay as they are, and the table below gives each
 defect with the layouts that carry it.
 
@@ -1092,6 +1092,26 @@ defect with the layouts that carry it.
        not affected.
      - Releases 1.0 to 1.3. The derivative reads bit 12 too, and its
        testbench runs a 4,096-pixel line.
+   * - K3
+     - A frame start accepted while the pixels of a dropped frame are still
+       in the resamplers and the demosaic loads the shadow under them, and
+       those stages read their kernels, offsets and shifts from it. No test
+       dropped a frame while a different committed set waited.
+     - Up to 17 pixels of a dropped frame leave computed with the next
+       frame's configuration, where the interface allows them only with
+       their own or not at all.
+     - Releases 1.0 to 1.4, the 1250 grade and release 2.0. Releases 1.5
+       and 2.1 hold those pixels back (specification, section 14.1).
+   * - K4
+     - The register bank takes ``axi_rst_n`` two axi_clk edges after the
+       assertion through the plain stages of its synchronizer, and its READY
+       and VALID outputs are its own flops. No test asserted the reset with
+       a response held.
+     - BVALID and RVALID stay high at two edges after the fall, and a READY
+       can rise there and take a transfer that the reset then drops.
+     - Releases 1.0 to 1.4, the 1250 grade and release 2.0. Releases 1.5
+       and 2.1 hold the five outputs low from the fall (specification,
+       section 14.2).
 
 10 Hand-off review of the derivative
 ====================================
@@ -1482,3 +1502,79 @@ The review leaves these points unchecked.
   pixels ran on the RTL only.
 - The four mutants that survive the draw are those of release 1.3, argued in
   section 4. They were not run again on release 1.4's RTL.
+
+12 Review of releases 1.5 and 2.1
+=================================
+
+The RTL change of releases 1.5 and 2.1 (specification, sections 14.1 and
+14.2) was reviewed against the interface before layout. Both RTL trees were
+built from their patches and run through the project's bench and through
+benches of the review's own: 400 SOF_EARLY drops at every cycle of the
+late rows and flush lines (480 in the five-tap build), 360 LINE_LENGTH drops
+each followed by a frame start 1 to 24 cycles later, frame starts swept from
+the end of the flush to the legal blanking, and falls of ``axi_rst_n`` at
+seven phases of axi_clk with the outputs sampled every 0.1 ns. The findings
+are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - A frame that is not dropped loses the end of its last row when the
+       next ``pix_in_sof`` comes after its flush but with less vertical
+       blanking than the interface requires (four-tap: W = 16, H = 11, L =
+       40, next start 228 to 242 cycles after row 10, 160 of 176 pixels
+       leave). No error reports it.
+     - Low
+     - None in the RTL: the stream breaks the blanking rule. Interface,
+       sections 2.3 and 5, and specification, section 14.1, give the loss
+       (at most 17 pixels).
+     - The review's sweep. The testbench's power test treats those pixels
+       as dropped.
+   * - U2
+     - A write whose READY was raised at the edge before the fall of
+       ``axi_rst_n`` still changed its register at the next edge, though the
+       port showed no handshake: ENABLE was 1 for two axi_clk cycles and a
+       frame was accepted and output (176 pixels).
+     - Medium
+     - The write strobes and the write response take the same gated
+       handshake as AWREADY and WREADY (specification, section 14.2).
+     - The resets test offers a CONTROL write as ``axi_rst_n`` falls and
+       fails if a frame is then accepted; ``make mend-checks`` requires it to
+       fail before the mend and pass after it.
+   * - U3
+     - The patches came without a bench change: the existing tests failed on
+       INFO alone and passed without the mends, so neither defect was
+       tested, and the version tables were not updated.
+     - Low
+     - ``r15/tb.patch`` and ``t21/tb.patch`` (dropped frames under a
+       waiting set, the reset checks, INFO 0x0004), written from the
+       interface. Interface, section 3, and specification,
+       section 14.3, give the versions.
+     - ``make mend-checks`` and ``version-check``, in CI.
+
+The review found the rest sound. The deepest pixel of a dropped frame stays
+17 cycles after a loading frame start in every drop that was simulated, with
+and without the mend, so the counts of 31 and 34 cycles cover it. The next
+frame's pixels, ``pwr_pix_busy``, the events and the counters are unchanged,
+rejected and ignored frame starts load nothing, and a pixel reset clears the
+counter with the pipe. No READY or VALID output was high between the fall
+of ``axi_rst_n`` and the bank's exit from reset at any phase, a request at
+the exit is taken as in release 1.4, and no flop of the bank reads the gated
+outputs.
+
+The review leaves these points unchecked.
+
+- The review did not run the reset-crossing check (sign-off's crossing
+  check later passed on both layouts).
+- LINE_PERIOD and overdue-line drops were argued from the RTL, since they
+  share the drop signal, and not simulated in the review (the bench
+  simulates one LINE_PERIOD case).
+- The AND of the synchronizer's output with a tied scan input is untestable
+  at stuck-at-1 in capture; the block keeps no coverage figure.

@@ -31,11 +31,11 @@ with twelve line-buffer macros and 24 scan chains, described in section 11.
 
 ``make handoff`` writes the files below for every layout: release 1.1 under
 ``build/handoff``, the 1250 grade under ``build/grade_1250/handoff``, release
-1.3 under ``build/grade_1125/handoff``, the five-tap derivative under
-``build/grade_t5/handoff`` and release 1.4 under
-``build/grade_1125_eco/handoff``. Release 1.4's ``make handoff`` writes the
-views of all five layouts afresh, so the views of every layout are taken from
-release 1.4.
+1.3 under ``build/grade_1125/handoff``, the five-tap derivative of release
+2.0 under ``build/grade_t5/handoff``, release 1.5 under
+``build/grade_r15/handoff`` and release 2.1 under
+``build/grade_t21/handoff``. The views of release 1.4 are written at its own
+commit, 8b6caa2, under ``build/grade_1125_eco/handoff``.
 
 =======================================  =====================================================
 File                                     Contents
@@ -260,7 +260,8 @@ Release 1.4 is release 1.3's routed layout with two spare cells wired in by
 metal and vias alone (*Binned demosaic specification*, section 13). It
 processes rows of 4,096 pixels correctly, which releases 1.0 to 1.3 do not
 (section 9), and reads INFO.VERSION 0x0003, so a driver can tell it from
-every earlier release. Its cells, placement, pins, outline, supplies, bumps,
+every earlier release. Release 1.5 (section 1.8) replaces it, and its views
+are written at its own commit, 8b6caa2. Its cells, placement, pins, outline, supplies, bumps,
 modes, port budgets, clock tree and scan chains are release 1.3's, and so
 are its figures above. It hands off views of the same names from its own
 folder (``build/grade_1125_eco/handoff``). The differences from release 1.3
@@ -301,13 +302,54 @@ least 0x0003, or that TAPS is 5.
 The layouts of record are given below for each clock and number of taps.
 
 ===============  ====  ===========================  ====================================================
-Core clock       Taps  Layout                       Rows of 4,096 pixels
+Core clock       Taps  Layout                       Known defects (section 9)
 ===============  ====  ===========================  ====================================================
-1.125 GHz        4     Release 1.4                  Correct
-1.25 GHz         4     Grade 1250 of release 1.2    Wrong (K2): a chip that needs them at 1.25 GHz has
-                                                    no layout yet
-1.125 GHz        5     Release 2.0 (derivative)     Correct
+1.125 GHz        4     Release 1.5                  None
+1.125 GHz        5     Release 2.1                  None
+1.25 GHz         4     Grade 1250 of release 1.2    K2, K3 and K4: a chip that needs rows of 4,096
+                                                    pixels, dropped frames or AXI resets handled as
+                                                    the interface gives them at 1.25 GHz has no
+                                                    layout yet
 ===============  ====  ===========================  ====================================================
+
+1.8 Releases 1.5 and 2.1
+------------------------
+
+Releases 1.5 and 2.1 are new layouts of the four-tap and five-tap RTL with
+defects K3 and K4 mended (*Binned demosaic specification*, section 14). They
+keep the outline, pins, layers, supplies, bumps, modes, port budgets and scan
+ports of release 1.3 and of release 2.0, and hand off views of the same names
+from their own folders. Software tells them by INFO.VERSION 0x0004. Their
+clock trees are new, so a top that held release 1.3, 1.4 or 2.0 must balance
+its clocks to the figures below (section 5.3). Power and drop are taken over
+the peak frame of the workload. The figures are those of run r27.
+
+==========================  ===================================  ===================================
+Item                        Release 1.5                          Release 2.1
+==========================  ===================================  ===================================
+INFO                        0x00040A04                           0x00040C05
+Function                    As release 1.4, with K3 and K4       As release 2.0, with K3 and K4
+                            mended                               mended
+Insertion delay, SS/TT/FF   ``clk`` 294.9, 218.8, 176.1 ps;      ``clk`` 304.4, 227.1, 184.0 ps;
+                            ``axi_clk`` 337.2, 250.0, 199.3 ps   ``axi_clk`` 359.6, 266.4, 211.9 ps
+Clock figures, SS           clk registers 296.7 to 339.6 ps      clk registers 311.1 to 346.1 ps
+                            (mean 318.2 ps)                      (mean 327.3 ps)
+Worst slack                 Setup +44.0 ps (SS), hold +6.4 ps    Setup +44.0 ps (SS), hold +6.9 ps
+                            (FF)                                 (FF)
+Layout                      767 hold buffers, SLVT 12.03% of     612 hold buffers, SLVT 3.82% of
+                            53,195 cells                         59,015 cells, 66 AND clamps
+Scan                        Chains of 478 and 479 (pixel), 431   Chains of 465 and 466 (pixel), 378
+                            and 432 (register) and 52 flops      (register) and 52 flops
+Power at TT, peak window    56.04 mW, 5.64 mW of it the clock    66.60 mW, 6.21 mW of it the clock
+                            network                              network
+Static drop, peak window    VDD 0.39%, VDD_PIX 1.33%, VSS        VDD 0.82%, VDD_PIX 1.69%, VSS
+                            1.25%                                1.59%
+==========================  ===================================  ===================================
+
+Both layouts hold the AXI READY and VALID outputs low from the assertion of
+``axi_rst_n`` (section 6), and hold back the pixels of a dropped frame once a
+new frame is accepted (interface, section 2.3). The power and drop figures
+rest on the typical-only macro model and are estimates.
 
 2 Physical view
 ===============
@@ -433,8 +475,12 @@ configuration lists as its power sources (48 for VDD, 152 for VDD_PIX and
 Each rail is fed only from its own bumps. The VSS straps on M8 cross the seam
 between the domains, so the ground of the strip is fed from the VSS bumps of
 the pixel region, while the VDD and VDD_PIX straps stop at the seam. The drop
-of run r06 on the workload at TT is below. The specification allows 2.4% at
-the peak workload, which is 3% at 1.25 times peak.
+of run r06 on the workload at TT is below, taken over the whole workload,
+whose frames carry a pixel in about two thirds of the cycles. The
+specification allows 2.4% at the peak workload, which is 3% at 1.25 times
+peak. The drop at the peak of releases 1.5 and 2.1, taken over a frame with
+a pixel in 94% of its cycles, is given in section 1.8: 1.33% and 1.69% on
+VDD_PIX, the worst rail of each.
 
 =========  ===============  ===========================================================================
 Rail       Drop             Worst instance (location in um)
@@ -643,7 +689,13 @@ Reset              Timing at the port                 Minimum low         Clears
 
 Every flop takes its reset synchronously, so the clock of a reset must run
 while the reset is held low. ``rst_n`` and ``axi_rst_n`` may be asserted at
-any time and in any order, and have no input delay. The register bank leaves
+any time and in any order, and have no input delay. The register bank takes
+``axi_rst_n`` at the third axi_clk edge after the assertion. In releases 1.5
+and 2.1 its AWREADY, WREADY, ARREADY, BVALID and RVALID fall with the
+assertion itself, after a propagation delay from the port and not at a clock
+edge, and stay low until the bank leaves reset, and a write whose handshake
+would fall before the bank's reset is not made. In the earlier releases they
+fall at the third edge (defect K4, section 9). The register bank leaves
 reset four axi_clk edges after ``axi_rst_n`` rises, or five if the release
 meets the synchronizer's sampling window. The effect of a reset of one domain
 alone is given in the same document, section 5.3.
@@ -773,8 +825,8 @@ The points below are known limits of the hand-off and open items.
 - The hold slack of run r06 was +6.9 ps at FF, so the top should also time
   hold on the netlist and the SPEF, not with the models alone.
 - The drop figures hold only with each rail fed from its own bumps as in
-  section 3.2. Scaled to 1.25 times peak, the worst rail comes to about 1.4%
-  against the limit of 3%.
+  section 3.2. At 1.25 times the peak of releases 1.5 and 2.1, the worst
+  rail comes to about 1.7% and 2.1% against the limit of 3%.
 - The DRC deck of the sign-off ran on a sample of 168 of the die's 840 windows
   in run r06.
 - The kit has no antenna rules, so antenna effects on the nets at the block's
@@ -821,8 +873,16 @@ Domain check, released rule     64 always-on cells read the pixel domain,   68 a
 Releases 1.0 to 1.3 also accept a frame of width 4096 but process it
 wrongly: the line buffer controller issues only 8 reads a row at that width.
 Every width up to 4094 is processed correctly. A chip that needs 4096-pixel
-lines takes release 1.4 (section 1.6) or the five-tap derivative (section
-11), which read the width in full. The 1250 grade keeps the defect.
+lines takes release 1.5 (section 1.8) or release 2.1, which read the width
+in full, as releases 1.4 and 2.0 do. The 1250 grade keeps the defect.
+
+Releases 1.0 to 1.4, the 1250 grade and release 2.0 carry two more defects
+of the RTL. A frame start accepted while pixels of a dropped frame are still
+in the pipe lets up to 17 of them leave computed with the next frame's
+configuration (K3), and BVALID, RVALID and the READY outputs follow
+``axi_rst_n`` only at the third axi_clk edge after its assertion (K4).
+Releases 1.5 and 2.1 mend both (*Binned demosaic specification*, section
+14, and the interface, sections 2.3 and 3.1).
 
 10 Spare cells
 ==============
@@ -1098,6 +1158,10 @@ VSS        1.61%, 11.27 mV  ``macro_clock_tap_57522`` (371.5, 3.2)              
 The worst VDD and VSS instance, ``macro_clock_tap_57522``, is one of the
 eight macro clock taps in the strip (section 11.1), at the south end of the
 strip below the lowest VDD bump.
+
+The sign-off figures of release 2.0 above are taken over the whole
+workload, not at the peak. Release 2.1's sign-off takes the drop over the peak frame of its
+workload: VDD 0.82%, VDD_PIX 1.69% and VSS 1.59% (section 1.8).
 
 The power intent of the views places 204,676 instances in PD_PIX on VDD_PIX
 and 31,424 in PD_TOP on VDD.

@@ -88,7 +88,8 @@ Vertical blanking        Next ``pix_in_sof`` at least 7L after the first pixel
 Releases 1.0 to 1.3 accept W = 4096 but process such a frame wrongly: their
 line buffer controller issues only 8 reads a row at that width, so the output
 is not the one that section 2.4 gives. Every width up to 4094 is processed
-correctly. The five-tap derivative (section 6) processes W = 4096 correctly.
+correctly. Releases 1.4 and 1.5 and the five-tap releases (section 6)
+process W = 4096 correctly.
 
 A frame start is accepted when ENABLE is 1 and the committed geometry is legal.
 The check reads the committed geometry in the clk cycle after the edge that
@@ -143,7 +144,14 @@ accepting the new one.
 
 No further output pixels of a dropped frame are started. Pixels already in the
 pipe may still appear, each correct for its position and at its time, so the
-last output line of a dropped frame can end without ``pix_out_eol``.
+last output line of a dropped frame can end without ``pix_out_eol``. Once a
+new frame is accepted at E, none of them appears after the second clk edge
+after E. Releases 1.0 to 1.4 and 2.0 instead let them appear, computed with
+the new frame's configuration (defect K3 of the *Binned demosaic design
+review*, section 9). The same holds for the last pixels of a frame that is
+not dropped when the next ``pix_in_sof`` comes with less vertical blanking
+than section 2.1 requires but after the flush, which is accepted without an
+error: the pixels still in the pipe at E, at most 17, do not appear.
 ``pwr_pix_busy`` falls at the 66th clk edge after X (section 3.5), or after E
 for a SOF_EARLY that accepts no new frame, unless a new frame was accepted.
 The next accepted frame starts afresh.
@@ -190,7 +198,13 @@ The bank is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and
 - WSTRB is honoured per byte. A byte whose strobe is low keeps its value.
 - Unmapped addresses read 0, and writes to them are ignored. Reserved bits
   read 0. Read-only fields ignore writes.
-- During a bank reset every READY and VALID output is low.
+- From the fall of ``axi_rst_n`` until the bank leaves reset, every READY and
+  VALID output is low, and a write whose handshake would fall in that time is
+  not made. The outputs follow the fall after a propagation delay, not at an
+  axi_clk edge. In releases 1.0 to 1.4 and 2.0 they follow the bank's own
+  reset, which takes effect at the third axi_clk edge after the fall, so
+  BVALID and RVALID can stay high at two edges and a READY can rise at them
+  (defect K4).
 
 3.2 Register map
 ----------------
@@ -200,8 +214,10 @@ The registers are listed below. The configuration registers are those at
 configuration. Release 1.0 (VERSION 0x0001) has no FRAMES register, and 0x01C
 reads 0 there. The 1250 grade of release 1.2 and release 1.3 are layouts of
 the release 1.1 RTL and read VERSION 0x0002 like release 1.1. Release 1.4
-reads VERSION 0x0003 (INFO 0x00030A04) and is the only four-tap release that
-processes rows of 4,096 pixels correctly.
+reads VERSION 0x0003 (INFO 0x00030A04), and release 1.5 reads VERSION 0x0004
+(INFO 0x00040A04). They are the four-tap releases that process rows of 4,096
+pixels correctly, and release 1.5 alone has the mends of sections 2.3 and
+3.1.
 
 ==============================  =================  ======  ===========  ==========================================
 Address                         Name               Access  Reset        Description
@@ -212,7 +228,8 @@ Address                         Name               Access  Reset        Descript
 0x00C                           GEOMETRY           RW      0x08700F00   Frame width and height
 0x010                           CFA                RW      0x00000000   Bayer phase
 0x014                           STEER              RW      0x00000404   Steering shifts
-0x018                           INFO               R       0x00020A04   Build parameters (1.4: 0x00030A04)
+0x018                           INFO               R       0x00020A04   Build parameters (1.4: 0x00030A04,
+                                                                        1.5: 0x00040A04)
 0x01C                           FRAMES             R       0x00000000   Accepted and dropped frame counts
 0x020 + 4p                      OFFSET_p           RW      0x00000000   Plane offsets, p = 0 R, 1 Gr, 2 Gb, 3 B
 0x100 + 0x20*(2p+s) + 4i        VKERNEL_p_s_i      RW      See 3.3      Vertical coefficient, s = 0 up, 1 down,
@@ -253,7 +270,8 @@ STEER       3:0      V_SHIFT        RW      4        Steering shift SV of the ve
 STEER       11:8     H_SHIFT        RW      4        Steering shift SH of the horizontal resampler
 INFO        3:0      TAPS           R       4        Resampler taps in each direction
 INFO        11:8     LINE_MEMORIES  R       10       Line buffer macros
-INFO        31:16    VERSION        R       0x0002   Design version, 0x0003 in release 1.4
+INFO        31:16    VERSION        R       0x0002   Design version, 0x0003 in release 1.4,
+                                                     0x0004 in release 1.5
 FRAMES      15:0     ACCEPTED       R       0        Frame starts accepted, section 3.5
 FRAMES      31:16    DROPPED        R       0        Accepted frames dropped by a stream error,
                                                      section 3.5
@@ -416,8 +434,11 @@ outside a frame
                                                     DROPPED at that edge or at the next one.
 Frame start during the drain of the previous        Accepted. ``pwr_pix_busy`` stays high, except that a frame start
 frame                                               sampled at the edge at which it falls leaves it low for one cycle.
+                                                    The previous frame's pixels still in the pipe do not appear
+                                                    (section 2.3).
 ``axi_rst_n`` during an AXI transfer                The transfer is lost without a response and must be issued
-                                                    again after the reset.
+                                                    again after the reset. READY and VALID are low from the
+                                                    fall (section 3.1).
 AXI request in the first cycle after ``axi_rst_n``  The bank leaves reset four axi_clk edges after the release
 rises                                               (five if the release meets the synchronizer's sampling
                                                     window). The request waits for its READY and is then taken as
@@ -476,7 +497,8 @@ address, fields and reset of section 3.
 Address                         Name               Access  Reset        Description
 ==============================  =================  ======  ===========  ==========================================
 0x018                           INFO               R       0x00020C05   TAPS = 5, LINE_MEMORIES = 12,
-                                                                        VERSION = 0x0002
+                                                                        VERSION = 0x0002 (release 2.1:
+                                                                        0x0004, INFO 0x00040C05)
 0x100 + 0x20*p + 4i             VKERNEL_p_i        RW      256 or 0     Vertical coefficient KV[p][i], i = 0..4
 0x180 to 0x1FC                  (unmapped)         R       0x00000000   Reads 0, writes are ignored
 0x200 + 0x20*p + 4i             HKERNEL_p_i        RW      256 or 0     Horizontal coefficient KH[p][i], i = 0..4
