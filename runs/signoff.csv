@@ -74,6 +74,42 @@ binned_demosaic_eco,setup_slack_ns,0.020426
 binned_demosaic_eco,synth_cells,48114
 binned_demosaic_eco,timed_endpoints,67720
 binned_demosaic_eco,wire_length_um,364277
+binned_demosaic_r15,bench_latency_extra_cycles,31
+binned_demosaic_r15,bench_peak_first_ns,340.932
+binned_demosaic_r15,bench_peak_last_ns,24506.6
+binned_demosaic_r15,bench_peak_pixel_share_pct,94.17
+binned_demosaic_r15,bench_pixels_per_cycle,1
+binned_demosaic_r15,cell_area_um2,8176.67
+binned_demosaic_r15,core_area_um2,77579.3
+binned_demosaic_r15,die_area_um2,80687.3
+binned_demosaic_r15,excepted_endpoints,58
+binned_demosaic_r15,exceptions,8
+binned_demosaic_r15,hold_slack_ns,0.006357
+binned_demosaic_r15,max_delays_ns,0.889
+binned_demosaic_r15,period_ns,0.889
+binned_demosaic_r15,power_mw,56.0395
+binned_demosaic_r15,setup_slack_ns,0.043983
+binned_demosaic_r15,synth_cells,48365
+binned_demosaic_r15,timed_endpoints,67759
+binned_demosaic_r15,wire_length_um,359860
+binned_demosaic_t21,bench_latency_extra_cycles,34
+binned_demosaic_t21,bench_peak_first_ns,298.26
+binned_demosaic_t21,bench_peak_last_ns,24463.9
+binned_demosaic_t21,bench_peak_pixel_share_pct,94.17
+binned_demosaic_t21,bench_pixels_per_cycle,1
+binned_demosaic_t21,cell_area_um2,9196.68
+binned_demosaic_t21,core_area_um2,91409.3
+binned_demosaic_t21,die_area_um2,94781.8
+binned_demosaic_t21,excepted_endpoints,64
+binned_demosaic_t21,exceptions,8
+binned_demosaic_t21,hold_slack_ns,0.006856
+binned_demosaic_t21,max_delays_ns,0.889
+binned_demosaic_t21,period_ns,0.889
+binned_demosaic_t21,power_mw,66.597
+binned_demosaic_t21,setup_slack_ns,0.044013
+binned_demosaic_t21,synth_cells,53497
+binned_demosaic_t21,timed_endpoints,75103
+binned_demosaic_t21,wire_length_um,403271
 binned_demosaic_t5,bench_latency_extra_cycles,34
 binned_demosaic_t5,bench_pixels_per_cycle,1
 binned_demosaic_t5,cell_area_um2,9231.88
