@@ -36,6 +36,8 @@ r25  Release 1.4, SIGNOFF PASS  +38.0       0        +19.5  0         0    8,144
 r26  Release 1.4, clean         +38.0       0        +19.5  0         0    8,144 um2
 r27  Release 1.5, SIGNOFF PASS  +44.0       0        +19.0  0         0    8,177 um2
 r27  Release 2.1, sign-off      +44.0       0        +17.1  0         0    9,197 um2
+r28  Release 1.5, clean         +44.0       0        +19.0  0         0    8,177 um2
+r28  Release 2.1, clean         +44.0       0        +17.1  0         0    9,197 um2
 ===  =========================  ==========  =======  =====  ========  ===  ============
 
 .. [1] Ideal clocks and wire load by fan-out, before repair.
