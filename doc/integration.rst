@@ -24,7 +24,8 @@ layout of its own with its own hand-off (section 1.4), signed off in run r13
 and rebuilt in run r14. The rest of this document describes the 1.125 GHz
 layout of release 1.1 and holds for the grade unless section 1.4 says
 otherwise. The five-tap derivative, released as release 2.0, is a layout
-with twelve line-buffer macros and 24 scan chains, described in section 11.
+with twelve line-buffer macros and 24 scan chains, described in section 11. Releases 1.5 and 2.1, the four-tap and five-tap layouts of
+record, are described in section 1.8.
 
 1.2 Hand-off files
 ------------------
