@@ -4,7 +4,7 @@ r27 Releases 1.5 and 2.1
 Releases 1.5 and 2.1 mend defects K3 and K4 in the four-tap and five-tap RTL
 and are laid out afresh, with power and drop signed off over a peak window
 of the workload (specification, section 14). The layouts were built in the
-main build from the inputs of commit 8b9d1ff. Figures are from the sign-off
+main build from the inputs of commit eef2bca. Figures are from the sign-off
 reports of that build.
 
 RTL and bench
